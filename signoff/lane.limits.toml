@@ -1,0 +1,25 @@
+# Lane partition: placed four times, one constraint set for every position
+kind = "block"
+kit = "asap7"
+cells = 124000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+
+[power]
+macro_mw.fakeram7_128x64 = 1.8
+
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 0.952
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
