@@ -1,0 +1,223 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and
+the plan alone, working concrete cases through it, and recomputing its
+budgets. A second round of cases came later from another reading of the
+same two documents. Each row gives the failing case, its severity, the fix
+now in the specification, and the test or run that covers it. Bench runs
+are named by their plusargs (``test=NAME``) in the slice testbench.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Squared-distance branch metrics (smaller is better) paired with
+       LLRs taken from the largest ``alpha+beta``. A noiseless window gave
+       LLRs of 0 or of the wrong sign on every symbol, and a model written
+       from the same text agreed with the RTL.
+     - high
+     - Min-cost recursions. The LLR is the least ``alpha+beta`` over the
+       bit-1 states minus the least over the bit-0 states, so a positive
+       LLR favours 0. Branch metrics saturate at 127, so 10-bit modulo
+       metrics resolve every comparison.
+     - ``test=sign``: noiseless windows built from transmitted bits, LLR
+       signs checked against those bits without the model.
+   * - O2
+     - The previous decision of a window's first sample belongs to
+       another slice's window, so its statistic is scored in the wrong
+       context (one in five statistics when ``D`` is a multiple of 4).
+     - medium
+     - The tap never takes a window's first sample.
+     - ``test=adapt``: strong inter-symbol interference, tables derived
+       by the slice compared with the model's over the registers.
+   * - O3
+     - Back-to-back statistics on one context lose updates on a single
+       read-modify-write port.
+     - low
+     - ``D`` is at least 4, the add is in the read-data cycle, and the
+       sweep and accumulation never share a cycle.
+     - ``test=stats``: ``D`` = 4 with a constant context, sum and count
+       read back over the registers.
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A two-stage synchronizer on HRESETn kept the slave in reset two
+       cycles after the master, so a write in the first cycle after reset
+       was lost.
+     - high
+     - HRESETn, released on a fabric clock edge, is the fabric domain's
+       synchronous reset directly. The core reset keeps its synchronizer,
+       and ``smp_ready_o`` stays low and ``win_sync_i`` is ignored until
+       every core stage is out of reset.
+     - ``test=fabric_reset`` and ``test=core_reset``: an AHB write and
+       read, and a sample beat, in the first cycle after each reset ends.
+   * - L2
+     - With each reset confined to its domain, a write to core state
+       during a core reset stalled the bus, and a fabric reset could tear
+       a setting or replay a handshake.
+     - high
+     - Each domain's reset state is synchronized into the other.
+       Core-domain accesses get ERROR while the core is in reset. Settings
+       live in core registers written only by a completed handshake, and
+       either reset clears both ends of it.
+     - ``test=core_reset``, ``test=fabric_reset``, ``test=both_resets``:
+       each reset alone in mid-traffic at its minimum length, and a core
+       reset started in each cycle of a register transfer.
+   * - L3
+     - The forward recursion could not wait for a late sample, and a sync
+       that sent the next window to engine 0 stalled the input for up to
+       80 cycles.
+     - medium
+     - The forward unit advances only when its next sample is buffered.
+       After a sync the next window goes to the engine whose partial
+       window was dropped.
+     - ``test=gaps`` and ``test=sync``, with the throughput after a sync.
+   * - L4
+     - The statistics memory was never cleared, so the first tables came
+       from arbitrary words (X in four-state simulation).
+     - medium
+     - Every word is cleared after a core reset, and read and cleared at
+       each epoch end. Statistics are dropped and counted until the
+       commit lands.
+     - The four-state reset simulation, and ``test=adapt`` from a random
+       start state through two epochs.
+   * - L5
+     - Registers behind a gate whose enable resets to 0 got no edge during
+       a synchronous reset and stayed X.
+     - medium
+     - The partition's reset is ORed into every gate's enable, and the
+       minimum reset length counts it.
+     - The four-state simulation in which no control output is unknown
+       after reset.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Engines confined to pockets between their SRAMs and the center
+       line: about 4,800 um2 for some 42,000 cells, over 100% local
+       utilization, while the south third sat at 35%.
+     - high
+     - Each engine takes a quadrant of the region above a 30 um south
+       band, which holds the front end and the window buffers.
+     - The first placement's density picture and the floorplan check's
+       utilization figure.
+   * - B2
+     - Adaptation bus budgets set for lane 3 cover setup only. Lane 0 is
+       about 125 ps nearer at FF, and adapt's shorter insertion delay
+       clocks its registers early.
+     - medium
+     - Maximum budgets from lane 3, minimum budgets from lane 0, and the
+       top's tree balances arrival at the registers of every partition.
+     - Flat timing at FF in every lane position and the per-instance,
+       per-port budget report (first full pass).
+   * - B3
+     - With one feed point per bump at a 50 um pitch, the top grid of this
+       kit dropped 2.7% at 1.6 W/mm2, above the top's 2.0%, and M6 bands
+       remove partition straps.
+     - medium
+     - The 2.0% and 1.0% split is kept, with a 40 um bump array per rail,
+       feed points spread over each pad, and bands of at most 20 um
+       between partition M6 straps.
+     - Static IR drop of sign-off at each level with the bump map as power
+       sources (first full pass).
+   * - B4
+     - M7 is vertical in the technology LEF, so the east-west buses have
+       only the M6 bands over a partition.
+     - low
+     - The bands are sized on M6 alone.
+     - The top's global-route congestion map.
+   * - B5
+     - Four 256x64 in one column take 168 um and would set every
+       partition's height.
+     - low
+     - A two-by-two block, with the width of adapt set for 62%.
+     - The floorplan check.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An unscaled squared distance saturated at 127 scores every
+       transition of a sample 12 or more away from every level alike. With
+       levels 60 apart, a sample at 45 sent at 30 adds nothing, and so do
+       37 of the 60 codes between adjacent levels.
+     - high
+     - The distance is divided by 4 with rounding before it is squared,
+       so the metric saturates at a distance of 46, beyond half the level
+       spacing of 64. The limit of 127 and the 10-bit metrics stay.
+     - ``test=sign`` with moderate noise: LLR signs against the
+       transmitted bits, and LLR magnitudes away from 0.
+   * - R2
+     - The plan never said which bits a state stands for. A binary map
+       reports 10 for level 2, where a Gray-coded link sends 11, so half
+       of all symbols carry a confident wrong LSB.
+     - high
+     - Levels 0 to 3 carry the Gray bits 00, 01, 11 and 10, and the LLR
+       minima use them. The bench starts from transmitted bits.
+     - ``test=sign``.
+   * - R3
+     - ``win_sync_i`` was not tied to a beat, so the equalizer and the
+       dispatcher could disagree by one beat and shift every later
+       window.
+     - medium
+     - The beat that transfers with the pulse is beat 0; with no transfer
+       in that cycle, the next beat that transfers is.
+     - ``test=sync``: pulses at beats 0 and 19, mid-window and in a gap.
+   * - R4
+     - After a sync the FEC cannot tell which window begins the new
+       alignment, or that a window was dropped.
+     - medium
+     - Each window carries a restart mark (first window after a reset or
+       a sync), output as ``llr_restart_o`` with ``llr_first_o``.
+     - ``test=sync`` checks the mark on every window.
+   * - R5
+     - A core reset of two cycles falls between fabric edges, the fabric
+       never sees it, and a write in the second phase of a toggle
+       handshake completes OKAY although the core dropped it.
+     - high
+     - Minimum lengths for both resets that cover the synchronizer into
+       the other domain, the clearing there and the return of the cleared
+       handshake (32 ns for ``rst_core_ni``, 8 fabric cycles for
+       ``rst_fabric_ni``).
+     - ``test=core_reset``: a reset of the minimum length started in each
+       cycle of a register transfer.
