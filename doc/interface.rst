@@ -494,10 +494,16 @@ register.
    * - ``smp_drop_i``
      - in
      - Drop the partial window on engine ``smp_engine_i``. A beat in the
-       same cycle is beat 0 of the next window on that engine.
+       same cycle is beat 0 of the next window on that engine. After a
+       drop, beat 0 of the next window on that engine may come in the
+       same cycle or in any later one, whatever ``eng_free_o`` shows.
    * - ``eng_free_o[ENGINES-1:0]``
      - out
-     - Engine ``e`` can take a new window from the next cycle on.
+     - Engine ``e`` can take a new window from the next cycle on. The
+       top shows beat 0 at the lane's pins two cycles after it sees the
+       bit at 1, so with uninterrupted input the bit must be 1 again no
+       later than 77 cycles after the lane's pin register took beat 0 of
+       the engine's previous window.
    * - ``xt_west_o[23:0]``, ``xt_east_o[23:0]``
      - out
      - Soft estimates of the four samples of a beat (6 bits each, sample
