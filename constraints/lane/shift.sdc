@@ -1,0 +1,41 @@
+# Lane partition, scan shift mode
+
+# Scan clock
+create_clock -name clk_core -period 5000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# Test controls
+# Hold scan_en_i high, as the tester does while shifting, so that every flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en_i]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports {eng_free_o* xt_west_o* xt_east_o* st_* tbl_busy_o scan_out_o*}]
+set_load 10 [get_ports llr_*]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has a typical view only, so its cell delays get twice the OCV derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_128x64]
+# Late side of the same typical-view margin.
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+
+# Scan chains
+set_input_delay {*}$core -max 3750 [get_ports scan_in_i*]
+set_input_delay {*}$core -min 0 [get_ports scan_in_i*]
+set_output_delay {*}$core -max 3750 [get_ports scan_out_o*]
+set_output_delay {*}$core -min 0 [get_ports scan_out_o*]
+
+# Functional inputs
+set_input_delay {*}$core -max 3750 [get_ports {rst_core_ni smp_* xt_west_i* xt_east_i* tbl_valid_i tbl_addr_i* tbl_data_i* tbl_commit_i cfg_*}]
+set_input_delay {*}$core -min 0 [get_ports {rst_core_ni smp_* xt_west_i* xt_east_i* tbl_valid_i tbl_addr_i* tbl_data_i* tbl_commit_i cfg_*}]
+
+# Functional outputs
+set_output_delay {*}$core -max 3750 [get_ports {eng_free_o* xt_west_o* xt_east_o* llr_* st_* tbl_busy_o}]
+set_output_delay {*}$core -min 0 [get_ports {eng_free_o* xt_west_o* xt_east_o* llr_* st_* tbl_busy_o}]

@@ -1,0 +1,225 @@
+Port budgets
+============
+
+The slice is timed in three levels: the lane partition (placed four times),
+the adaptation partition and the top. Every partition port is registered
+next to its pin, so a path between two levels has one register and its wire
+at each end and the top's channel or band wire in the middle. The input and
+output delays of the constraints (``constraints/<level>/func.sdc`` and
+``shift.sdc``) follow from that split, in the functional mode (core clock,
+952 ps) and in scan shift (5 ns). Times are in ps, at the slow corner
+(SS, 0.63 V, 100 C) for setup and at the fast corner for hold, with the 5%
+OCV derate applied.
+
+Cell figures
+------------
+
+These figures were read from the kit's Liberty with the constraints' driver
+and loads, and are the basis of every share below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - clock to output of a scan flop (``SDFHx1``)
+     - 77
+     - 31
+   * - pin buffer (``BUFx4``) into 4 fF
+     - 56
+     - 22
+   * - setup of a flop
+     - 30
+     -
+   * - hold of a flop
+     -
+     - 5 to 8
+   * - clock uncertainty
+     - 30 (setup)
+     - 8 (hold)
+
+The top's wires over a partition run on M6 in the reserved bands, with
+repeaters in the channels, about 97 um apart (one lane and one channel).
+With the kit's M6 figures (11.9 ohm/um, 0.176 fF/um) a 100 um segment
+costs about 10 ps of wire and 70 ps of repeater at the slow corner, so the
+estimate below is 80 ps per 100 um.
+
+Partition ports
+---------------
+
+A port's inside share is one register and its wire to the pin, about a
+quarter of the period: 238 ps. It holds the setup uncertainty, which is
+counted once on a path. The outside share, the rest of the period, is the
+register and pin buffer at the far end plus the top's wire.
+
+.. list-table:: Inside share (functional mode)
+   :header-rows: 1
+
+   * - direction
+     - contents
+     - sum
+     - share
+   * - output
+     - uncertainty 30, clock to output 77, pin buffer 56
+     - 163
+     - 238
+   * - input
+     - uncertainty 30, pin buffer 56, setup 30
+     - 116
+     - 238
+
+Maximum (setup) budgets are set for the farthest position of each port
+group, which for the statistic and table buses is lane 3, about 390 um from
+the adaptation partition. Minimum (hold) budgets are set for the nearest
+position, lane 0 beside the adaptation partition, or a neighbor lane across
+one channel. There the outside path is the far register's clock to output
+at the fast corner (31 ps) and about 1 ps of channel wire, less the skew
+that the top's tree may leave between the two registers (30 ps), which
+gives about 2 ps. The minimum budget is therefore 0 ps on inputs and on
+outputs: an input must meet hold with its own pin buffer and wire, and an
+output must not change before its register's clock to output, which is
+well above the 8 ps of hold uncertainty.
+
+.. list-table:: Lane and adaptation ports, functional mode
+   :header-rows: 1
+   :widths: 18 10 26 12 10 10 14
+
+   * - group
+     - ports
+     - outside path, farthest position
+     - estimate
+     - max
+     - min
+     - margin
+   * - beat input (lane)
+     - ``smp_*``
+     - dispatcher register between lanes 1 and 2, 150 um
+     - 253
+     - 714
+     - 0
+     - 461
+   * - engine status (lane)
+     - ``eng_free_o``
+     - 150 um to the dispatcher, ready logic, setup
+     - 250
+     - 714
+     - 0
+     - 464
+   * - exchange (lane)
+     - ``xt_*``
+     - neighbor's register, one channel
+     - 135
+     - 714
+     - 0
+     - 579
+   * - LLRs (lane)
+     - ``llr_*``
+     - merge register in the north strip, 20 um
+     - 76
+     - 714
+     - 0
+     - 638
+   * - statistics, table bus
+     - ``st_*``, ``tbl_*``
+     - lane 3 to the adaptation partition, 390 um
+     - 453
+     - 714
+     - 0
+     - 261
+   * - settings, reset, scan
+     - ``cfg_*``, ``rst_core_ni``, ``scan_*``
+     - top register in the west column to lane 3, 400 um
+     - 453
+     - 714
+     - 0
+     - 261
+   * - register bus (adapt)
+     - ``reg_*``, ``stat_ready_o``, ``adapt_busy_o``
+     - top register in the west column, one channel
+     - 135
+     - 714
+     - 0
+     - 579
+
+The same set serves all four lanes, since each group's maximum is taken at
+its farthest position and its minimum at its nearest. Lanes 0 and 3 see
+constants on their outer exchange inputs, which only relaxes them.
+
+In scan shift the same split applies to the 5 ns scan clock: 3750 ps
+outside and 0 ps minimum on every partition port. The signoff
+configurations state these budgets as 75% of the period outside, so that
+one entry serves both modes.
+
+Slice ports
+-----------
+
+The slice's own budgets are the specification's (section *Timing budgets*
+and the locked limits), counted from the mean clock arrival at the
+registers behind the ports. The remaining ports are set here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - max in
+     - max out
+     - min
+     - reason
+   * - ``smp_*``
+     - core
+     - 380
+     - 380
+     - 0
+     - the equalizer abuts
+   * - ``win_sync_i``
+     - core
+     - 475
+     -
+     - 0
+     - specification
+   * - ``llr_*``
+     - core
+     -
+     - 430
+     - 0
+     - the FEC sits across a channel
+   * - ``ahb_*``, ``rst_fabric_ni``
+     - fabric
+     - 1250
+     - 1250
+     - 0
+     - HRESETn is released on a fabric edge, so it is timed like the bus
+   * - ``scan_in_i``, ``scan_out_o``
+     - core, fabric (chain 39)
+     - 25%
+     - 25%
+     - 0
+     - functional mode, where the chains carry no data
+   * - every port
+     - scan clock
+     - 2000
+     - 2000
+     - 0
+     - scan shift, two fifths of the scan period for the tester
+
+``rst_core_ni`` is asynchronous and has no input delay. It is bounded to
+476 ps (half a core period) from the pin to the reset synchronizer, with no
+hold check. The paths between the core and fabric clocks are bounded to one
+core period, 952 ps, with no hold check: the held access and read data then
+settle before the synchronized toggle that qualifies them.
+
+Drivers and loads
+-----------------
+
+Every input is driven by ``BUFx4_ASAP7_75t_R``. Outputs are loaded with
+4 fF, and the LLR outputs with 10 fF, at every level.
+
+Rebudget
+--------
+
+The budgets above are the first set. They are revised once, after the
+first flat timing run with extracted parasitics across the levels, and then
+frozen. The revision is recorded here with the per-port figures that caused
+it.
