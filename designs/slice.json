@@ -1,0 +1,109 @@
+{
+  "top": "mlsd_slice",
+  "files": [
+    "rtl/mlsd_pkg.sv",
+    "rtl/mlsd_reg_pkg.sv",
+    "rtl/mlsd_acs.sv",
+    "rtl/mlsd_adapt.sv",
+    "rtl/mlsd_adapt_control.sv",
+    "rtl/mlsd_adapt_divider.sv",
+    "rtl/mlsd_adapt_regs.sv",
+    "rtl/mlsd_adapt_stats.sv",
+    "rtl/mlsd_adapt_tables.sv",
+    "rtl/mlsd_adapt_update.sv",
+    "rtl/mlsd_adapt_writeout.sv",
+    "rtl/mlsd_ahb.sv",
+    "rtl/mlsd_backward.sv",
+    "rtl/mlsd_branch_metric.sv",
+    "rtl/mlsd_canceller.sv",
+    "rtl/mlsd_clock_gate.sv",
+    "rtl/mlsd_dispatch.sv",
+    "rtl/mlsd_engine.sv",
+    "rtl/mlsd_forward.sv",
+    "rtl/mlsd_lane.sv",
+    "rtl/mlsd_lane_front.sv",
+    "rtl/mlsd_llr_merge.sv",
+    "rtl/mlsd_llr_unit.sv",
+    "rtl/mlsd_reg.sv",
+    "rtl/mlsd_reset.sv",
+    "rtl/mlsd_slice.sv",
+    "rtl/mlsd_sram_128x64.sv",
+    "rtl/mlsd_sram_256x64.sv",
+    "rtl/mlsd_stat_tap.sv",
+    "rtl/mlsd_sync.sv",
+    "rtl/mlsd_table_banks.sv",
+    "rtl/mlsd_window_buffer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_core_ni",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_ni",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "mlsd_slice_tb",
+    "files": [
+      "model/mlsd_model_pkg.sv",
+      "tb/mlsd_window_record.sv",
+      "tb/mlsd_slice_checker.sv",
+      "tb/mlsd_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=signs",
+      "+test=gaps +seed=2",
+      "+test=sync +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=fabric_reset +seed=5",
+      "+test=both_resets +seed=6",
+      "+test=registers +seed=7",
+      "+test=statistics +seed=8",
+      "+test=adaptation +seed=9",
+      "+test=edge_lanes +seed=10"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mlsd_model_pkg.sv",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x64",
+    "mlsd_lane",
+    "mlsd_adapt"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice/setup.tcl",
+    "sdc": [
+      "constraints/slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

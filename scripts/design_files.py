@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Design file lists"""
+
+import json
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+LEVELS = {"lane": "mlsd_lane", "adapt": "mlsd_adapt", "slice": "mlsd_slice"}
+MODEL = "model/mlsd_model_pkg.sv"
+
+
+def code_of(path):
+    text = path.read_text(errors="replace")
+    return re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+
+
+def packages_first(paths, first):
+    def key(path):
+        return (path.name != first, "package" not in declared[path], path.name)
+    return sorted(paths, key=key)
+
+
+# Find the modules and packages of every source
+sources = sorted((ROOT / "rtl").glob("*.sv"))
+code = {path: code_of(path) for path in sources}
+declared = {path: " ".join(re.findall(r"\b(module|package)\s+\w+", code[path])) for path in sources}
+owner = {name: path for path in sources for name in re.findall(r"\b(?:module|package)\s+(\w+)", code[path])}
+
+# Follow the instances down from a top
+def below(top):
+    found, waiting = set(), [owner[top]]
+    while waiting:
+        path = waiting.pop()
+        if path in found:
+            continue
+        found.add(path)
+        words = set(re.findall(r"\w+", code[path]))
+        waiting += [owner[name] for name in words & owner.keys() if owner[name] not in found]
+    return found
+
+
+# Write each level's lists
+# Declaration order: the window record, the checker class, then the bench module
+bench_files = [ROOT / "tb" / name for name in ("mlsd_window_record.sv", "mlsd_slice_checker.sv", "mlsd_slice_tb.sv")]
+for level, top in LEVELS.items():
+    if top not in owner:
+        sys.exit(f"design_files: no source defines {top}")
+    design_path = ROOT / "designs" / f"{level}.json"
+    design = json.loads(design_path.read_text())
+    own = packages_first(below(top), "mlsd_pkg.sv")
+    rest = packages_first(set(sources) - set(own), "mlsd_pkg.sv")
+    design["files"] = [str(path.relative_to(ROOT)) for path in own]
+    design["bench"]["files"] = [str(path.relative_to(ROOT)) for path in rest] + [MODEL] + [
+        str(path.relative_to(ROOT)) for path in bench_files]
+    design_path.write_text(json.dumps(design, indent=2) + "\n")
+    print(f"design_files: {level}: {len(own)} design files, {len(rest)} more for the bench, {len(bench_files)} bench files")

@@ -1,0 +1,37 @@
+# Adaptation partition
+include = "signoff/adapt.limits.toml"
+design = "designs/adapt.json"
+
+[files]
+synth = "build/adapt/synth.v"
+def = "build/adapt/final.def"
+gds = "build/adapt/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/adapt/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/adapt/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[sim]
+models = ["sim/ICGx1_ASAP7_75t_R.sv"]
+
+# Partition budgets: one register and its wire inside, 75% of the period outside
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en_i = 0 }
+ports = ["scan_in_i*", "scan_out_o*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and the RTL ties the scan outputs low"

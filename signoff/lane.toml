@@ -1,0 +1,42 @@
+# Lane partition
+include = "signoff/lane.limits.toml"
+design = "designs/lane.json"
+
+[files]
+synth = "build/lane/synth.v"
+def = "build/lane/final.def"
+gds = "build/lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[sim]
+models = ["sim/ICGx1_ASAP7_75t_R.sv"]
+
+# Drivers and loads at the pins
+[[timing.port]]
+name = ["llr_*"]
+load_ff = 10
+
+# Partition budgets: one register and its wire inside, 75% of the period outside
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en_i = 0 }
+ports = ["scan_in_i*", "scan_out_o*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and the RTL ties the scan outputs low"
