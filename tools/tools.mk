@@ -1,0 +1,28 @@
+# Tool commands and options
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Synthesis
+SYNTH         = gatesyn
+SYNTH_SCRIPT  = tools/synth.tcl
+SYNTH_THREADS = 8
+SYNTH_EFFORT  = medium
+SYNTH_VT      = LVT RVT SLVT
+SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route, one session per stage
+PNR         = laypnr
+PNR_THREADS = 8
+PNR_RUN     = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+PNR_HOOK    = tools/pnr.tcl
+
+# Pictures and hand-off reads of DEF
+OPENROAD     = openroad
+OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
+
+# Simulation and equivalence
+SIM   = poppy
+EQUIV = eqcheck
+
+TOOL_FILES = tools/tools.mk $(SYNTH_SCRIPT) $(PNR_HOOK)
