@@ -1,0 +1,130 @@
+# Primrose-MLSD implementation
+
+include tools/tools.mk
+
+BUILD  := build
+LEVELS := lane adapt slice
+STAGES := floorplan grid scan place clock
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE all clean $(foreach l,$(LEVELS),$(l)-synth $(addprefix $(l)-,$(STAGES)) $(l)-abstract $(l)-picture)
+
+all: slice-clock lane-picture adapt-picture slice-picture
+
+clean:
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l) $(BUILD)/$(l)_place.png)
+
+# Levels
+lane_TOP         := mlsd_lane
+lane_MACROS      := fakeram7_128x64
+lane_BLACKBOXES  :=
+adapt_TOP        := mlsd_adapt
+adapt_MACROS     := fakeram_256x64
+adapt_BLACKBOXES :=
+slice_TOP        := mlsd_slice
+slice_MACROS     :=
+slice_BLACKBOXES := mlsd_lane mlsd_adapt
+PARTITIONS       := lane adapt
+
+# Sources and constraints of each level
+$(foreach l,$(LEVELS),$(eval $(l)_FILES ?= flow/$(l)/rtl.f))
+$(foreach l,$(LEVELS),$(eval $(l)_SDC ?= constraints/$(l)/func.sdc))
+rtl_files = $(shell grep -v -e '^\s*\#' -e '^\s*$$' $($(1)_FILES))
+
+# Scripts read by each stage
+COMMON_SCRIPTS   := flow/common/procs.tcl flow/common/plan.tcl
+floorplan_SCRIPTS = flow/common/floorplan.tcl flow/$(1)/floorplan.tcl
+grid_SCRIPTS      = flow/common/grid.tcl $(if $(filter slice,$(1)),flow/slice/grid.tcl,flow/common/partition_grid.tcl)
+scan_SCRIPTS      = flow/common/scan.tcl scripts/scan.tcl
+place_SCRIPTS     = flow/common/place.tcl flow/common/bands.tcl scripts/scan.tcl
+clock_SCRIPTS     = flow/common/clock.tcl flow/common/bands.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl
+floorplan_FROM   := synth.v
+grid_FROM        := floorplan.odb
+scan_FROM        := grid.odb
+place_FROM       := scan.odb
+clock_FROM       := place.odb
+
+# The top reads each partition's abstract and timing views
+VIEW_CORNERS := SS TT FF
+slice_floorplan_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(p)/$(p)_$(c).lib))
+slice_place_VIEWS     := $(slice_floorplan_VIEWS)
+slice_clock_VIEWS     := $(slice_floorplan_VIEWS)
+
+# Synthesis of a level
+define synth_rules
+$(BUILD)/$(1)/synth.stamp: FORCE
+	@scripts/stamp $$@ $(TOOL_FILES) $($(1)_FILES) $$(call rtl_files,$(1)) $($(1)_SDC) -- \
+	  $($(1)_TOP) "$(SYNTH_VT)" "$($(1)_MACROS)" "$($(1)_BLACKBOXES)" $(SYNTH_EFFORT)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "synth $(1): $($(1)_TOP) from $($(1)_FILES)"
+	@start=$$$$(date +%s); \
+	SYNTH_TOP=$($(1)_TOP) SYNTH_FILE_LIST=$($(1)_FILES) SYNTH_SDC=$($(1)_SDC) \
+	  SYNTH_NETLIST=$$@ SYNTH_REPORTS=$(BUILD)/$(1)/reports/synth \
+	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_VT="$(SYNTH_VT)" \
+	  SYNTH_MACROS="$($(1)_MACROS)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(SYNTH_RUN) > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }; \
+	grep -E '^synth:' $(BUILD)/$(1)/logs/synth.log | sed 's/^synth:/synth $(1):/'; \
+	echo "synth $(1): done in $$$$(( $$$$(date +%s) - start )) s"
+
+$(1)-synth: $(BUILD)/$(1)/synth.v
+endef
+
+# One place-and-route stage of a level
+define stage_rules
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$($(2)_FROM) $($(1)_$(2)_VIEWS) FORCE
+	@scripts/stamp $$@ $(TOOL_FILES) $(COMMON_SCRIPTS) flow/$(1)/setup.tcl $(call $(2)_SCRIPTS,$(1)) \
+	  $($(1)_SDC) $(BUILD)/$(1)/$($(2)_FROM) $($(1)_$(2)_VIEWS)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(2) $(1): from $($(2)_FROM)"
+	@start=$$$$(date +%s); \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PNR_HOOK=$(PNR_HOOK) $(PNR_RUN) flow/common/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	grep -E '^(flow|scan):' $(BUILD)/$(1)/logs/$(2).log | sed 's/^/$(2) $(1): /'; \
+	echo "$(2) $(1): done in $$$$(( $$$$(date +%s) - start )) s"
+
+$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+endef
+
+# Abstract and timing views of a placed partition, one session per corner, from the database with its
+# clock tree so that the top sees the partition's insertion delay and the clock pin of its root buffer
+VIEW_STAGE ?= clock
+
+define abstract_rules
+$(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/$(VIEW_STAGE).odb FORCE
+	@scripts/stamp $$@ $(TOOL_FILES) $(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/abstract.tcl \
+	  $($(1)_SDC) $(BUILD)/$(1)/$(VIEW_STAGE).odb
+
+$(BUILD)/$(1)/$(1).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib) &: $(BUILD)/$(1)/abstract.stamp
+	@grep -v -e '^\s*set_driving_cell' $($(1)_SDC) > $(BUILD)/$(1)/abstract.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "abstract $(1): $$$$corner view from $(VIEW_STAGE).odb"; \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(BUILD)/$(1)/abstract.sdc PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$$$corner \
+	  VIEW_STAGE=$(VIEW_STAGE) PNR_HOOK=$(PNR_HOOK) \
+	    $(PNR_RUN) flow/common/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$$$$corner.log 2>&1 \
+	    || { tail -40 $(BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
+	done
+
+$(1)-abstract: $(BUILD)/$(1)/$(1).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib)
+endef
+
+# Layout picture of a placed level
+define picture_rules
+$(BUILD)/$(1)_place.png: $(BUILD)/$(1)/place.odb scripts/picture.tcl
+	@echo "picture $(1): $$@"
+	@LEVEL=$(1) DEF=$(BUILD)/$(1)/place.def IMAGE=$$@ IMAGE_WIDTH=$(if $(filter slice,$(1)),1400,700) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LEFS="$(foreach m,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(if $(filter slice,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef))" \
+	  $(OPENROAD_RUN) scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+
+$(1)-picture: $(BUILD)/$(1)_place.png
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call synth_rules,$(l))))
+$(foreach l,$(LEVELS),$(foreach s,$(STAGES),$(eval $(call stage_rules,$(l),$(s)))))
+$(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
+$(foreach l,$(LEVELS),$(eval $(call picture_rules,$(l))))
+
+FORCE:

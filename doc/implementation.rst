@@ -1,0 +1,541 @@
+Implementation
+==============
+
+The slice is built in three levels. The lane partition (``mlsd_lane``) is
+hardened once and placed four times, the adaptation partition
+(``mlsd_adapt``) once, and the top (``mlsd_slice``) takes both as blocks,
+through an abstract and a timing view written from their placed databases.
+Each level goes through the same stages: synthesis, floorplan, power grid,
+scan swap, placement and clock tree. The sizes below are derived from the first
+full-size synthesis of every level at 62% utilization, where utilization
+is the standard-cell area over the core less the macros and their halos.
+
+Running the flow
+----------------
+
+The Makefile drives every stage, and each stage restarts from the database
+that the previous one saved under ``build/<level>/``. A stage is redone
+when the content of one of its inputs changes (sources, constraints,
+scripts, the previous database, tool settings), not when a file is only
+touched: each stage keeps a hash of its inputs in ``<stage>.stamp``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result in ``build/<level>/``
+   * - ``make <level>-synth``
+     - ``synth.v``, ``reports/synth/``
+   * - ``make <level>-floorplan``
+     - ``floorplan.odb`` and ``.def``: die, rows, SRAMs, pins, taps
+   * - ``make <level>-grid``
+     - ``grid.odb``: power grid
+   * - ``make <level>-scan``
+     - ``scan.odb``: scan flops, chains stitched by name
+   * - ``make <level>-place``
+     - ``place.odb`` and ``place.def``, ``reports/place.*``
+   * - ``make <level>-clock``
+     - ``clock.odb`` and ``clock.def``: clock tree, setup and hold repair
+   * - ``make lane-abstract``, ``make adapt-abstract``
+     - ``<level>.lef`` and ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - ``make <level>-picture``
+     - ``build/<level>_place.png``
+   * - ``make``
+     - all of the above for every level
+   * - ``make clean``
+     - removes the levels' build folders
+
+``<level>`` is ``lane``, ``adapt`` or ``slice``; the slice floorplan first
+builds the partitions' views. The views are written from each partition's
+database after its clock tree, one corner per session and from its
+constraints without the driving cell, so that the top sees the partition's
+insertion delay and the input of its root buffer; ``VIEW_STAGE=place``
+writes them from the placement instead. Each level reads its sources from
+``flow/<level>/rtl.f`` and its constraints from
+``constraints/<level>/func.sdc``; you can point a run elsewhere with
+``make lane-place lane_SDC=... lane_FILES=...``. Every stage prints its
+summary lines and its run time; the full log is in ``build/<level>/logs/``.
+From a clean build, all three levels take under two minutes on 8 threads.
+Each stage leaves in ``build/<level>/reports/`` a summary of cells,
+threshold mix and utilization (``<stage>.summary``), its worst slacks
+(``<stage>.timing``) and its worst paths (``<stage>.paths``, and
+``clock.hold_paths``).
+
+The flow library lives in ``flow/``: ``flow/common/`` holds the stage
+scripts, common procedures (``procs.tcl``) and the slice-wide plan
+(``plan.tcl``), and each level has its settings (``setup.tcl``), its
+floorplan (``floorplan.tcl``), its clock tree (``clock.tcl``) and its repair
+behind the tree (``eco.tcl``). ``scripts/scan.tcl`` swaps and stitches the
+scan flops.
+
+First synthesis
+---------------
+
+.. list-table:: Cell counts, slow corner, all three threshold flavors
+   :header-rows: 1
+
+   * - level
+     - cells
+     - registers
+     - clock gates
+     - cell area (um2)
+     - after scan swap (um2)
+     - SLVT
+   * - lane
+     - 32,192
+     - 7,002
+     - 150
+     - 4,764
+     - 5,274
+     - 10.1%
+   * - adapt
+     - 16,583
+     - 3,054
+     - 12
+     - 2,330
+     - 2,552
+     - 6.9%
+   * - slice top
+     - 2,369
+     - 664
+     - 20
+     - 334
+     - 382
+     - 1.2%
+
+The counts are without macros, from ``make <level>-synth`` on the first
+lint-clean RTL of each level. Areas are the cells' LEF outlines, as they
+take up rows. The scan swap adds 0.073 um2 per register. The lane came out
+at about half of the early estimate of 62,000 cells, so the die is smaller
+than the first sketch of 500 x 200 um. Later RTL of the lane gives 32,645
+cells and 7,038 registers, 5,335 um2 after the swap, which fills its rows
+to 62.9%.
+
+Partition sizes
+---------------
+
+Lane and adapt share one height, so that the M6 bands line up and the
+exchange wires and buses cross the channels straight. The height follows
+from the 5:2 outline of the slice. With ``x`` the core height in um, the
+lane core needs ``5,274 / 0.62 = 8,507`` um2 of rows plus 3,534 um2 of
+SRAMs and halos, and adapt ``2,552 / 0.62 = 4,117`` plus 3,220. Then
+
+    die width = 21.6 + 5 x 1.08 + 4 x 8.64 + 2.0 + 55,501 / x
+
+    die height = x + 1.08 + 12.96 + 13.5
+
+and a width of 2.5 times the height gives ``x = 147.94`` um. The partition
+die height is rounded to 552 rows, 149.04 um, with a core margin of
+0.54 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - rows (um2)
+     - cell area at floorplan (um2)
+     - utilization
+   * - lane
+     - 82.512 x 149.04
+     - 81.432 x 147.96
+     - 8,487
+     - 5,274
+     - 62.1%
+   * - adapt
+     - 50.544 x 149.04
+     - 49.464 x 147.96
+     - 4,091
+     - 2,552
+     - 62.4%
+
+Partition widths are multiples of 0.432 um, the placement grid of the top
+(next section). If a level's cell area moves by more than a few percent,
+rederive its width from this table before the outline is frozen.
+
+Slice outline
+-------------
+
+The die is 438.75 x 175.5 um, exactly 5:2. From west to east it holds the
+register column (21.6 um wide: AHB-Lite slave, registers, synchronizers),
+``u_adapt``, and ``u_lane0`` to ``u_lane3``, all in orientation R0, with
+channels of 8.64 um between the partitions and 2.0 um east of lane 3. The
+south strip (12.96 um) holds the sample input registers and the
+dispatcher, and the north strip (13.5 um) the LLR merge registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - x (um)
+     - y (um)
+   * - ``u_adapt``
+     - 21.600
+     - 12.960
+   * - ``u_lane0``
+     - 80.784
+     - 12.960
+   * - ``u_lane1``
+     - 171.936
+     - 12.960
+   * - ``u_lane2``
+     - 263.088
+     - 12.960
+   * - ``u_lane3``
+     - 354.240
+     - 12.960
+
+Partition origins lie on a grid of 0.432 um in x (sites of 0.054 um and M5
+tracks of 0.048 um) and 2.16 um in y (rows of 0.27 um and M4 tracks of
+0.048 um), so the partitions' rows and pins sit on the top's grid. A
+channel of 8.64 um leaves rows of 7.56 um for repeaters beside the halos,
+and room for the 48 straight exchange wires and the drops from the bands.
+The floorplan script derives the register column from the die and checks
+the strips and the grid.
+
+M6 bands
+--------
+
+Partitions route M1 to M6, and M6 is the only east-west layer over them
+that the top can use. Each partition keeps three horizontal M6 bands free,
+of 16.64 um each (260 tracks of 0.064 um), 780 of its 2,328 M6 tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - bottom (um)
+     - top (um)
+   * - 1
+     - 24.784
+     - 41.424
+   * - 2
+     - 81.232
+     - 97.872
+   * - 3
+     - 122.064
+     - 138.704
+
+The coordinates are in the partition, from its lower edge, on M6 tracks.
+Band 1 lies below the lane's SRAM columns and band 2 between its two SRAM
+pairs, where the west edge is free, so that the lane's table, setting and
+statistic pins sit inside the bands that carry those buses over the other
+lanes. No partition strap is drawn in a band, the partition's global
+router has no M6 capacity there, and the grid stage stops if any M6 shape
+of the partition falls inside one. At the top the router has no capacity
+over a partition below M6, nor on M6 outside the bands.
+
+SRAM placement
+--------------
+
+The fakeram pins are all on the macro's west edge, on M4.
+
+In the lane, the eight 128x64 SRAMs stand in two columns of four, flush
+with the core's west and east edges. The west column is mirrored (MY) so
+that its pins face east, towards the middle; the east column is R0. Each
+engine's pair is stacked and centered in its quadrant of the area above
+the 30 um south band, which keeps the engine's logic next to its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine
+     - column
+     - orientation
+     - y of the pair (um)
+   * - 0
+     - west
+     - MY
+     - 38.448 to 81.648
+   * - 1
+     - west
+     - MY
+     - 97.440 to 140.640
+   * - 2
+     - east
+     - R0
+     - 38.448 to 81.648
+   * - 3
+     - east
+     - R0
+     - 97.440 to 140.640
+
+In adapt, the four 256x64 SRAMs form a two-by-two block against the north
+edge (y 64.512 to 148.512 um). Lanes 0 and 1 are in the west column (MY)
+and lanes 2 and 3 in the east column (R0), so both columns face the
+accumulators in the 16 um between them. The edges below the block stay
+free for pins.
+
+Every macro has a halo of 2 um, inside which no rows are left.
+
+Pins
+----
+
+Side pins are on M4 and north and south pins on M5, on tracks.
+
+.. list-table:: Lane
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - place
+   * - west, east
+     - ``xt_west_i/o``, ``xt_east_i/o``
+     - from y 3.0 um, every 0.192 um; ``xt_east_o[b]`` at the height of
+       ``xt_west_i[b]`` and ``xt_west_o[b]`` at that of ``xt_east_i[b]``
+   * - west
+     - ``rst_core_ni``, ``scan_en_i``, ``scan_*``
+     - from y 16.0 um, every 0.384 um, below band 1
+   * - west
+     - ``tbl_*``, ``cfg_*``
+     - inside band 1, every 0.384 um, below the SRAM column
+   * - west
+     - ``st_*``
+     - inside band 2, between the two west SRAM pairs
+   * - south
+     - ``clk_core``; ``smp_*``, ``eng_free_o``
+     - clock in the middle, the rest either side every 0.864 um
+   * - north
+     - ``llr_*``
+     - engine by engine, every 0.864 um
+
+.. list-table:: Adapt
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - place
+   * - east
+     - ``st_*``, ``tbl_*``
+     - from y 8.0 um, every 0.384 um, below the SRAMs
+   * - west
+     - ``reg_*``, ``cfg_*``, status, ``rst_core_ni``, ``scan_*``
+     - from y 8.0 um, every 0.384 um
+   * - south
+     - ``clk_core``
+     - middle
+
+.. list-table:: Slice
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - place
+   * - south
+     - ``smp_data_i``
+     - each lane's 32 bits under its lane, every 0.864 um
+   * - south
+     - ``clk_core``, ``smp_valid_i``, ``smp_ready_o``
+     - clock in the middle of the edge; handshake at the channel between
+       lanes 1 and 2
+   * - north
+     - ``llr_data_o``; strobes
+     - each lane's 48 bits above its lane; strobes at the middle channel
+   * - west
+     - ``clk_fabric``, resets, ``win_sync_i``, scan controls, ``ahb_*``,
+       ``scan_in_i``, ``scan_out_o``
+     - from y 4.0 um, every 0.768 um
+
+Power grid
+----------
+
+In the partitions, M1 and M2 rails follow the rows. M5 straps (0.12 um,
+VDD and VSS 0.192 um apart) repeat every 5.4 um over the whole core, the
+SRAMs included, whose M4 supply bars they join; their offset keeps every
+strap clear of an SRAM edge, where it would meet the bars only in part.
+M6 straps (0.288 um) repeat every 5.4 um between the bands and are the
+supply pins.
+
+The top has rails, M5 straps and M6 straps in its own rows (the M6 straps
+also avoid the bands in the channels), M7 straps of 0.544 um every 10.8 um
+over the whole die, which join the partitions' M6 pins, and an M8 and M9
+mesh of 1.6 um straps with each rail every 40 um, under the bump array.
+The vias from M6 to M7 and from M8 to M9 are spread (cut pitches 0.078 and
+0.114 um) to meet the via spacing rules. M9 carries the supply pins.
+Static IR drop has not been analysed yet.
+
+Scan
+----
+
+After the power grid, each ``DFFHQNx1`` to ``x3`` becomes the ``SDFHx1`` to
+``x3`` of the same flavor, with its scan enable on ``scan_en_i``. Both have
+only a QN output, so the chains pass inverted data. The first stage of each
+synchronizer stays a plain flop and off the chains. The chains are first
+stitched by name, and again by place after global placement: each chain
+starts at the flop nearest its ``scan_in_i`` pin and ends at the one
+nearest its ``scan_out_o`` pin. The partitions' chains then run in
+serpentine rows in one column of the die each; the top's run out and back
+in slices round the west edge, since its flops are spread thinly along
+the strips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock
+     - flops per chain
+   * - lane
+     - 8
+     - ``clk_core``
+     - 878 to 880
+   * - adapt
+     - 4
+     - ``clk_core``
+     - 762 to 764
+   * - slice top
+     - 3 and 1
+     - ``clk_core`` and ``clk_fabric``
+     - 191 to 192, and 84
+
+Clock gates are the ones that the RTL instantiates through
+``mlsd_clock_gate``, and every one is kept.
+
+Placement
+---------
+
+Global placement is timing- and routability-driven, at a target density of
+0.70 in the partitions and 0.50 at the top. It is followed by the scan
+restitch, repair of slew, load and fan-out (the scan enable included), a
+setup repair that wins back what the repair buffers cost on long nets,
+detailed placement and a placement improvement pass. Timing is the
+functional mode at the slow corner with ideal clocks, placement
+parasitics, 5% derates and the SRAMs' 10%, as the constraints set them;
+the top reads the partitions' slow views. The figures rest on the SRAMs'
+typical-only model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - worst setup slack (ps)
+     - total negative slack (ps)
+     - cells
+     - utilization
+     - SLVT
+     - run time (s)
+   * - lane
+     - +25.4
+     - 0
+     - 34,308
+     - 64.5%
+     - 6.9%
+     - 16
+   * - adapt
+     - +33.4
+     - 0
+     - 17,430
+     - 64.0%
+     - 7.5%
+     - 10
+   * - slice top
+     - +50.4
+     - 0
+     - 4,300
+     -
+     - 1.3%
+     - 6
+
+The lane's cells spread evenly over the south band and the engines'
+quadrants, as the placement report of regions shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region of the lane
+     - rows (um2)
+     - utilization as placed
+   * - south band, 30 um
+     - 2,443
+     - 65.7%
+   * - engine 0, lower west quadrant
+     - 1,511
+     - 66.2%
+   * - engine 1, upper west quadrant
+     - 1,511
+     - 63.3%
+   * - engine 2, lower east quadrant
+     - 1,511
+     - 63.1%
+   * - engine 3, upper east quadrant
+     - 1,511
+     - 63.5%
+
+In the lane, the worst path is the ACS step of a forward unit, from its
+branch-metric register through the add and the four-way modulo compare
+into its metric register. In adapt it is one step of the divider, from
+its dividend into the partial remainder. At the top it is the 32-bit
+window counter of the registers.
+
+The three placed designs pass the early sign-off run (constraints and
+taps), and a trial global route of each placement showed no overflow at
+adapt and the top, and 8 gcell edges over the adjusted capacity in the
+lane, with free tracks left.
+
+Clock tree
+----------
+
+Each level builds its tree from LVT buffers (``BUFx4`` to ``BUFx12f``)
+with clock wires estimated on M5, at most 24 sinks a leaf and a skew limit
+of 25 ps for the tree itself. The repair behind the tree then reads the
+constraints again, so that port delays count from the mean clock arrival,
+and repairs setup at the slow corner and hold at the slow and fast corners
+with a margin of 15 ps in the partitions (10 ps at the top). The fakeram
+inputs ask for about 50 ps of hold, which takes most of the lane's hold
+buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - latency (ps)
+     - skew of the tree (ps)
+     - registers apart by the timer (ps)
+     - worst setup slack (ps)
+     - worst hold slack (ps)
+     - utilization
+   * - lane
+     - 227 to 243
+     - 15.8
+     - 50.4
+     - +6.4
+     - +15.0
+     - 67.8%
+   * - adapt
+     - 196 to 204
+     - 7.9
+     - 41.3
+     - +27.4
+     - +14.9
+     - 65.8%
+   * - slice top
+     - 144 to 377, partitions' trees included
+     - 16.5
+     - 74.1
+     - +67.3
+     - +10.0
+     -
+
+At the top, the tree reaches the partitions' clock pins about 140 ps
+after the root and the top's own registers about 340 ps after it, level
+with the partitions' registers behind their own trees (about 210 ps in a
+lane at the slow corner), as the plan asks.
+
+The timer's figure includes derates and the skew that the tree builder
+spends on purpose on late paths. Sign-off holds the registers on port paths
+to a window round their mean arrival, so the skew limit is still to be
+tuned against that check once the levels are routed.
+
+These are placement parasitics and ideal routes, so routing will take some
+of the setup slack back.
+
+Still open
+----------
+
+Routing, extraction, the typical corner in repair and static IR drop come
+next, and the shift mode has not been timed in the flow. The top's clock
+tree is built by the tree builder alone; it balances the partitions'
+registers through the insertion delays of their views, which have to be
+written again once the partitions are routed. Top synthesis still takes
+the partitions as black boxes without timing.

@@ -1,0 +1,8 @@
+# Adaptation clock tree
+
+# Build from LVT buffers, and bound the skew, which the builder would otherwise spend on late paths
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  {*}[clock_tree_options 25] \
+  -sink_clustering_size 24

@@ -1,0 +1,42 @@
+# Adaptation partition settings
+
+# Libraries
+set top mlsd_adapt
+set corner SS
+set vt_list {LVT RVT SLVT}
+set macro_views [list fakeram_256x64 [dict create \
+  lef $platform/lef/fakeram_256x64.lef \
+  lib $platform/lib/NLDM/fakeram_256x64.lib]]
+
+# Cells kept out of repair, as in synthesis
+set dont_use {
+  DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+  *x1p*_ASAP7* *xp*_ASAP7*
+}
+
+# Floorplan, derived for 62% in the implementation notes
+set die_width 50.544
+set macro_halo 2.0
+set tap_distance 25
+
+# Power grid
+set strap_pitch 5.4
+set grid_script $flow_dir/common/partition_grid.tcl
+
+# Scan: four chains on the core clock
+set scan_enable scan_en_i
+set scan_exclude {}
+set scan_order columns
+set scan_chains {}
+for {set k 0} {$k < 4} {incr k} {
+  lappend scan_chains [list "scan_in_i\[$k\]" "scan_out_o\[$k\]" clk_core]
+}
+
+# Placement: routing up to M6, with the bands kept free
+set signal_layers M2-M6
+set clock_layers M4-M6
+set partition_bands 1
+set place_density 0.70
+
+# Clock tree, repaired at both corners
+set clock_corners {SS FF}

@@ -1,0 +1,43 @@
+# Placement stage
+
+source [file join [file dirname [info script]] procs.tcl]
+source $flow_dir/common/plan.tcl
+source $flow_dir/$level/setup.tcl
+source $root_dir/scripts/scan.tcl
+
+# Load the scan database and set the routing room
+load_stage scan
+bar_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+source $flow_dir/common/bands.tcl
+
+# Place for timing and room for routes
+global_placement -timing_driven -routability_driven -density $place_density
+report_timing global_place
+
+# Restitch the chains by location
+scan_stitch $scan_chains $scan_order
+
+# Repair slew, load and fan-out, the scan enable included
+estimate_parasitics -placement
+repair_design {*}[repair_design_options]
+report_timing repair_design
+
+# Win back what the repair buffers cost on long nets
+repair_timing -setup
+report_timing repair_timing
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Report and save, with a DEF for the early sign-off run
+estimate_parasitics -placement
+report_timing place
+report_stage place
+if {[info exists regions]} {
+  report_regions place $regions
+}
+save_stage place 1

@@ -1,0 +1,47 @@
+# Slice top settings
+
+# Libraries; the partitions enter as their abstract and one timing view a corner
+set top mlsd_slice
+set corner SS
+set vt_list {LVT RVT SLVT}
+set macro_views {}
+foreach {module partition} {mlsd_lane lane mlsd_adapt adapt} {
+  lappend macro_views $module [dict create \
+    lef $root_dir/build/$partition/$partition.lef \
+    lib $root_dir/build/$partition/${partition}_CORNER.lib]
+}
+
+# Cells kept out of repair, as in synthesis
+set dont_use {
+  DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+  *x1p*_ASAP7* *xp*_ASAP7*
+}
+
+# Floorplan: a 5:2 die, derived in the implementation notes
+set die_height 175.50
+set die_width 438.75
+set core_margin 0.54
+set macro_halo 0.54
+set tap_distance 25
+
+# Power grid
+set strap_pitch 5.4
+set grid_script $flow_dir/slice/grid.tcl
+
+# Scan: three chains on the core clock and one on the fabric clock; synchronizer first stages stay off them
+set scan_enable scan_en_i
+set scan_exclude {*.stage1_q*}
+set scan_order loops
+set scan_chains {}
+foreach {k clock} {36 clk_core 37 clk_core 38 clk_core 39 clk_fabric} {
+  lappend scan_chains [list "scan_in_i\[$k\]" "scan_out_o\[$k\]" $clock]
+}
+
+# Placement: M7 over the partitions, M6 only in their bands
+set signal_layers M2-M7
+set clock_layers M4-M7
+set partition_bands 0
+set place_density 0.50
+
+# Clock trees, repaired at both corners
+set clock_corners {SS FF}
