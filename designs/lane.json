@@ -47,6 +47,7 @@
       "rtl/mlsd_llr_merge.sv",
       "rtl/mlsd_reg.sv",
       "rtl/mlsd_reset.sv",
+      "rtl/mlsd_reset_sync.sv",
       "rtl/mlsd_slice.sv",
       "rtl/mlsd_sram_256x64.sv",
       "rtl/mlsd_sync.sv",

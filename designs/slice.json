@@ -26,6 +26,7 @@
     "rtl/mlsd_llr_unit.sv",
     "rtl/mlsd_reg.sv",
     "rtl/mlsd_reset.sv",
+    "rtl/mlsd_reset_sync.sv",
     "rtl/mlsd_slice.sv",
     "rtl/mlsd_sram_128x64.sv",
     "rtl/mlsd_sram_256x64.sv",

@@ -8,25 +8,18 @@ module mlsd_reset (
   output logic core_active_o
 );
 
-  logic synchronized_n;
   logic selected_n;
   logic retime_n_q;
   logic partition_n_q;
   logic active_q;
 
-  // Synchronize the release
-  mlsd_sync #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b0)
-  ) u_sync (
-    .clk_i  (clk_core),
-    .rst_ni (1'b1),
-    .d_i    (rst_core_ni),
-    .q_o    (synchronized_n)
+  // Synchronize the release, or follow the pin in scan mode
+  mlsd_reset_sync u_reset_sync (
+    .clk_i       (clk_core),
+    .rst_ni      (rst_core_ni),
+    .scan_mode_i (scan_mode_i),
+    .rst_no      (selected_n)
   );
-
-  // Follow the pin in scan mode
-  assign selected_n = scan_mode_i ? rst_core_ni : synchronized_n;
 
   // Retime for the partitions and the top
   always_ff @(posedge clk_core) begin

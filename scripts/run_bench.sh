@@ -14,7 +14,7 @@ rtl_files="$(ls rtl/*_pkg.sv) $(ls rtl/*.sv | grep -v '_pkg\.sv$')"
 if [ -f designs/slice.json ] && python3 -c 'import json, sys; sys.exit(0 if len(json.load(open("designs/slice.json"))["files"]) > 1 else 1)'; then
   rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/slice.json"))["files"]))')
 fi
-rtl_files="$rtl_files sim/fakeram7_128x64.sv sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_R.sv"
+rtl_files="$rtl_files sim/fakeram7_128x64.sv sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_R.sv sim/AO22x1_ASAP7_75t_R.sv"
 bench_files="model/mlsd_model_pkg.sv tb/mlsd_window_record.sv tb/mlsd_slice_checker.sv tb/mlsd_slice_tb.sv"
 # Take the runs from the design description
 mapfile -t runs < <(python3 -c 'import json; print("

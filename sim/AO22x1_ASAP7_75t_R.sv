@@ -1,0 +1,13 @@
+// Simulation model of the kit's AND-OR gate
+
+module AO22x1_ASAP7_75t_R (
+  output Y,
+  input  A1,
+  input  A2,
+  input  B1,
+  input  B2
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
