@@ -22,7 +22,6 @@ package mlsd_model_pkg;
   } bank_t;
 
   function automatic int nominal_level(int c);
-    /*verilator no_inline_task*/
     case (c)
       0: return -96;
       1: return -32;
@@ -32,7 +31,6 @@ package mlsd_model_pkg;
   endfunction
 
   function automatic bank_t nominal_bank();
-    /*verilator no_inline_task*/
     bank_t bank;
     bank = '0;
     for (int i = 0; i < ENTRIES; i++) begin
@@ -42,22 +40,18 @@ package mlsd_model_pkg;
   endfunction
 
   function automatic int level_of(bank_t bank, int entry);
-    /*verilator no_inline_task*/
     return int'($signed(bank.level[entry]));
   endfunction
 
   function automatic int c_west_of(bank_t bank);
-    /*verilator no_inline_task*/
     return int'($signed(bank.c_west));
   endfunction
 
   function automatic int c_east_of(bank_t bank);
-    /*verilator no_inline_task*/
     return int'($signed(bank.c_east));
   endfunction
 
   function automatic int saturate(int value, int bits);
-    /*verilator no_inline_task*/
     int high;
     int low;
     high = (1 << (bits - 1)) - 1;
@@ -72,7 +66,6 @@ package mlsd_model_pkg;
   endfunction
 
   function automatic longint saturate_long(longint value, int bits);
-    /*verilator no_inline_task*/
     longint high;
     longint low;
     high = (longint'(1) << (bits - 1)) - 1;
@@ -89,12 +82,10 @@ package mlsd_model_pkg;
   // Front end
 
   function automatic int estimate(int sample);
-    /*verilator no_inline_task*/
     return sample >>> 2;
   endfunction
 
   function automatic int decision(int sample);
-    /*verilator no_inline_task*/
     if (sample < -64) begin
       return 0;
     end
@@ -108,7 +99,6 @@ package mlsd_model_pkg;
   endfunction
 
   function automatic int estimate_decision(int est);
-    /*verilator no_inline_task*/
     if (est < -16) begin
       return 0;
     end
@@ -122,13 +112,11 @@ package mlsd_model_pkg;
   endfunction
 
   function automatic int cancel(int sample, int west_est, int east_est, bank_t bank);
-    /*verilator no_inline_task*/
     return sample - ((c_west_of(bank) * west_est + c_east_of(bank) * east_est) >>> 3);
   endfunction
 
   // Estimates from the neighbors, 0 on the outer inputs of lanes 0 and 3
   function automatic int west_estimate(input int samples[LANES][SYMBOLS], input int lane, input int k);
-    /*verilator no_inline_task*/
     if (lane == 0) begin
       return 0;
     end
@@ -136,7 +124,6 @@ package mlsd_model_pkg;
   endfunction
 
   function automatic int east_estimate(input int samples[LANES][SYMBOLS], input int lane, input int k);
-    /*verilator no_inline_task*/
     if (lane == LANES - 1) begin
       return 0;
     end
@@ -145,7 +132,6 @@ package mlsd_model_pkg;
 
   function automatic void cancel_window(input int samples[LANES][SYMBOLS], input int lane, input bank_t bank,
                                         output int y[SYMBOLS]);
-    /*verilator no_inline_task*/
     for (int k = 0; k < SYMBOLS; k++) begin
       y[k] = cancel(samples[lane][k], west_estimate(samples, lane, k), east_estimate(samples, lane, k), bank);
     end
@@ -154,7 +140,6 @@ package mlsd_model_pkg;
   // Branch metric and modulo metrics
 
   function automatic int branch_metric(int y, int level);
-    /*verilator no_inline_task*/
     int distance;
     int magnitude;
     int quarter;
@@ -168,12 +153,10 @@ package mlsd_model_pkg;
   endfunction
 
   function automatic int wrap_metric(int value);
-    /*verilator no_inline_task*/
     return value & (METRIC_MODULUS - 1);
   endfunction
 
   function automatic int minmod(int a, int b);
-    /*verilator no_inline_task*/
     if (wrap_metric(b - a) >= METRIC_MODULUS / 2) begin
       return b;
     end
@@ -181,7 +164,6 @@ package mlsd_model_pkg;
   endfunction
 
   function automatic int signed_metric(int value);
-    /*verilator no_inline_task*/
     int wrapped;
     wrapped = wrap_metric(value);
     if (wrapped >= METRIC_MODULUS / 2) begin
@@ -193,17 +175,14 @@ package mlsd_model_pkg;
   // Gray map
 
   function automatic int gray_msb(int level);
-    /*verilator no_inline_task*/
     return (level >= 2) ? 1 : 0;
   endfunction
 
   function automatic int gray_lsb(int level);
-    /*verilator no_inline_task*/
     return (level == 1 || level == 2) ? 1 : 0;
   endfunction
 
   function automatic int level_of_bits(int msb, int lsb);
-    /*verilator no_inline_task*/
     if (msb == 0) begin
       return lsb ? 1 : 0;
     end
@@ -211,14 +190,12 @@ package mlsd_model_pkg;
   endfunction
 
   function automatic int llr_of(int m1, int m0);
-    /*verilator no_inline_task*/
     return saturate(signed_metric(m1 - m0), 6);
   endfunction
 
   // Forward and backward recursions over one window
   function automatic void decode_window(input int y[SYMBOLS], input bank_t bank,
                                         output int llr_msb[DECODED], output int llr_lsb[DECODED]);
-    /*verilator no_inline_task*/
     int alpha[SYMBOLS][4];
     int beta[SYMBOLS][4];
     int bm[4][4];
@@ -275,7 +252,6 @@ package mlsd_model_pkg;
 
   function automatic void decode_lane(input int samples[LANES][SYMBOLS], input int lane, input bank_t bank,
                                       output int llr_msb[DECODED], output int llr_lsb[DECODED]);
-    /*verilator no_inline_task*/
     int y[SYMBOLS];
     cancel_window(samples, lane, bank, y);
     decode_window(y, bank, llr_msb, llr_lsb);
@@ -284,30 +260,25 @@ package mlsd_model_pkg;
   // Statistic tap
 
   function automatic int effective_decim(int d);
-    /*verilator no_inline_task*/
     return (d < 4) ? 4 : d;
   endfunction
 
   // Tap the D-th, 2D-th, ... beat after reset at positions 0, 1, 2, 3, 0, ...
   function automatic bit tap_hit(longint beat, int decim);
-    /*verilator no_inline_task*/
     return ((beat + 1) % longint'(effective_decim(decim))) == 0;
   endfunction
 
   function automatic int tap_position(longint beat, int decim);
-    /*verilator no_inline_task*/
     return int'(((beat + 1) / longint'(effective_decim(decim)) - 1) % 4);
   endfunction
 
   function automatic int statistic_context(int h_prev, int h_own, int h_west, int h_east);
-    /*verilator no_inline_task*/
     return (h_prev << 6) | (h_own << 4) | (h_west << 2) | h_east;
   endfunction
 
   // Statistic of symbol k of a window, none for symbol 0, which has no previous symbol
   function automatic bit statistic(input int samples[LANES][SYMBOLS], input int lane, input int k, input bank_t bank,
                                    output int context_id, output int error);
-    /*verilator no_inline_task*/
     int west_est;
     int east_est;
     int y;
@@ -331,7 +302,6 @@ package mlsd_model_pkg;
   // Adaptation
 
   function automatic int effective_epoch(int e);
-    /*verilator no_inline_task*/
     if (e < 10) begin
       return 10;
     end
@@ -342,12 +312,10 @@ package mlsd_model_pkg;
   endfunction
 
   function automatic int decision_weight(int h);
-    /*verilator no_inline_task*/
     return 2 * h - 3;
   endfunction
 
   function automatic longint sign_of(longint value);
-    /*verilator no_inline_task*/
     if (value > 0) begin
       return 1;
     end
@@ -359,7 +327,6 @@ package mlsd_model_pkg;
 
   // Accumulate one statistic into a memory word
   function automatic void accumulate(inout longint sum, inout longint count, input int error);
-    /*verilator no_inline_task*/
     sum = longint'($signed(32'(sum + longint'(error))));
     count = longint'(32'(count + 1));
   endfunction
@@ -367,7 +334,6 @@ package mlsd_model_pkg;
   // Derive the next bank from one epoch's sums and counts (sums are 32-bit two's complement)
   function automatic bank_t derive_bank(input bank_t old, input longint sums[CONTEXTS],
                                         input longint counts[CONTEXTS]);
-    /*verilator no_inline_task*/
     bank_t next;
     longint entry_sum[ENTRIES];
     longint entry_count[ENTRIES];

@@ -184,7 +184,6 @@ module mlsd_slice_tb;
   ahb_op_t ahb_ops[$];
 
   function automatic ahb_op_t make_op(bit write, logic [11:0] addr, logic [31:0] wdata);
-    /*verilator no_inline_task*/
     ahb_op_t op;
     op.select = 1'b1;
     op.trans = HTRANS_NONSEQ;
@@ -307,7 +306,6 @@ module mlsd_slice_tb;
   endtask
 
   function automatic string resp_name(int resp);
-    /*verilator no_inline_task*/
     case (resp)
       RESP_OKAY: return "OKAY";
       RESP_ERROR: return "ERROR";
@@ -413,22 +411,18 @@ module mlsd_slice_tb;
   endtask
 
   function automatic logic [11:0] level_addr(int lane, int entry);
-    /*verilator no_inline_task*/
     return REG_LEVEL + 12'(64 * lane + 4 * entry);
   endfunction
 
   function automatic logic [11:0] coef_addr(int lane);
-    /*verilator no_inline_task*/
     return REG_COEF + 12'(4 * lane);
   endfunction
 
   function automatic logic [31:0] level_word(bank_t bank, int entry);
-    /*verilator no_inline_task*/
     return 32'(level_of(bank, entry));
   endfunction
 
   function automatic logic [31:0] coef_word(bank_t bank);
-    /*verilator no_inline_task*/
     return {18'b0, bank.c_east, 2'b0, bank.c_west};
   endfunction
 
