@@ -128,3 +128,5 @@ $(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
 $(foreach l,$(LEVELS),$(eval $(call picture_rules,$(l))))
 
 FORCE:
+
+include mk/checks.mk
