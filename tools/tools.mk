@@ -26,3 +26,11 @@ SIM   = poppy
 EQUIV = eqcheck
 
 TOOL_FILES = tools/tools.mk $(SYNTH_SCRIPT) $(PNR_HOOK)
+
+# Fail at once on a tool that the machine lacks
+.PHONY: check-tools
+check-tools:
+	@for tool in signoff verilator $(OPENROAD) klayout $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "check-tools: every tool is installed"
