@@ -30,7 +30,7 @@ Ordinary operation
        bit-1 states minus the least over the bit-0 states, so a positive
        LLR favours 0. Branch metrics saturate at 127, so 10-bit modulo
        metrics resolve every comparison.
-     - ``test=sign``: noiseless windows built from transmitted bits, LLR
+     - ``test=signs``: noiseless windows built from transmitted bits, LLR
        signs checked against those bits without the model.
    * - O2
      - The previous decision of a window's first sample belongs to
@@ -38,7 +38,7 @@ Ordinary operation
        context (one in five statistics when ``D`` is a multiple of 4).
      - medium
      - The tap never takes a window's first sample.
-     - ``test=adapt``: strong inter-symbol interference, tables derived
+     - ``test=adaptation``: strong inter-symbol interference, tables derived
        by the slice compared with the model's over the registers.
    * - O3
      - Back-to-back statistics on one context lose updates on a single
@@ -46,7 +46,7 @@ Ordinary operation
      - low
      - ``D`` is at least 4, the add is in the read-data cycle, and the
        sweep and accumulation never share a cycle.
-     - ``test=stats``: ``D`` = 4 with a constant context, sum and count
+     - ``test=statistics``: ``D`` = 4 with a constant context, sum and count
        read back over the registers.
 
 Limits, errors and mode changes
@@ -100,7 +100,7 @@ Limits, errors and mode changes
      - Every word is cleared after a core reset, and read and cleared at
        each epoch end. Statistics are dropped and counted until the
        commit lands.
-     - The four-state reset simulation, and ``test=adapt`` from a random
+     - The four-state reset simulation, and ``test=adaptation`` from a random
        start state through two epochs.
    * - L5
      - Registers behind a gate whose enable resets to 0 got no edge during
@@ -185,8 +185,10 @@ Second round
      - The distance is divided by 4 with rounding before it is squared,
        so the metric saturates at a distance of 46, beyond half the level
        spacing of 64. The limit of 127 and the 10-bit metrics stay.
-     - ``test=sign`` with moderate noise: LLR signs against the
-       transmitted bits, and LLR magnitudes away from 0.
+     - ``test=signs``: windows with noise bounded at 20, below half the
+       level spacing, must give LLRs of the transmitted signs and of
+       magnitude 16 or more. A copy of the RTL with the unscaled metric
+       gave LLRs of 0 there and failed.
    * - R2
      - The plan never said which bits a state stands for. A binary map
        reports 10 for level 2, where a Gray-coded link sends 11, so half
@@ -194,7 +196,7 @@ Second round
      - high
      - Levels 0 to 3 carry the Gray bits 00, 01, 11 and 10, and the LLR
        minima use them. The bench starts from transmitted bits.
-     - ``test=sign``.
+     - ``test=signs``.
    * - R3
      - ``win_sync_i`` was not tied to a beat, so the equalizer and the
        dispatcher could disagree by one beat and shift every later

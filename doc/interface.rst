@@ -212,8 +212,8 @@ A ``win_sync_i`` pulse is a one-cycle 1. It is ignored while
   is beat 0.
 * If the pulse comes while a window is partly received (beats 1 to 19
   of it have been counted), that partial window is dropped. It produces
-  no LLRs and no statistics after the pulse, and the new window goes to
-  the engine that held it.
+  no LLRs, and the new window goes to the engine that held it. The
+  statistics of its beats that arrived before the pulse are still sent.
 * If the pulse comes on a window boundary, nothing is dropped and the
   turn is unchanged.
 * The new window carries the restart mark, and so does the first window
@@ -311,14 +311,14 @@ Offsets are byte addresses. Unlisted bits read 0 and ignore writes.
      - core
      - 0x8
      - [7:0] ``D``: one statistic per lane every ``D`` beats. Values
-       below 4 act as 4.
+       below 4 act as 4, and read back as written.
    * - 0x018
      - ``EPOCH``
      - RW
      - core
      - 0xC
      - [4:0] ``E``: an epoch is ``2**E`` core cycles. Values below 10 act
-       as 10, above 20 as 20.
+       as 10, above 20 as 20, and read back as written.
    * - 0x01C
      - ``COMMIT``
      - WO
@@ -438,7 +438,8 @@ Resets
      - Every core-domain register returns to its reset value: windows in
        flight are lost and no further LLRs of them appear, the tables
        return to nominal and the statistics memories are cleared again
-       after release. ``smp_ready_o`` is 0. The fabric domain keeps
+       after release. Within 12 core cycles after the pin falls,
+       ``smp_ready_o`` is 0 and no LLR strobe is 1. The fabric domain keeps
        running: ``ID`` and ``DOMAIN`` answer, core-domain accesses get
        ERROR, and a core-domain transfer that was waiting ends with
        ERROR.

@@ -177,9 +177,11 @@ SRAM.
 Statistic tap
 ~~~~~~~~~~~~~
 
-The tap counts the beats that the lane receives. On every ``D``-th beat it
-takes one sample, whose position in the beat advances by one at each tap
-(0, 1, 2, 3, 0, ...). When ``cfg_stat_en_i`` is 1 it sends one statistic:
+The tap counts every beat that the lane receives since the core reset,
+those of dropped windows included. On beats ``D``, ``2D``, ``3D`` and so
+on it takes one sample, whose position in the beat is 0 at the first tap
+after reset and advances by one at each tap (0, 1, 2, 3, 0, ...). Neither a
+sync nor a write to ``DECIM`` restarts the count. When ``cfg_stat_en_i`` is 1 it sends one statistic:
 
 * context ``{h_prev, h_own, h_west, h_east}`` (bits 7:6, 5:4, 3:2 and 1:0):
   the lane's own decisions of the previous and of this symbol, and the west
@@ -190,7 +192,9 @@ takes one sample, whose position in the beat advances by one at each tap
 The previous symbol of sample 0 is sample 3 of the previous beat of the same
 window. The first symbol of a window has no previous symbol in this slice,
 so a tap that falls on it sends nothing (the tap still advances). ``D``
-comes from ``cfg_decim_i``, and values below 4 act as 4.
+comes from ``cfg_decim_i``, and values below 4 act as 4. The tied-off outer
+neighbor of lanes 0 and 3 has the estimate 0, so its decision in their
+contexts is always 2.
 
 Adaptation
 ~~~~~~~~~~
@@ -214,8 +218,8 @@ holding the error sum (bits ``[31:0]``, two's complement) and the count
    for each lane, over the contexts ``{p, c, w, n}`` (``w``, ``n`` the
    neighbors' decisions):
 
-   - ``S[p][c]`` and ``N[p][c]``, the sums of the error sums and counts
-     over ``w`` and ``n``;
+   - ``S[p][c]`` and ``N[p][c]``, the exact sums (36 bits) of the error
+     sums and counts over ``w`` and ``n``;
    - ``R_w``, the sum of ``sum * a(w)``, and ``R_e``, the sum of
      ``sum * a(n)``, with ``a`` = -3, -1, 1, 3 for decisions 0 to 3.
 
@@ -223,14 +227,17 @@ holding the error sum (bits ``[31:0]``, two's complement) and the count
    ``sat10(L + trunc(S / N))``, the division truncating toward zero; an
    entry with no statistic keeps its level. Each coefficient moves one step
    toward less residual crosstalk: ``c_w = sat6(c_w + sign(R_w))``, and the
-   same for ``c_e`` (``sign`` is -1, 0 or 1).
+   same for ``c_e`` (``sign`` is -1, 0 or 1). The outer coefficient of
+   lanes 0 and 3 moves too, with the sign of the lane's error sum, and
+   multiplies a neighbor input of 0.
 6. **Write-out.** For lanes 0 to 3 in turn, it waits until the lane's
    ``tbl_busy_i`` is 0, writes entries 0 to 16 into the lane's bank that is
    not current and commits it. The commit has landed when all four lanes
    have committed; ``EPOCHS`` then counts one, and the next epoch begins.
 
-A write of 1 to ``COMMIT`` runs steps 6 alone with the register copy of the
-tables. The register copy is the adaptation partition's own table of every
+A write of 1 to ``COMMIT`` runs step 6 alone with the register copy of the
+tables. It counts in ``EPOCHS`` like an update, and the next epoch is timed
+from its landing. The register copy is the adaptation partition's own table of every
 lane; derivation updates it, and register writes change it.
 
 Clocks, resets and modes

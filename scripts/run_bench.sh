@@ -17,8 +17,14 @@ fi
 rtl_files="$rtl_files sim/fakeram7_128x64.sv sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_R.sv sim/AO22x1_ASAP7_75t_R.sv"
 bench_files="model/mlsd_model_pkg.sv tb/mlsd_window_record.sv tb/mlsd_slice_checker.sv tb/mlsd_slice_tb.sv"
 # Take the runs from the design description
-mapfile -t runs < <(python3 -c 'import json; print("
-".join(json.load(open("designs/slice.json"))["bench"]["plusargs"]))')
+mapfile -t runs < <(python3 -c 'import json
+for run in json.load(open("designs/slice.json"))["bench"]["plusargs"]:
+    print(run)')
+if [ "${#runs[@]}" -eq 0 ]; then
+  echo "no runs found in designs/slice.json"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 
 # Let BENCH_RTL replace the RTL list, for a port-list stub
 if [ -n "${BENCH_RTL:-}" ]; then
@@ -68,5 +74,9 @@ for run in "${runs[@]}"; do
   fi
 done
 printf 'total run time %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+if [ $((passed + failed)) -eq 0 ]; then
+  echo "no run matched '$filter'"
+  failed=1
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -19,6 +19,10 @@ class mlsd_slice_checker;
   localparam int CHANNEL_NOISELESS = 1;
   localparam int CHANNEL_CONSTANT = 2;
   localparam int CHANNEL_UNIFORM = 3;
+  localparam int CHANNEL_BOUNDED = 4;
+
+  // Noise bound of the bounded channel, below half the level spacing of 64
+  localparam int BOUNDED_NOISE = 20;
 
   // Log
   int error_count;
@@ -187,6 +191,20 @@ class mlsd_slice_checker;
     endcase
   endfunction
 
+  // Return the level sent, from a sample of the noiseless or the bounded channel
+  function int sent_level(int sample);
+    if (channel_mode != CHANNEL_BOUNDED) begin
+      return noiseless_level(sample);
+    end
+    for (int level = 0; level < 4; level++) begin
+      if (sample - mlsd_model_pkg::nominal_level(level) <= BOUNDED_NOISE
+          && mlsd_model_pkg::nominal_level(level) - sample <= BOUNDED_NOISE) begin
+        return level;
+      end
+    end
+    return -1;
+  endfunction
+
   // Check one cycle of LLRs of one engine
   function void check_llr(int e, logic first, logic last, logic restart, logic [47:0] data);
     mlsd_window_record rec;
@@ -230,10 +248,14 @@ class mlsd_slice_checker;
         end
       end
       if (sign_check) begin
-        level = noiseless_level(rec.samples[l][k]);
+        level = sent_level(rec.samples[l][k]);
         if (level < 0) begin
-          report_error($sformatf("window %0d lane %0d symbol %0d: sample %0d is not a noiseless level", rec.index, l,
+          report_error($sformatf("window %0d lane %0d symbol %0d: sample %0d is not near a level", rec.index, l,
                                  k, rec.samples[l][k]));
+        end else if (channel_mode == CHANNEL_BOUNDED && (seen_msb < 16 && seen_msb > -16 || seen_lsb < 16 && seen_lsb > -16)) begin
+          // Every other level is at least 44 away, so the scaled metric must keep both LLRs confident
+          report_error($sformatf("window %0d lane %0d symbol %0d: sample %0d, LLRs (%0d, %0d) not confident", rec.index,
+                                 l, k, rec.samples[l][k], seen_msb, seen_lsb));
         end else if ((transmitted_bit(level, 1) == 0) != (seen_msb > 0)
                      || (transmitted_bit(level, 0) == 0) != (seen_lsb > 0)) begin
           report_error($sformatf("window %0d lane %0d symbol %0d: level %0d sent, LLR signs (%0d, %0d) disagree",
@@ -515,6 +537,8 @@ class mlsd_slice_checker;
           CHANNEL_NOISELESS: samples[l][k] = mlsd_model_pkg::nominal_level(symbols[l][k]);
           CHANNEL_CONSTANT: samples[l][k] = 70 + $urandom_range(50);
           CHANNEL_UNIFORM: samples[l][k] = int'($urandom_range(255)) - 128;
+          CHANNEL_BOUNDED: samples[l][k] = mlsd_model_pkg::nominal_level(symbols[l][k])
+                                           + int'($urandom_range(2 * BOUNDED_NOISE)) - BOUNDED_NOISE;
           default: begin
             previous = (k == 0) ? leading[l] : symbols[l][k-1];
             value = real'(mlsd_model_pkg::nominal_level(symbols[l][k]))

@@ -706,7 +706,11 @@ module mlsd_slice_tb;
     note("noiseless windows at the nominal levels");
     bench.queue_windows(40);
     drain(20000);
-    check_counters("after noiseless windows");
+    note("windows with noise bounded below half the level spacing");
+    bench.set_channel(bench.CHANNEL_BOUNDED, 0.0, 0.0, 0.0);
+    bench.queue_windows(20);
+    drain(20000);
+    check_counters("after noiseless and bounded windows");
     check_lockstep();
   endtask
 
