@@ -191,6 +191,10 @@ after a reset goes to engine 0, and each complete window moves the turn
 to the next engine, modulo ``ENGINES``. The four lanes are decoded in
 lockstep.
 
+``llr_data_o`` of an engine is 0 after a core reset until the engine's
+first LLRs, and holds the engine's last LLRs whenever its
+``llr_valid_o`` bit is 0.
+
 ``smp_ready_o`` is a register. It is 0 while the core is in reset and
 until every core stage has left reset. After that it is 0 only ahead of
 the first beat of a window whose engine cannot yet take a window. It never
@@ -450,6 +454,9 @@ Resets
        keep their values. A core-domain write cut by this reset may or
        may not take effect. Every transfer that starts after the release
        completes normally, the first one in the first cycle after it.
+
+While ``scan_mode_i`` is 1 the core reset synchronizer is bypassed, so
+``smp_ready_o`` rises two core cycles sooner after the release.
 
 The core minimum covers the reset synchronizer and the partitions' reset
 registers, and lets the fabric domain see the reset and clear its end of

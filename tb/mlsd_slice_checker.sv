@@ -35,6 +35,9 @@ class mlsd_slice_checker;
   bit deferred_mode;
   bit sign_check;
 
+  // LLRs that each engine must hold between windows: 0 after a core reset, else its last ones
+  logic [47:0] held_llr[ENGINES];
+
   // Beat source
   logic [127:0] beat_queue[$];
   int valid_percent;
@@ -156,6 +159,9 @@ class mlsd_slice_checker;
   endfunction
 
   function void reset_tracker();
+    for (int e = 0; e < ENGINES; e++) begin
+      held_llr[e] = '0;
+    end
     window_beat = 0;
     turn = 0;
     restart_pending = 1'b1;
@@ -277,6 +283,7 @@ class mlsd_slice_checker;
     in_grace = core_in_reset && reset_cycles < RESET_GRACE_CYCLES;
     for (int e = 0; e < ENGINES; e++) begin
       if (valid[e] === 1'b1) begin
+        held_llr[e] = data[48*e +: 48];
         if (engine_queue[e].size() == 0) begin
           if (!in_grace) begin
             report_error($sformatf("engine %0d: llr_valid_o with no window due", e));
@@ -286,6 +293,9 @@ class mlsd_slice_checker;
         end
       end else if (valid[e] !== 1'b0) begin
         report_error($sformatf("engine %0d: llr_valid_o unknown", e));
+      end else if (!in_grace && data[48*e +: 48] !== held_llr[e]) begin
+        report_error($sformatf("engine %0d: llr_data_o %h between LLRs, %h held", e, data[48*e +: 48], held_llr[e]));
+        held_llr[e] = data[48*e +: 48];
       end else if (engine_queue[e].size() > 0 && !in_grace) begin
         if (engine_queue[e][0].emitted > 0) begin
           report_error($sformatf("engine %0d window %0d: llr_valid_o fell after %0d symbols", e,

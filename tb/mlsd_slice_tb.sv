@@ -902,13 +902,43 @@ module mlsd_slice_tb;
     note($sformatf("a core-domain write takes %0d core cycles", cycles));
   endtask
 
+  // Count core cycles from the release of a minimum core reset to smp_ready_o
+  task automatic release_latency(bit scan_mode, output int cycles);
+    @(negedge clk_core);
+    rst_core_ni = 1'b0;
+    scan_mode_i = scan_mode;
+    #(CORE_RESET_NS);
+    @(negedge clk_core);
+    rst_core_ni = 1'b1;
+    cycles = 0;
+    while (smp_ready_o !== 1'b1 && cycles < 100) begin
+      /*verilator unroll_disable*/
+      @(negedge clk_core);
+      cycles++;
+    end
+  endtask
+
   task automatic test_core_reset();
     bank_t banks[LANES];
     bank_t read_back[LANES];
     int transfer_cycles;
     int resp;
     logic [31:0] data;
+    int functional_cycles;
+    int scan_cycles;
     start_up();
+
+    // Compare the release with the synchronizer and with its scan bypass
+    release_latency(1'b0, functional_cycles);
+    release_latency(1'b1, scan_cycles);
+    note($sformatf("smp_ready_o rises %0d cycles after the reset, %0d with scan_mode_i at 1", functional_cycles,
+                   scan_cycles));
+    if (scan_cycles != functional_cycles - 2) begin
+      report_error($sformatf("the scan bypass of the reset synchronizer saves %0d cycles, not 2",
+                             functional_cycles - scan_cycles));
+    end
+    release_latency(1'b0, functional_cycles);
+    wait_core_up();
     wait_stat_ready();
     bench.set_channel(bench.CHANNEL_RANDOM, 12.0, 0.15, 0.1);
     for (int l = 0; l < LANES; l++) begin
