@@ -25,6 +25,9 @@ OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
 SIM   = poppy
 EQUIV = eqcheck
 
+# Four-state runs of the project's own checks; the check puts in its file list for FILES and its testbench for TOP
+SIM_RUN = $(SIM) sim -f FILES --top TOP
+
 TOOL_FILES = tools/tools.mk $(SYNTH_SCRIPT) $(PNR_HOOK)
 
 # Fail at once on a tool that the machine lacks
@@ -34,3 +37,10 @@ check-tools:
 	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "check-tools: every tool is installed"
+
+# GDS merge
+KLAYOUT     = klayout
+KLAYOUT_RUN = $(KLAYOUT) -zz -r
+
+# Plain Tcl scripts
+TCLSH = tclsh
