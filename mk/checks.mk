@@ -45,7 +45,7 @@ check-cases:
 
 ci-function: $(foreach l,$(CI_LEVELS),function-$(l))
 ci-flow: all
-ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) check-cases
+ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) checks check-cases
 
 # The landing test: function checks, the flow at full size, then the gates on its result
 ci:
@@ -53,3 +53,30 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) ci-gates
 	@echo "CI PASS"
+
+# Own checks beside sign-off, on the stage that sign-off reads
+CHECK_STAGE ?= final
+
+.PHONY: checks check-reset-x check-exchange $(foreach l,$(CI_LEVELS),check-scan-$(l) check-slvt-$(l))
+
+checks: $(foreach l,$(CI_LEVELS),check-scan-$(l) check-slvt-$(l)) check-reset-x check-exchange
+
+# Scan shift through every chain of a level; the top's run takes in both partitions' netlists
+check-scan-lane check-scan-adapt: check-scan-%: $(BUILD)/%/$(CHECK_STAGE).odb
+	@BUILD=$(BUILD) SCAN_STAGE=$(CHECK_STAGE) PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_RUN="$(OPENROAD_RUN)" \
+	  scripts/check_scan_shift $*
+
+check-scan-slice: $(foreach l,$(CI_LEVELS),$(BUILD)/$(l)/$(CHECK_STAGE).odb)
+	@BUILD=$(BUILD) SCAN_STAGE=$(CHECK_STAGE) PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_RUN="$(OPENROAD_RUN)" \
+	  scripts/check_scan_shift slice
+
+# SLVT share of a level's layout
+$(foreach l,$(CI_LEVELS),check-slvt-$(l)): check-slvt-%: $(BUILD)/%/$(CHECK_STAGE).odb
+	@BUILD=$(BUILD) scripts/check_slvt $*
+
+# Four-state reset run and exchange latency of the slice RTL
+check-reset-x:
+	@BUILD=$(BUILD) SIM_RUN="$(SIM_RUN)" scripts/check_reset_x
+
+check-exchange:
+	@BUILD=$(BUILD) scripts/check_exchange_latency
