@@ -100,16 +100,18 @@ Limits, errors and mode changes
      - Every word is cleared after a core reset, and read and cleared at
        each epoch end. Statistics are dropped and counted until the
        commit lands.
-     - The four-state reset simulation, and ``test=adaptation`` from a random
-       start state through two epochs.
+     - ``make check-reset-x``: a four-state run from X in which every word
+       of the statistics memories is known after the clear; a copy with
+       the clear's writes dropped fails it. ``test=adaptation`` runs two
+       epochs from a random start state.
    * - L5
      - Registers behind a gate whose enable resets to 0 got no edge during
        a synchronous reset and stayed X.
      - medium
      - The partition's reset is ORed into every gate's enable, and the
        minimum reset length counts it.
-     - The four-state simulation in which no control output is unknown
-       after reset.
+     - ``make check-reset-x``: no control output or partition control pin
+       is unknown after the minimum resets.
 
 Budgets
 -------
@@ -130,8 +132,8 @@ Budgets
      - high
      - Each engine takes a quadrant of the region above a 30 um south
        band, which holds the front end and the window buffers.
-     - The first placement's density picture and the floorplan check's
-       utilization figure.
+     - Run r01: 63 to 66% placed density in the south band and in each
+       engine quadrant, and the floorplan check's utilization figure.
    * - B2
      - Adaptation bus budgets set for lane 3 cover setup only. Lane 0 is
        about 125 ps nearer at FF, and adapt's shorter insertion delay
