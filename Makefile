@@ -4,12 +4,13 @@ include tools/tools.mk
 
 BUILD  := build
 LEVELS := lane adapt slice
-STAGES := floorplan grid scan place clock
+STAGES := floorplan grid scan place clock route final
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all clean $(foreach l,$(LEVELS),$(l)-synth $(addprefix $(l)-,$(STAGES)) $(l)-abstract $(l)-picture)
+.PHONY: FORCE all clean bump-map $(foreach l,$(LEVELS),$(l)-synth $(addprefix $(l)-,$(STAGES)) $(l)-gds $(l)-picture) \
+  $(foreach p,$(PARTITIONS),$(p)-views)
 
-all: slice-clock lane-picture adapt-picture slice-picture
+all: lane-gds adapt-gds lane-views adapt-views slice-gds bump-map lane-picture adapt-picture slice-picture
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l) $(BUILD)/$(l)_place.png)
@@ -38,17 +39,23 @@ grid_SCRIPTS      = flow/common/grid.tcl $(if $(filter slice,$(1)),flow/slice/gr
 scan_SCRIPTS      = flow/common/scan.tcl scripts/scan.tcl
 place_SCRIPTS     = flow/common/place.tcl flow/common/bands.tcl scripts/scan.tcl
 clock_SCRIPTS     = flow/common/clock.tcl flow/common/bands.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl
+route_SCRIPTS     = flow/common/route.tcl flow/common/bands.tcl
+final_SCRIPTS     = flow/common/final.tcl
 floorplan_FROM   := synth.v
 grid_FROM        := floorplan.odb
 scan_FROM        := grid.odb
 place_FROM       := scan.odb
 clock_FROM       := place.odb
+route_FROM       := clock.odb
+final_FROM       := route.odb
 
 # The top reads each partition's abstract and timing views
 VIEW_CORNERS := SS TT FF
 slice_floorplan_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(p)/$(p)_$(c).lib))
 slice_place_VIEWS     := $(slice_floorplan_VIEWS)
 slice_clock_VIEWS     := $(slice_floorplan_VIEWS)
+slice_route_VIEWS     := $(slice_floorplan_VIEWS)
+slice_final_VIEWS     := $(slice_floorplan_VIEWS)
 
 # Synthesis of a level
 define synth_rules
@@ -89,26 +96,50 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef
 
-# Abstract and timing views of a placed partition, one session per corner, from the database with its
-# clock tree so that the top sees the partition's insertion delay and the clock pin of its root buffer
-VIEW_STAGE ?= clock
+# Abstract and timing views of a routed partition, one session per corner, from constraints without the
+# driving cell, so that the top sees the partition's insertion delay and the clock pin of its root buffer
+VIEW_STAGE ?= final
 
-define abstract_rules
-$(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/$(VIEW_STAGE).odb FORCE
+define views_rules
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/$(VIEW_STAGE).odb FORCE
 	@scripts/stamp $$@ $(TOOL_FILES) $(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/abstract.tcl \
 	  $($(1)_SDC) $(BUILD)/$(1)/$(VIEW_STAGE).odb
 
-$(BUILD)/$(1)/$(1).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib) &: $(BUILD)/$(1)/abstract.stamp
+$(BUILD)/$(1)/$(1).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib) &: $(BUILD)/$(1)/views.stamp
 	@grep -v -e '^\s*set_driving_cell' $($(1)_SDC) > $(BUILD)/$(1)/abstract.sdc
 	@for corner in $(VIEW_CORNERS); do \
-	  echo "abstract $(1): $$$$corner view from $(VIEW_STAGE).odb"; \
+	  echo "views $(1): $$$$corner view from $(VIEW_STAGE).odb"; \
 	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(BUILD)/$(1)/abstract.sdc PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$$$corner \
 	  VIEW_STAGE=$(VIEW_STAGE) PNR_HOOK=$(PNR_HOOK) \
 	    $(PNR_RUN) flow/common/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$$$$corner.log 2>&1 \
 	    || { tail -40 $(BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
+	  grep -E '^flow:' $(BUILD)/$(1)/logs/abstract_$$$$corner.log | sed 's/^/views $(1): /'; \
 	done
 
-$(1)-abstract: $(BUILD)/$(1)/$(1).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib)
+$(1)-views: $(BUILD)/$(1)/$(1).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib)
+endef
+
+# Layout of a level as GDS: the routed DEF with the cells' layouts as instances, and the partitions' at the top
+slice_GDS_BLOCKS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
+slice_GDS_LEFS   := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
+GDS_CELLS        := $(foreach t,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
+
+define gds_rules
+$(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.odb $($(1)_GDS_BLOCKS) FORCE
+	@scripts/stamp $$@ $(TOOL_FILES) scripts/merge_gds.py $(BUILD)/$(1)/final.def $($(1)_GDS_BLOCKS) $($(1)_GDS_LEFS) -- \
+	  "$($(1)_MACROS)"
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
+	@echo "gds $(1): from final.def"
+	@start=$$$$(date +%s); \
+	DEF=$(BUILD)/$(1)/final.def GDS=$$@ TOP=$($(1)_TOP) LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach t,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) $(foreach m,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $($(1)_GDS_LEFS)" \
+	  CELL_GDS="$(GDS_CELLS) $($(1)_GDS_BLOCKS)" EMPTY_CELLS="$($(1)_MACROS) $(if $(filter slice,$(1)),$(lane_MACROS) $(adapt_MACROS))" \
+	  $(KLAYOUT_RUN) scripts/merge_gds.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; rm -f $$@; exit 1; }; \
+	grep -E '^gds:' $(BUILD)/$(1)/logs/gds.log | sed 's/^gds:/gds $(1):/'; \
+	echo "gds $(1): done in $$$$(( $$$$(date +%s) - start )) s"
+
+$(1)-gds: $(BUILD)/$(1)/final.gds
 endef
 
 # Layout picture of a placed level
@@ -124,8 +155,13 @@ endef
 
 $(foreach l,$(LEVELS),$(eval $(call synth_rules,$(l))))
 $(foreach l,$(LEVELS),$(foreach s,$(STAGES),$(eval $(call stage_rules,$(l),$(s)))))
-$(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
+$(foreach p,$(PARTITIONS),$(eval $(call views_rules,$(p))))
+$(foreach l,$(LEVELS),$(eval $(call gds_rules,$(l))))
 $(foreach l,$(LEVELS),$(eval $(call picture_rules,$(l))))
+
+# Supply bumps of the slice as sign-off power sources, from the plan that the top's grid is drawn to
+bump-map:
+	@$(TCLSH) scripts/bump_map.tcl signoff/slice.toml
 
 FORCE:
 

@@ -6,7 +6,8 @@ hardened once and placed four times, the adaptation partition
 (``mlsd_adapt``) once, and the top (``mlsd_slice``) takes both as blocks,
 through an abstract and a timing view written from their placed databases.
 Each level goes through the same stages: synthesis, floorplan, power grid,
-scan swap, placement and clock tree. The sizes below are derived from the first
+scan swap, placement, clock tree, routing and the final database, from which
+its GDS is streamed. The sizes below are derived from the first
 full-size synthesis of every level at 62% utilization, where utilization
 is the standard-cell area over the core less the macros and their halos.
 
@@ -36,26 +37,41 @@ touched: each stage keeps a hash of its inputs in ``<stage>.stamp``.
      - ``place.odb`` and ``place.def``, ``reports/place.*``
    * - ``make <level>-clock``
      - ``clock.odb`` and ``clock.def``: clock tree, setup and hold repair
-   * - ``make lane-abstract``, ``make adapt-abstract``
+   * - ``make <level>-route``
+     - ``route.odb``, ``route.def`` and ``route.spef``: global route, repair,
+       antenna check, detailed route, fill
+   * - ``make <level>-final``
+     - ``final.odb``, ``final.def``, ``final.v`` (without fill and taps) and
+       ``final.spef``
+   * - ``make <level>-gds``
+     - ``final.gds``
+   * - ``make lane-views``, ``make adapt-views``
      - ``<level>.lef`` and ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - ``make bump-map``
+     - the ``[power]`` table of ``signoff/slice.toml``
    * - ``make <level>-picture``
      - ``build/<level>_place.png``
    * - ``make``
-     - all of the above for every level
+     - all of the above for every level, the partitions first
    * - ``make clean``
      - removes the levels' build folders
 
 ``<level>`` is ``lane``, ``adapt`` or ``slice``; the slice floorplan first
-builds the partitions' views. The views are written from each partition's
-database after its clock tree, one corner per session and from its
-constraints without the driving cell, so that the top sees the partition's
-insertion delay and the input of its root buffer; ``VIEW_STAGE=place``
-writes them from the placement instead. Each level reads its sources from
+builds the partitions' views, so the top is laid out again from its
+floorplan whenever a partition changes. The views are written from each
+partition's final database with extracted parasitics, one corner per
+session and from its constraints without the driving cell, so that the top
+sees the partition's routed insertion delay and the input of its root
+buffer, and the fast view keeps its own clock-to-output times.
+``VIEW_STAGE=clock`` or ``place`` writes them from an earlier stage, for a
+first look at the top before the partitions are routed. Each level reads its sources from
 ``flow/<level>/rtl.f`` and its constraints from
 ``constraints/<level>/func.sdc``; you can point a run elsewhere with
 ``make lane-place lane_SDC=... lane_FILES=...``. Every stage prints its
 summary lines and its run time; the full log is in ``build/<level>/logs/``.
-From a clean build, all three levels take under two minutes on 8 threads.
+From a clean build, all three levels take about eight minutes to GDS on 8
+threads. Every run is repeatable: the thread count is pinned in the tool
+settings and the router's seed in each level's ``setup.tcl``.
 Each stage leaves in ``build/<level>/reports/`` a summary of cells,
 threshold mix and utilization (``<stage>.summary``), its worst slacks
 (``<stage>.timing``) and its worst paths (``<stage>.paths``, and
@@ -234,8 +250,13 @@ The fakeram pins are all on the macro's west edge, on M4.
 In the lane, the eight 128x64 SRAMs stand in two columns of four, flush
 with the core's west and east edges. The west column is mirrored (MY) so
 that its pins face east, towards the middle; the east column is R0. Each
-engine's pair is stacked and centered in its quadrant of the area above
-the 30 um south band, which keeps the engine's logic next to its pins.
+engine's pair is stacked in its quadrant of the area above the 30 um south
+band, which keeps the engine's logic next to its pins. The two SRAMs of a
+pair, and of an adapt column, stand 0.288 um apart: the lowest read-data
+pin (``rd_out[0]``) lies 0.048 um above the macro's edge, and a wire to it
+is too close to the M4 obstruction of a macro that abuts below (0.072 um is
+needed beside wide metal). Abutted, the pairs left two router violations
+that no iteration removed.
 
 .. list-table::
    :header-rows: 1
@@ -247,22 +268,22 @@ the 30 um south band, which keeps the engine's logic next to its pins.
    * - 0
      - west
      - MY
-     - 38.448 to 81.648
+     - 38.448 to 81.936
    * - 1
      - west
      - MY
-     - 97.440 to 140.640
+     - 97.440 to 140.928
    * - 2
      - east
      - R0
-     - 38.448 to 81.648
+     - 38.448 to 81.936
    * - 3
      - east
      - R0
-     - 97.440 to 140.640
+     - 97.440 to 140.928
 
 In adapt, the four 256x64 SRAMs form a two-by-two block against the north
-edge (y 64.512 to 148.512 um). Lanes 0 and 1 are in the west column (MY)
+edge (y 64.224 to 148.512 um). Lanes 0 and 1 are in the west column (MY)
 and lanes 2 and 3 in the east column (R0), so both columns face the
 accumulators in the 16 um between them. The edges below the block stay
 free for pins.
@@ -272,7 +293,11 @@ Every macro has a halo of 2 um, inside which no rows are left.
 Pins
 ----
 
-Side pins are on M4 and north and south pins on M5, on tracks.
+Side pins are on M4 and north and south pins on M5, on tracks, and reach
+0.288 um in from the edge at every level. With the shortest pins that the
+layers allow (0.084 um), the top's router could not land on one LLR pin of
+each lane without touching the abstract's obstruction, which runs up to the
+pins.
 
 .. list-table:: Lane
    :header-rows: 1
@@ -353,7 +378,36 @@ over the whole die, which join the partitions' M6 pins, and an M8 and M9
 mesh of 1.6 um straps with each rail every 40 um, under the bump array.
 The vias from M6 to M7 and from M8 to M9 are spread (cut pitches 0.078 and
 0.114 um) to meet the via spacing rules. M9 carries the supply pins.
-Static IR drop has not been analysed yet.
+
+The partitions are fed at their M6 pins. The top is fed at a bump array
+over the slice that lies on the crossings of its M8 and M9 rails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - M9 strap x (um)
+     - bump rows y (um)
+     - bumps
+   * - VDD
+     - 10.54 + 40 k, k = 0 to 10
+     - 10.54, 50.54, 90.54, 130.54
+     - 44
+   * - VSS
+     - 30.54 + 40 k, k = 0 to 10
+     - 30.54, 70.54, 110.54, 150.54
+     - 44
+
+Each rail thus has a bump every 40 um in both directions, and the two
+nets' bumps sit half a pitch apart. A bump whose 16 um pad would overhang
+the die is left out (the VDD row at 170.54 um). Each pad is fed at 8
+points, every 2 um along the M9 strap under it, since M9 is thin and a
+single point per bump gives a drop that the top's 2.0% share does not
+allow. ``scripts/bump_map.tcl`` writes these points from the plan's mesh
+numbers (``flow/common/plan.tcl``), which the top's grid script also draws
+from, into the ``[power]`` table of ``signoff/slice.toml``; run
+``make bump-map`` after a change of the mesh or the outline.
+Static IR drop is left to sign-off.
 
 Scan
 ----
@@ -397,7 +451,9 @@ Placement
 
 Global placement is timing- and routability-driven, at a target density of
 0.70 in the partitions and 0.50 at the top. It is followed by the scan
-restitch, repair of slew, load and fan-out (the scan enable included), a
+restitch, a buffer on every port that switches (sign-off wants no port to
+meet logic directly, and the settings inputs ``cfg_*`` did), repair of
+slew, load and fan-out (the scan enable included), a
 setup repair that wins back what the repair buffers cost on long nets,
 detailed placement and a placement improvement pass. Timing is the
 functional mode at the slow corner with ideal clocks, placement
@@ -416,26 +472,26 @@ typical-only model and are estimates.
      - SLVT
      - run time (s)
    * - lane
-     - +25.4
+     - +31.7
      - 0
-     - 34,308
-     - 64.5%
-     - 6.9%
-     - 16
+     - 34,645
+     - 65.0%
+     - 8.9%
+     - 17
    * - adapt
-     - +33.4
+     - +40.6
      - 0
-     - 17,430
-     - 64.0%
-     - 7.5%
+     - 17,651
+     - 64.5%
+     - 6.3%
      - 10
    * - slice top
-     - +50.4
-     - 0
-     - 4,300
+     - -15.8
+     - -15.8
+     - 4,691
      -
-     - 1.3%
-     - 6
+     - 6.3%
+     - 7
 
 The lane's cells spread evenly over the south band and the engines'
 quadrants, as the placement report of regions shows:
@@ -448,30 +504,31 @@ quadrants, as the placement report of regions shows:
      - utilization as placed
    * - south band, 30 um
      - 2,443
-     - 65.7%
+     - 66.5%
    * - engine 0, lower west quadrant
-     - 1,511
-     - 66.2%
+     - 1,506
+     - 67.2%
    * - engine 1, upper west quadrant
-     - 1,511
-     - 63.3%
+     - 1,506
+     - 63.8%
    * - engine 2, lower east quadrant
-     - 1,511
-     - 63.1%
+     - 1,506
+     - 63.0%
    * - engine 3, upper east quadrant
-     - 1,511
+     - 1,506
      - 63.5%
 
 In the lane, the worst path is the ACS step of a forward unit, from its
 branch-metric register through the add and the four-way modulo compare
 into its metric register. In adapt it is one step of the divider, from
-its dividend into the partial remainder. At the top it is the 32-bit
-window counter of the registers.
+its dividend into the partial remainder. At the top it runs from lane 3
+to a scan output on the west edge, some 400 um away. The top reads the
+partitions' routed views, whose arcs count from their clock pins, so with
+ideal clocks the paths out of the partitions carry their insertion delay
+until the top's tree delays its own registers to match (next section).
 
 The three placed designs pass the early sign-off run (constraints and
-taps), and a trial global route of each placement showed no overflow at
-adapt and the top, and 8 gcell edges over the adjusted capacity in the
-lane, with free tracks left.
+taps).
 
 Clock tree
 ----------
@@ -496,46 +553,213 @@ buffers.
      - worst hold slack (ps)
      - utilization
    * - lane
-     - 227 to 243
-     - 15.8
-     - 50.4
-     - +6.4
+     - 234 to 248
+     - 14.2
+     - 48.1
+     - +9.0
      - +15.0
-     - 67.8%
+     - 68.2%
    * - adapt
-     - 196 to 204
-     - 7.9
-     - 41.3
-     - +27.4
-     - +14.9
-     - 65.8%
+     - 185 to 195
+     - 9.8
+     - 42.4
+     - +26.7
+     - +15.0
+     - 66.1%
    * - slice top
-     - 144 to 377, partitions' trees included
-     - 16.5
-     - 74.1
-     - +67.3
-     - +10.0
+     - 140 to 356, partitions' trees included
+     - 7.7
+     - 67.1
+     - +75.5
+     - +10.3
      -
 
 At the top, the tree reaches the partitions' clock pins about 140 ps
-after the root and the top's own registers about 340 ps after it, level
-with the partitions' registers behind their own trees (about 210 ps in a
-lane at the slow corner), as the plan asks.
+after the root and the top's own registers about 350 ps after it, level
+with the partitions' registers behind their own routed trees (about 230 ps
+in a lane at the slow corner), as the plan asks.
 
 The timer's figure includes derates and the skew that the tree builder
 spends on purpose on late paths. Sign-off holds the registers on port paths
 to a window round their mean arrival, so the skew limit is still to be
-tuned against that check once the levels are routed.
+tuned against that check.
 
-These are placement parasitics and ideal routes, so routing will take some
-of the setup slack back.
+Routing
+-------
+
+Each level is routed in one session from its clock tree, timed at the slow
+and fast corners behind the tree:
+
+1. Global routing on M2 to M6 in the partitions and M2 to M7 at the top,
+   with 25% of every layer's capacity held back for the detailed router
+   and the band adjustments of the placement (no partition capacity on M6
+   in the bands; at the top none over a partition below M6, nor on M6
+   outside the bands).
+2. Repair of slew and load with a margin of 10% of the limits, then setup
+   with a margin of 10 ps and hold with 15 ps in adapt and 10 ps in the
+   lane and at the top, on global-route parasitics, followed by
+   legalization and an incremental global route. The slew repair runs with
+   the scan enable freed from its case analysis: the timer gives a
+   constant net no slew, while sign-off holds the scan-enable pins to
+   their limit (adapt had 72 of them at 0.33 ns against 0.32). The lane's
+   hold buffers took its setup slack to zero at a hold margin of 15 ps.
+3. Antenna check. The kit's technology LEF has no antenna rules, so it
+   finds none and no diode is ever inserted.
+4. Detailed routing. The bands are also drawn as M6 routing blockages while
+   it runs, since the detailed router does not read the global router's
+   adjustments: over the partitions' bands in a partition, and over each
+   partition outside its bands at the top. The blockages are removed
+   before the database is saved, so neither the DEF nor the abstract
+   carries them, and a partition's stage stops if any M6 wire lies in a
+   band.
+5. Repair on extracted parasitics of the routed design, with the
+   blockages still in place: setup with a margin of 5 ps and hold with
+   10 ps in the partitions (8 ps at the top), routing again where cells
+   change, and taking back a round that ends worse.
+6. Fill of every gap in the rows with ``FILLER`` and ``FILLERxp5`` of the
+   row's flavor, and the supply connection of the new cells. Decap cells
+   are left out, because their M1 could break spacing to the routed wires.
+
+The stage saves ``route.odb`` and ``route.def`` before extraction, which
+would drop the router's patches, and then times the design on extracted
+parasitics. The final stage checks placement, antennas and the router's
+rules again on the saved database, writes the hand-off database, DEF,
+netlist and SPEF, and reports timing once more.
+
+The adjustment of 25% on every layer, the same as in placement, is judged
+from the global routes. The lane is the only level with overflow on three
+gcells of M5 in the middle of the lane at y 75 um, between the
+engines' lower quadrants (tightest area 109% of what detailed routing can
+fill, 0.7% of the die over 100%), and one after repair, with M3 at 40%,
+M5 at 30% and M6 at 21% of their capacity overall. The detailed router
+clears them in its first iterations, so no layer gets more room. Adapt
+peaks at 99% and the top at 69%, with no overflow.
+
+Hand-off views and GDS
+----------------------
+
+A partition's abstract is written from its final database with the slow
+view. Its obstructions are the partition's metal with a small bloat, not
+whole layers, so the M6 bands stay free for the top; the views stage stops
+if any M6 obstruction of the abstract falls inside a band. The partition's
+clock net leaves its pin by a via at the pin's inner end, whose landing
+reaches 0.012 um beyond the pin, and the abstract repeats it as an
+obstruction. Sign-off's rule check at the top takes that metal as foreign
+and flags the end-of-line keepout of the pin, so obstructions that lie
+within 0.05 um of a signal pin and cover nothing else are dropped from the
+abstract. Each timing view is written in a session of its own with one
+corner loaded.
+
+``scripts/merge_gds.py`` streams ``final.def`` through KLayout with the
+platform's layer map (pins on datatype 251, labels on datatype 2, as the
+kit's sign-off reads them) and every LEF by its full path, empties the
+cells that the LEFs drew, and fills them from the kit's GDS files and, at
+the top, from the partitions' ``final.gds``, so that every cell stays an
+instance. The fakeram macros have no layout in the kit and stay black
+boxes; any other cell without a layout stops the script.
+
+Results after routing
+---------------------
+
+The figures are from ``make`` on a clean build, after routing and fill,
+timed on extracted parasitics at the slow corner for setup and at the slow
+and fast corners for hold, with the SRAMs' 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - worst setup slack (ps)
+     - total negative slack (ps)
+     - worst hold slack (ps)
+     - overflow after global route (gcells)
+     - router violations
+     - antenna violations
+     - cells
+     - utilization
+     - SLVT
+     - route stage (s)
+   * - lane
+     - +11.7
+     - 0
+     - +5.8
+     - 3
+     - 0
+     - 0
+     - 37,940
+     - 68.6%
+     - 5.6%
+     - 29
+   * - adapt
+     - +21.1
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 0
+     - 18,597
+     - 66.7%
+     - 5.0%
+     - 17
+   * - slice top
+     - +99.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 0
+     - 5,620
+     -
+     - 8.1%
+     - 13
+
+Cells exclude fill and taps, and utilization is the cell area over the
+rows, as in placement. The figures are from the final stage, which times
+the saved database with the router's patches. The lane's worst setup
+paths after routing end in an engine's window buffer and in the sample
+input registers, whose port buffers spend part of the 238 ps inside
+budget. In adapt the worst path runs from a statistic input pin
+(``st_context_i``) into its input register. The top's cells grow from
+4,691 at placement to 5,620: 648 of them are hold buffers, 237 added
+behind the clock tree and the rest on the global routes and the routed
+metal.
+
+Sign-off's layout checks (placement, macros, grid, routing; the kit has no
+antenna rules) pass at every level on these layouts. Its timing and
+electrical checks, on its own extraction, give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup slack (ns)
+     - hold slack (ns)
+     - electrical
+   * - lane
+     - +0.011
+     - +0.011
+     - pass
+   * - adapt
+     - +0.019
+     - +0.014
+     - pass
+   * - slice top
+     - +0.105
+     - -0.043
+     - pass
+
+The lane's hold reads 11.2 ps there against 5.8 ps in the flow. The top's
+one miss is in ``shift``: ``rst_core_ni`` into the first stage of the reset
+synchronizer, whose functional constraints carry no hold check, while the
+shift constraints do. The flow times the functional mode only, so it does
+not repair that path.
 
 Still open
 ----------
 
-Routing, extraction, the typical corner in repair and static IR drop come
-next, and the shift mode has not been timed in the flow. The top's clock
-tree is built by the tree builder alone; it balances the partitions'
-registers through the insertion delays of their views, which have to be
-written again once the partitions are routed. Top synthesis still takes
-the partitions as black boxes without timing.
+The typical corner is not repaired in the flow, and the shift mode has not
+been timed in it, which leaves the top's hold miss on ``rst_core_ni`` in
+``shift``. The top's clock tree is built by the tree builder alone;
+it balances the partitions' registers through the insertion delays of
+their routed views. Top synthesis still takes the partitions as black
+boxes without timing. Static IR drop, DRC and LVS are left to sign-off.

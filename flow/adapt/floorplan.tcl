@@ -21,9 +21,13 @@ if {[llength $rams] != 4} {
 set ram_master [[lindex $rams 0] getMaster]
 set ram_width [expr {[$ram_master getWidth] / 1000.0}]
 set ram_height [expr {[$ram_master getHeight] / 1000.0}]
-set block_bottom [expr {$core_top - 2 * $ram_height}]
+
+# Stack each column's pair 0.288 um apart (six M4 tracks): the lowest read-data pin lies 0.048 um above the
+# macro's edge, and the router cannot reach it beside the M4 obstruction of a macro that abuts below
+set ram_gap 0.288
+set block_bottom [expr {$core_top - 2 * $ram_height - $ram_gap}]
 foreach ram $rams slot {0 1 2 3} {
-  set y [expr {$block_bottom + ($slot % 2) * $ram_height}]
+  set y [expr {$block_bottom + ($slot % 2) * ($ram_height + $ram_gap)}]
   if {$slot < 2} {
     place_macro -macro_name [$ram getName] -location [list $core_left $y] -orientation MY
   } else {
@@ -51,4 +55,4 @@ if {$west_top > $pin_ceiling} {
 }
 
 # Clock in the middle of the south edge
-place_pin -pin_name clk_core -layer M5 -location [list [expr {$die_width / 2.0}] 0] -force_to_die_boundary
+place_pin -pin_name clk_core -layer M5 -location [list [expr {$die_width / 2.0}] 0] -pin_size [list 0.024 $plan(pin_length)] -force_to_die_boundary

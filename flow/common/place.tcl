@@ -19,6 +19,9 @@ report_timing global_place
 # Restitch the chains by location
 scan_stitch $scan_chains $scan_order
 
+# Buffer every port that switches, so that no port drives or loads logic directly
+buffer_ports
+
 # Repair slew, load and fan-out, the scan enable included
 estimate_parasitics -placement
 repair_design {*}[repair_design_options]

@@ -7,12 +7,27 @@ set plan(partition_margin) 0.54
 # M6 bands kept free for the top, as {bottom top} in partition coordinates: three of 260 tracks, a third of the M6 tracks
 set plan(bands) {{24.784 41.424} {81.232 97.872} {122.064 138.704}}
 
-# Top outline: strips, channels and the west column
+# Top outline: a 5:2 die, strips, channels and the west column
+set plan(slice_width) 438.75
+set plan(slice_height) 175.50
+set plan(slice_margin) 0.54
 set plan(south_strip) 12.96
 set plan(north_strip) 13.50
 set plan(channel) 8.64
 set plan(east_margin) 1.998
 set plan(placement_grid) 0.432
 
+# Length of the partitions' and the top's pins from their edge: the top's router needs room to land on a
+# partition pin beside the obstructions of the abstract, which the bloat of its shapes runs up to the pins
+set plan(pin_length) 0.288
+
 # Largest share of SLVT cells at each level, in percent
 set plan(slvt_cap) 32.0
+
+# Top supply mesh on M8 and M9 under the bump array: each rail every 40 um from 10 um inside the core, and
+# a feed point every 2 um along the M9 strap under each 16 um pad
+set plan(mesh_pitch) 40.0
+set plan(mesh_offset) 10.0
+set plan(mesh_width) 1.6
+set plan(bump_pad) 16.0
+set plan(bump_feed_step) 2.0

@@ -186,7 +186,7 @@ proc place_pin_column {ports edge y_start pitch} {
   set x [expr {$edge eq "west" ? [$die xMin] / 1000.0 : [$die xMax] / 1000.0}]
   set y [on_track $y_start 0.012 0.048]
   foreach port $ports {
-    place_pin -pin_name $port -layer M4 -location [list $x $y] -force_to_die_boundary
+    place_pin -pin_name $port -layer M4 -location [list $x $y] -pin_size [list $::plan(pin_length) 0.024] -force_to_die_boundary
     set y [expr {$y + $pitch}]
   }
   return $y
@@ -198,7 +198,7 @@ proc place_pin_row {ports edge x_start pitch} {
   set y [expr {$edge eq "south" ? [$die yMin] / 1000.0 : [$die yMax] / 1000.0}]
   set x [on_track $x_start 0.012 0.048]
   foreach port $ports {
-    place_pin -pin_name $port -layer M5 -location [list $x $y] -force_to_die_boundary
+    place_pin -pin_name $port -layer M5 -location [list $x $y] -pin_size [list 0.024 $::plan(pin_length)] -force_to_die_boundary
     set x [expr {$x + $pitch}]
   }
   return $x
@@ -230,7 +230,10 @@ proc check_bands {} {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
+      set shapes [odb::dbWireShapeItr]
+      set shape [odb::dbShape]
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
         if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M6"} {
           lappend boxes [list [$shape yMin] [$shape yMax]]
         }
@@ -305,4 +308,164 @@ proc report_regions {stage regions} {
     puts $report $line
   }
   close $report
+}
+
+# Routing blockages for the detailed router, which the global router's adjustments do not bind; returns them
+# for removal. A partition keeps its wires out of the M6 bands, and the top keeps its wires on M6 inside them.
+proc block_routing_room {} {
+  global plan partition_bands
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer M6]
+  set scale [$block getDbUnitsPerMicron]
+  set blockages {}
+  if {$partition_bands} {
+    set die [$block getDieArea]
+    foreach band $plan(bands) {
+      lassign $band bottom top
+      lappend blockages [odb::dbObstruction_create $block $layer \
+        [$die xMin] [expr {round($bottom * $scale)}] [$die xMax] [expr {round($top * $scale)}]]
+    }
+    return $blockages
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set gap_bottom [$box yMin]
+    foreach band [concat $plan(bands) [list [list $plan(partition_height) $plan(partition_height)]]] {
+      lassign $band band_bottom band_top
+      lappend blockages [odb::dbObstruction_create $block $layer \
+        [$box xMin] $gap_bottom [$box xMax] [expr {[$box yMin] + round($band_bottom * $scale)}]]
+      set gap_bottom [expr {[$box yMin] + round($band_top * $scale)}]
+    }
+  }
+  return $blockages
+}
+
+# Antenna and router violations of a routed stage
+proc report_route {stage} {
+  global build_dir
+  set antennas [check_antennas -report_file $build_dir/reports/$stage.antenna]
+  set violations [count_route_violations $build_dir/reports/$stage.drc]
+  puts "flow: $stage antenna violations $antennas, router violations $violations"
+  set report [open $build_dir/reports/$stage.route w]
+  puts $report "antenna_violations $antennas"
+  puts $report "router_violations $violations"
+  close $report
+}
+
+# Markers in a report of the router or of congestion; none if the file was not written
+proc count_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Extract the routed metal, write it as SPEF and annotate every corner loaded, since the kit has one set of rules
+proc read_extracted {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# Fail on an M6 obstruction of an abstract inside a band, where the top routes
+proc check_abstract_bands {lef} {
+  global plan
+  set channel [open $lef]
+  set layer {}
+  set in_obstruction 0
+  set found 0
+  while {[gets $channel line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      OBS { set in_obstruction 1 }
+      END { set in_obstruction 0 }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$in_obstruction && $layer eq "M6"} {
+          lassign [lrange $words 1 4] x0 y0 x1 y1
+          foreach band $plan(bands) {
+            lassign $band bottom top
+            if {max($y0, $y1) > $bottom && min($y0, $y1) < $top} {
+              incr found
+            }
+          }
+        }
+      }
+    }
+  }
+  close $channel
+  if {$found > 0} {
+    error "flow: $found M6 obstructions of $lef inside the bands"
+  }
+  puts "flow: abstract keeps the M6 bands free"
+}
+
+# Drop the obstructions of an abstract that only repeat a signal pin and the landing of its own via, which
+# reaches 0.012 um past the pin's inner end. The top's rule check takes that metal as foreign, inside the
+# end-of-line keepout of the pin, though it is the pin's own net.
+proc drop_pin_landings {lef} {
+  set reach 0.05
+  set channel [open $lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+
+  # Collect the signal pins' shapes by layer
+  set pins {}
+  set pin {}
+  set layer {}
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1] }
+      OBS { set pin {} }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$pin ni {{} VDD VSS}} {
+          lappend pins [list $layer {*}[lrange $words 1 4]]
+        }
+      }
+    }
+  }
+
+  # Keep every other line, and an obstruction unless it lies within a pin grown by the reach
+  set kept {}
+  set dropped 0
+  set in_obstruction 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      OBS { set in_obstruction 1 }
+      END { set in_obstruction 0 }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$in_obstruction} {
+          lassign [lrange $words 1 4] x0 y0 x1 y1
+          set inside 0
+          foreach shape $pins {
+            lassign $shape pin_layer px0 py0 px1 py1
+            if {$pin_layer eq $layer && $x0 >= $px0 - $reach && $y0 >= $py0 - $reach && $x1 <= $px1 + $reach && $y1 <= $py1 + $reach} {
+              set inside 1
+              break
+            }
+          }
+          if {$inside} {
+            incr dropped
+            continue
+          }
+        }
+      }
+    }
+    lappend kept $line
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+  puts "flow: dropped $dropped obstructions that only cover a pin's own landing"
 }

@@ -23,6 +23,10 @@ set ram_master [[lindex $rams 0] getMaster]
 set ram_width [expr {[$ram_master getWidth] / 1000.0}]
 set ram_height [expr {[$ram_master getHeight] / 1000.0}]
 set quadrant_height [expr {($core_top - $core_bottom - $south_band) / 2.0}]
+
+# Stack each pair 0.288 um apart (six M4 tracks): the lowest read-data pin lies 0.048 um above the macro's
+# edge, and the router cannot reach it beside the M4 obstruction of a macro that abuts below
+set ram_gap 0.288
 foreach {first second} $rams engine {0 1 2 3} {
   set row [expr {$engine % 2}]
   set pair_bottom [expr {$core_bottom + $south_band + $row * $quadrant_height + ($quadrant_height - 2 * $ram_height) / 2.0}]
@@ -34,19 +38,20 @@ foreach {first second} $rams engine {0 1 2 3} {
     set orientation R0
   }
   place_macro -macro_name [$first getName] -location [list $x $pair_bottom] -orientation $orientation
-  place_macro -macro_name [$second getName] -location [list $x [expr {$pair_bottom + $ram_height}]] -orientation $orientation
+  place_macro -macro_name [$second getName] -location [list $x [expr {$pair_bottom + $ram_height + $ram_gap}]] -orientation $orientation
 }
 
 # Exchange pins low on the side edges: each output at the height of the neighbour's matching input
 set exchange_pitch 0.192
+set side_pin [list $plan(pin_length) 0.024]
 set exchange_bottom [on_track 3.0 0.012 0.048]
 for {set bit 0} {$bit < 24} {incr bit} {
   set y_inward [expr {$exchange_bottom + 2 * $bit * $exchange_pitch}]
   set y_outward [expr {$y_inward + $exchange_pitch}]
-  place_pin -pin_name "xt_west_i\[$bit\]" -layer M4 -location [list 0 $y_inward] -force_to_die_boundary
-  place_pin -pin_name "xt_east_o\[$bit\]" -layer M4 -location [list $die_width $y_inward] -force_to_die_boundary
-  place_pin -pin_name "xt_west_o\[$bit\]" -layer M4 -location [list 0 $y_outward] -force_to_die_boundary
-  place_pin -pin_name "xt_east_i\[$bit\]" -layer M4 -location [list $die_width $y_outward] -force_to_die_boundary
+  place_pin -pin_name "xt_west_i\[$bit\]" -layer M4 -location [list 0 $y_inward] -pin_size $side_pin -force_to_die_boundary
+  place_pin -pin_name "xt_east_o\[$bit\]" -layer M4 -location [list $die_width $y_inward] -pin_size $side_pin -force_to_die_boundary
+  place_pin -pin_name "xt_west_o\[$bit\]" -layer M4 -location [list 0 $y_outward] -pin_size $side_pin -force_to_die_boundary
+  place_pin -pin_name "xt_east_i\[$bit\]" -layer M4 -location [list $die_width $y_outward] -pin_size $side_pin -force_to_die_boundary
 }
 
 # Reset and scan on the west edge below the lowest band
@@ -77,7 +82,7 @@ if {$stat_top > $gap_top} {
 
 # Beat input and engine status on the south edge, clock in the middle
 set middle [expr {$die_width / 2.0}]
-place_pin -pin_name clk_core -layer M5 -location [list $middle 0] -force_to_die_boundary
+place_pin -pin_name clk_core -layer M5 -location [list $middle 0] -pin_size [list 0.024 $plan(pin_length)] -force_to_die_boundary
 set beat_pins [concat smp_valid_i smp_first_i smp_last_i smp_restart_i smp_drop_i [bus_bits smp_engine_i 3] [bus_bits smp_data_i 32] [bus_bits eng_free_o 4]]
 set row_pitch 0.864
 set half [expr {[llength $beat_pins] / 2}]

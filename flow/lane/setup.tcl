@@ -52,3 +52,17 @@ set regions [list \
 
 # Clock tree, repaired at both corners
 set clock_corners {SS FF}
+
+# Routing: M2 to M6, the bands kept free; fill with plain fillers of each flavor, which add no metal above the rails
+set route_adjustment 0.25
+set route_layer_adjustments {}
+set route_setup_margin 10
+set route_hold_margin 10
+set routed_setup_margin 5
+set routed_hold_margin 10
+set route_seed 1
+set fill_cells {}
+foreach vt $vt_list {
+  set tag [string range $vt 0 end-2]
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

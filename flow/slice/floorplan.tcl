@@ -42,7 +42,7 @@ set pin_pitch 0.864
 foreach lane_x $lane_left l {0 1 2 3} {
   place_pin_row [bus_bits smp_data_i 32 [expr {32 * $l}]] south [expr {$lane_x + ($lane_width - 32 * $pin_pitch) / 2.0}] $pin_pitch
 }
-place_pin -pin_name clk_core -layer M5 -location [list [expr {$die_width / 2.0}] 0] -force_to_die_boundary
+place_pin -pin_name clk_core -layer M5 -location [list [expr {$die_width / 2.0}] 0] -pin_size [list 0.024 $plan(pin_length)] -force_to_die_boundary
 
 # Beat handshake and LLR strobes at the channel between lanes 1 and 2, where the dispatcher sits
 set centre_channel [expr {[lindex $lane_left 2] - $plan(channel) / 2.0}]

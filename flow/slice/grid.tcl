@@ -29,10 +29,12 @@ foreach gap $gaps {
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $first -number_of_straps $count
 }
 
-# Lay M7 straps over the whole die, and the M8 and M9 mesh with each rail every 40 um under the bumps
+# Lay M7 straps over the whole die, and the M8 and M9 mesh under the bumps, VSS half a pitch from VDD
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
+set mesh_spacing [expr {$plan(mesh_pitch) / 2.0 - $plan(mesh_width)}]
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid core -layer $layer -width $plan(mesh_width) -spacing $mesh_spacing -pitch $plan(mesh_pitch) -offset $plan(mesh_offset)
+}
 
 # Join the layers; spread the M6 to M7 and M8 to M9 vias to meet the via spacing rules
 add_pdn_connect -grid core -layers {M1 M2}

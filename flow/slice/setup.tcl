@@ -18,9 +18,9 @@ set dont_use {
 }
 
 # Floorplan: a 5:2 die, derived in the implementation notes
-set die_height 175.50
-set die_width 438.75
-set core_margin 0.54
+set die_height $plan(slice_height)
+set die_width $plan(slice_width)
+set core_margin $plan(slice_margin)
 set macro_halo 0.54
 set tap_distance 25
 
@@ -45,3 +45,17 @@ set place_density 0.50
 
 # Clock trees, repaired at both corners
 set clock_corners {SS FF}
+
+# Routing: M2 to M7, over the partitions only M7 and the M6 bands; fill with plain fillers of each flavor
+set route_adjustment 0.25
+set route_layer_adjustments {}
+set route_setup_margin 10
+set route_hold_margin 10
+set routed_setup_margin 5
+set routed_hold_margin 8
+set route_seed 1
+set fill_cells {}
+foreach vt $vt_list {
+  set tag [string range $vt 0 end-2]
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
