@@ -35,7 +35,7 @@ $(foreach l,$(CI_LEVELS),check-floorplan-$(l)): check-floorplan-%: $(BUILD)/%/pl
 	@LEVEL=$* DEF=$(BUILD)/$*/place.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 # Slack of a level's last stage against signoff/pending
-CI_LAST_STAGE ?= clock
+CI_LAST_STAGE ?= final
 $(foreach l,$(CI_LEVELS),check-slack-$(l)): check-slack-%:
 	@scripts/check_slack.sh $* $(CI_LAST_STAGE)
 

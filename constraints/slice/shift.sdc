@@ -48,6 +48,11 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out_o[39]}]
 # Core-domain ports
 set_input_delay {*}$core -max 2000 [get_ports {rst_core_ni smp_data_i* smp_valid_i win_sync_i}]
 set_input_delay {*}$core -min 0 [get_ports {rst_core_ni smp_data_i* smp_valid_i win_sync_i}]
+
+# Core reset synchronizer
+# The first synchronizer stage samples rst_core_ni asynchronously, off the scan chains, and scan mode selects the pin
+# past it, so its hold check is dropped. The pin's path through the bypass to the retiming register keeps its check.
+set_false_path -hold -from [get_ports rst_core_ni] -to [get_cells {u_reset.u_reset_sync.u_sync.stage1_q*}]
 set_output_delay {*}$core -max 2000 [get_ports {smp_ready_o llr_*}]
 set_output_delay {*}$core -min 0 [get_ports {smp_ready_o llr_*}]
 
