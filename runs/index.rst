@@ -52,3 +52,36 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - not routed
      - 593
      - :doc:`r01_first_placement`
+   * - r02
+     - b431d15
+     - lane
+     - routed, GDS
+     - +11.7
+     - 0
+     - +5.8
+     - 3 gcells on M5, 1 after repair
+     - 0
+     - 5,807
+     - :doc:`r02_first_route`
+   * - r02
+     - b431d15
+     - adapt
+     - routed, GDS
+     - +21.1
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 2,722
+     - :doc:`r02_first_route`
+   * - r02
+     - b431d15
+     - slice
+     - routed, GDS
+     - +99.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 690
+     - :doc:`r02_first_route`

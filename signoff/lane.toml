@@ -19,6 +19,11 @@ sdc = ["constraints/lane/shift.sdc"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+# The memory of the other partition, which the slice testbench around this one holds
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
 [sim]
 models = ["sim/ICGx1_ASAP7_75t_R.sv"]
 
