@@ -3,7 +3,7 @@
 .DEFAULT_GOAL := all
 
 SIGNOFF      ?= signoff
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 CI_LEVELS    := lane adapt slice
 CI_CHECKS    ?= lock,design,bench,mutants
 
@@ -22,7 +22,9 @@ bench:
 $(foreach l,$(CI_LEVELS),signoff-$(l)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
-# Function checks of a level in a folder of their own
+# Function checks of a level in a folder of their own. Mutants are drawn over every module of the slice,
+# partitions included, so the partitions' runs leave them out.
+function-lane function-adapt: CI_CHECKS = lock,design,bench
 $(foreach l,$(CI_LEVELS),function-$(l)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_$*
 
@@ -80,3 +82,10 @@ check-reset-x:
 
 check-exchange:
 	@BUILD=$(BUILD) scripts/check_exchange_latency
+
+# Every level from its sources to GDS, then sign-off of the partitions before the top, then the own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) all
+	$(MAKE) -k signoff-lane signoff-adapt
+	$(MAKE) -k signoff-slice checks
