@@ -40,3 +40,9 @@ hold = { scan_en_i = 0 }
 ports = ["scan_in_i*", "scan_out_o*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, and the RTL ties the scan outputs low"
+
+# Register bus bits that no adapt register holds
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata_i[14]", "reg_wdata_i[15]", "reg_wdata_i[16]", "reg_wdata_i[17]", "reg_wdata_i[18]", "reg_wdata_i[19]", "reg_wdata_i[20]", "reg_wdata_i[21]", "reg_wdata_i[22]", "reg_wdata_i[23]", "reg_wdata_i[24]", "reg_wdata_i[25]", "reg_wdata_i[26]", "reg_wdata_i[27]", "reg_wdata_i[28]", "reg_wdata_i[29]", "reg_wdata_i[30]", "reg_wdata_i[31]"]
+reason = "the register bus carries 32-bit words, and the widest adapt register field (COEF) ends at bit 13, so bits 14 to 31 of the write data are unread"

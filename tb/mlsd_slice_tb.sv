@@ -1253,6 +1253,23 @@ module mlsd_slice_tb;
     expect_reg(REG_EPOCHS, 32'h1, "EPOCHS after a commit");
     bench.current_version = bench.add_version(banks);
 
+    // A second COMMIT during a write-out is kept and follows it
+    note("COMMIT written again during its write-out");
+    write_reg(REG_COMMIT, 32'h1);
+    write_reg(REG_COMMIT, 32'h1);
+    wait_adapt_idle();
+    expect_reg(REG_EPOCHS, 32'h3, "EPOCHS after a COMMIT during a write-out");
+    bench.current_version = bench.add_version(banks);
+    bench.current_version = bench.add_version(banks);
+
+    // A read of STAT_SEL leaves it as written, whatever data the bus last carried
+    note("STAT_SEL across reads");
+    read_reg(REG_DECIM, value);
+    write_reg(REG_STAT_SEL, 32'h1A5);
+    write_reg(REG_DECIM, value);
+    expect_reg(REG_STAT_SEL, 32'h1A5, "STAT_SEL after a write elsewhere");
+    expect_reg(REG_STAT_SEL, 32'h1A5, "STAT_SEL read again");
+
     // Windows decoded with the committed random tables, and the counters
     bench.set_channel(bench.CHANNEL_RANDOM, 10.0, 0.1, 0.1);
     bench.valid_percent = 80;
