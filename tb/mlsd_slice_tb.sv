@@ -1354,8 +1354,22 @@ module mlsd_slice_tb;
     logic [31:0] data;
     int hypothesis;
     bit differs;
+    bank_t extreme[LANES];
+    int start_version;
+    logic [31:0] epochs_before;
     start_up();
     wait_stat_ready();
+
+    // Start from coefficients at both ends of their range, so that the derivation saturates some of them
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      extreme[l] = nominal_bank();
+      extreme[l].c_west = (l % 2 == 0) ? 6'h20 : 6'h1F;
+      extreme[l].c_east = (l % 2 == 0) ? 6'h1F : 6'h20;
+    end
+    commit_tables(extreme);
+    start_version = bench.current_version;
+    read_reg(REG_EPOCHS, epochs_before);
     write_reg(REG_DECIM, 32'd8);
     write_reg(REG_EPOCH, 32'd10);
     write_reg(REG_CTRL, 32'(CTRL_STAT_EN));
@@ -1372,17 +1386,17 @@ module mlsd_slice_tb;
     for (int i = 0; i < 2000; i++) begin
       /*verilator unroll_disable*/
       read_reg(REG_EPOCHS, data);
-      if (data != 0) begin
+      if (data != epochs_before) begin
         break;
       end
     end
-    if (data == 0) begin
+    if (data == epochs_before) begin
       report_error("no epoch ended with ADAPT_EN at 1");
     end
     read_tables(read_back);
 
     // Derive the tables from the predicted statistics
-    bench.version_banks(0, nominal);
+    bench.version_banks(start_version, nominal);
     bench.derive_banks(hypothesis, nominal, banks);
     for (int l = 0; l < LANES; l++) begin
       /*verilator unroll_disable*/
