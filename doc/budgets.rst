@@ -223,3 +223,66 @@ The budgets above are the first set. They are revised once, after the
 first flat timing run with extracted parasitics across the levels, and then
 frozen. The revision is recorded here with the per-port figures that caused
 it.
+
+The first flat timing run (run r03, ``make flat-timing`` and ``make
+port-budgets`` on the routed levels of commit 265e53e) met every budget in
+every lane position and in adapt. The tightest figures were:
+
+.. list-table:: Worst use of each budget, functional mode (ps)
+   :header-rows: 1
+
+   * - group
+     - worst instance and port
+     - used at SS
+     - budget
+     - least outside share at FF
+   * - lane ``smp_*`` in
+     - u_lane3 ``smp_valid_i``
+     - 494
+     - 714
+     - 17.2
+   * - lane ``xt_*_i``
+     - u_lane2 ``xt_west_i[11]``
+     - 164
+     - 714
+     - 32.8
+   * - lane ``tbl_*_i``
+     - u_lane3 ``tbl_data_i[7]``
+     - 483
+     - 714
+     - 32.8
+   * - lane ``cfg_*``
+     - u_lane3 ``cfg_decim_i[0]``
+     - 532
+     - 714
+     - 61.9
+   * - lane ``st_*`` out (inside share)
+     - u_lane3 ``st_error_o[7]``
+     - 207
+     - 238
+     -
+   * - adapt ``st_*`` in
+     - ``st_context_i[23]``
+     - 515
+     - 714
+     - 65.0
+   * - adapt ``tbl_*_o`` (inside share)
+     - ``tbl_data_o[2]``
+     - 200
+     - 238
+     -
+
+The outside estimates of the first set were low: the dispatcher's paths
+used 494 ps against 253 estimated, the settings 532 against 453, and the
+exchange 164 against 135. The mean clock arrival at the registers of the
+five instances agreed within 6.5 ps at FF and 9.1 ps at SS, against the
+30 ps of skew that the minimum budgets allow.
+
+The revision keeps every maximum budget and raises the minimum (hold)
+budgets of the inputs whose least outside share is at least twice the new
+value: ``xt_*_i`` and ``tbl_*_i`` of the lane to 15 ps, ``cfg_*`` and
+``rst_core_ni`` of the lane and ``st_*`` and ``tbl_busy_i`` of adapt to
+20 ps. The others stay at 0, since their least share is only 12 to 27 ps.
+This revision is not applied yet: it changes the partitions' constraints
+and their sign-off port entries, and is followed by a new flat run before
+the budgets are frozen.

@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 8
 CI_LEVELS    := lane adapt slice
 CI_CHECKS    ?= lock,design,bench,mutants
 
-.PHONY: bench designs ci ci-function ci-flow ci-gates check-cases \
+.PHONY: bench designs ci ci-function ci-flow ci-gates check-cases check-cases-all \
   $(foreach l,$(CI_LEVELS),signoff-$(l) function-$(l) early-$(l) check-floorplan-$(l) check-slack-$(l))
 
 # Regenerate the design descriptions from the instance tree
@@ -41,8 +41,16 @@ CI_LAST_STAGE ?= final
 $(foreach l,$(CI_LEVELS),check-slack-$(l)): check-slack-%:
 	@scripts/check_slack.sh $* $(CI_LAST_STAGE)
 
-# Each own check fails on its bad input
+# Each own check fails on its bad input. The flat timing cases take a flat run each, so only
+# check-cases-all runs them.
+SLOW_CASES := flat_short_period port_budget_tightened
 check-cases:
+	@for script in tests/cases/*/run.sh; do \
+	  case " $(SLOW_CASES) " in *" $$(basename $$(dirname $$script)) "*) echo "case $$script: left to check-cases-all"; continue;; esac; \
+	  echo "case $$script"; sh $$script || exit 1; \
+	done
+
+check-cases-all:
 	@for script in tests/cases/*/run.sh; do echo "case $$script"; sh $$script || exit 1; done
 
 ci-function: $(foreach l,$(CI_LEVELS),function-$(l))
@@ -88,4 +96,21 @@ check-exchange:
 signoff:
 	$(MAKE) all
 	$(MAKE) -k signoff-lane signoff-adapt
-	$(MAKE) -k signoff-slice checks
+	$(MAKE) -k signoff-slice checks flat-timing
+	$(MAKE) -k port-budgets check-cases-all
+
+# Flat timing of the slice with every partition instance, and the partitions' port budgets against it
+STA_RUN      ?= sta -no_splash -exit
+FLAT_WORK    ?= $(BUILD)/checks/flat
+FLAT_JOBS    ?= 2
+FLAT_THREADS ?= 2
+
+.PHONY: flat-timing port-budgets
+
+flat-timing: $(foreach l,$(CI_LEVELS),$(BUILD)/$(l)/final.v $(BUILD)/$(l)/final.spef)
+	@BUILD=$(BUILD) FLAT_WORK=$(FLAT_WORK) FLAT_JOBS=$(FLAT_JOBS) FLAT_THREADS=$(FLAT_THREADS) \
+	  STA_RUN="$(STA_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing
+
+# Reads the arrivals of the last flat-timing run, so run that first
+port-budgets:
+	@BUILD=$(BUILD) FLAT_WORK=$(FLAT_WORK) $(TCLSH) scripts/port_budget_report.tcl

@@ -820,3 +820,9 @@ hold = { scan_en_i = 0 }
 ports = ["scan_in_i*", "scan_out_o*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, and the RTL ties the scan outputs low"
+
+# AHB-Lite inputs that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst_i", "ahb_hprot_i", "ahb_htrans_i[0]"]
+reason = "every beat of a burst is a transfer of its own and every access gets the same response, so HBURST and HPROT are unread, and HTRANS bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY"
