@@ -85,3 +85,14 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0
      - 690
      - :doc:`r02_first_route`
+   * - r03
+     - 292d9dd
+     - all
+     - sign-off and flat timing
+     - +19.9 (flat)
+     - 0
+     - +9.4 (flat, FF)
+     -
+     - 0 (sign-off)
+     -
+     - :doc:`r03_signoff_runs`

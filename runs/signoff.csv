@@ -1,0 +1,43 @@
+name,figure,value
+adapt,bench_lane_symbols_per_cycle,3.2
+adapt,bench_llr_latency_cycles,88
+adapt,bench_ready_low_cycles,0
+adapt,bench_soft_llr_percent,1.6
+adapt,bench_stat_drops,616
+adapt,bench_steady_end_ns,5525.4
+adapt,bench_steady_start_ns,2060.1
+adapt,bench_sync_lane_symbols_per_cycle,3.2
+adapt,bench_sync_ready_low_cycles,0
+adapt,cell_area_um2,2721.68
+adapt,core_area_um2,7318.69
+adapt,die_area_um2,7533.08
+adapt,excepted_endpoints,0
+adapt,exceptions,2
+adapt,hold_slack_ns,0.013804
+adapt,period_ns,0.952
+adapt,power_mw,23.0581
+adapt,setup_slack_ns,0.019478
+adapt,synth_cells,16583
+adapt,timed_endpoints,12958
+adapt,wire_length_um,114292
+lane,bench_lane_symbols_per_cycle,3.2
+lane,bench_llr_latency_cycles,88
+lane,bench_ready_low_cycles,0
+lane,bench_soft_llr_percent,1.6
+lane,bench_stat_drops,616
+lane,bench_steady_end_ns,5525.4
+lane,bench_steady_start_ns,2060.1
+lane,bench_sync_lane_symbols_per_cycle,3.2
+lane,bench_sync_ready_low_cycles,0
+lane,cell_area_um2,5807.23
+lane,core_area_um2,12048.7
+lane,die_area_um2,12297.6
+lane,excepted_endpoints,0
+lane,exceptions,2
+lane,hold_slack_ns,0.011235
+lane,period_ns,0.952
+lane,power_mw,51.9574
+lane,setup_slack_ns,0.01111
+lane,synth_cells,32645
+lane,timed_endpoints,29684
+lane,wire_length_um,214695
