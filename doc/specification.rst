@@ -27,6 +27,13 @@ one window every 20 cycles, which is again 3.2 decoded symbols per cycle.
 ``ENGINES`` is 4. An engine may therefore lose less than one cycle per
 window in steady state.
 
+The first synthesis (run r01) gave 32,653 cells per lane, about half the
+estimate of 62,000, with 7,700 cells per engine. Five engines would give
+about 40,000 cells, nearer the estimate, but would add two SRAMs per lane
+and no decode rate, so ``ENGINES`` stays 4 and the lane stays at the size
+that its function needs. Adapt came to 16,587 cells (estimate 30,000) and
+the top to 2,382 (estimate 25,000).
+
 Hierarchy
 ---------
 
