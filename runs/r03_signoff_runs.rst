@@ -22,8 +22,10 @@ report were run on the same layouts.
        (23.1 mW)
      - mutants (23 of 30), structure
    * - slice
-     - see below
-     - ir, levels
+     - 26 checks, among them slack, clocks, crossings, equiv, rtl, gatesim,
+       drc, lvs, coverage (98.3%, 96.8%), mutants (26 of 30, 14 of 20),
+       power (233.2 mW) and the throughput goal (3.2)
+     - structure, ir, levels
 
 The lines from the reports that failed:
 
@@ -34,6 +36,7 @@ The lines from the reports that failed:
    adapt  structure fail unread_input: 18 unread inputs not listed under [[allow]] what = "unread_input": reg_wdata_i[14], ...
    slice  structure fail unread_input: 8 unread inputs not listed under [[allow]] what = "unread_input": ahb_hburst_i[0], ...
    slice  ir        fail drop/VDD: 5.5664 % (at most 2), 39 mV at u_lane3 (395.496, 82.132)
+   slice  levels    fail mlsd_lane: build/signoff/lane/report.json says FAIL
 
 The first lane run also failed bench, coverage, mutants, gatesim, power
 and ir, because the slice testbench around the lane holds adapt's SRAM,

@@ -41,3 +41,25 @@ lane,setup_slack_ns,0.01111
 lane,synth_cells,32645
 lane,timed_endpoints,29684
 lane,wire_length_um,214695
+slice,bench_lane_symbols_per_cycle,3.2
+slice,bench_llr_latency_cycles,88
+slice,bench_ready_low_cycles,0
+slice,bench_soft_llr_percent,1.6
+slice,bench_stat_drops,616
+slice,bench_steady_end_ns,5525.4
+slice,bench_steady_start_ns,2060.1
+slice,bench_sync_lane_symbols_per_cycle,3.2
+slice,bench_sync_ready_low_cycles,0
+slice,cell_area_um2,690.261
+slice,core_area_um2,76338.4
+slice,die_area_um2,77000.6
+slice,excepted_endpoints,529
+slice,exceptions,15
+slice,hold_slack_ns,0.009609
+slice,max_delays_ns,1.428
+slice,period_ns,0.952
+slice,power_mw,233.158
+slice,setup_slack_ns,0.104847
+slice,synth_cells,2377
+slice,timed_endpoints,4391
+slice,wire_length_um,89291.2
