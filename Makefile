@@ -166,3 +166,4 @@ bump-map:
 FORCE:
 
 include mk/checks.mk
+include mk/handoff.mk

@@ -1,10 +1,11 @@
 Integration notes
 =================
 
-The slice is delivered as a hardened block with its own GDS, LEF, Liberty
-timing views, netlist, SPEF and SDC (``make handoff``). It contains two
-kinds of hardened partition, which are part of its GDS and need no
-separate handling at the chip level.
+The slice is delivered as a hardened block with its GDS, netlist, SPEF and
+SDC, and with the LEF abstracts and Liberty timing views of its partitions
+(``make handoff``, see Hand-off views). It contains two kinds of hardened
+partition, which are part of its GDS and need no separate handling at the
+chip level.
 
 Clocks and resets
 -----------------
@@ -83,3 +84,42 @@ The slice has 40 scan chains, all on the west edge. In shift, hold
 ``scan_en_i`` and ``scan_mode_i`` at 1 and drive both clock ports with the
 scan clock (200 MHz at most). ``scan_mode_i`` bypasses the core reset
 synchronizer so that the reset follows its pin during test.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views into ``build/handoff/`` once the flow
+and the flat timing run have finished. It fails if any view is missing or
+if the flat timing is older than the parasitics of a level. ``MANIFEST``
+lists the SHA-256 of every file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - contents
+   * - ``slice/mlsd_slice.gds``
+     - layout of the slice, partitions included
+   * - ``<level>/<module>.v``
+     - routed netlist of each level (``slice``, ``lane``, ``adapt``), the
+       slice's with instances of ``mlsd_lane`` and ``mlsd_adapt``
+   * - ``<level>/<module>_SS.spef``, ``_TT``, ``_FF``
+     - parasitics of each level per corner
+   * - ``<level>/<module>_func.sdc``, ``_shift.sdc``
+     - constraints of the functional mode and of scan shift
+   * - ``lane/mlsd_lane.gds``, ``adapt/mlsd_adapt.gds``
+     - layouts of the partitions
+   * - ``lane/mlsd_lane.lef``, ``adapt/mlsd_adapt.lef``
+     - abstracts of the partitions
+   * - ``<partition>/<module>_SS.lib``, ``_TT``, ``_FF``
+     - timing views of the partitions
+   * - ``budgets.rst``
+     - port budgets of the three levels and the record of their rebudget
+   * - ``timing/<mode>_<corner>/``, ``timing/summary.tsv``
+     - flat timing reports of ``func`` and ``shift`` at SS and FF, and the
+       worst slack of each
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same parasitics. The slice's are those of its final extraction,
+which the flat timing reads. The constraints source the port budget
+procedures of the sign-off kit (``/opt/signoff/sdc.tcl``).

@@ -1,11 +1,13 @@
 # Verification and gate targets
 
+include tools/equiv.mk
+
 .DEFAULT_GOAL := all
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_LEVELS    := lane adapt slice
-CI_CHECKS    ?= lock,design,bench,mutants
+CI_CHECKS    ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench designs ci ci-function ci-flow ci-gates check-cases check-cases-all \
   $(foreach l,$(CI_LEVELS),signoff-$(l) function-$(l) early-$(l) check-floorplan-$(l) check-slack-$(l))
@@ -24,7 +26,7 @@ $(foreach l,$(CI_LEVELS),signoff-$(l)): signoff-%:
 
 # Function checks of a level in a folder of their own. Mutants are drawn over every module of the slice,
 # partitions included, so the partitions' runs leave them out.
-function-lane function-adapt: CI_CHECKS = lock,design,bench
+function-lane function-adapt: CI_CHECKS = lock,design,bench,coverage
 $(foreach l,$(CI_LEVELS),function-$(l)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_$*
 
@@ -55,7 +57,7 @@ check-cases-all:
 
 ci-function: $(foreach l,$(CI_LEVELS),function-$(l))
 ci-flow: all
-ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) checks check-cases
+ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) equiv checks check-cases
 
 # The landing test: function checks, the flow at full size, then the gates on its result
 ci:
