@@ -68,6 +68,8 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out_o[39]}]
 
 # Core reset
 # rst_core_ni is asynchronous and enters only the reset synchronizer. Bound its wire to half a core period and leave hold to the synchronizer.
+# The pin gets an arrival at the clock edge, without which the timer leaves the bound untimed.
+set_input_delay -clock clk_core -max 0 [get_ports rst_core_ni]
 set_max_delay 476 -ignore_clock_latency -from [get_ports rst_core_ni]
 # The synchronizer resolves any arrival, so the asynchronous reset has no hold check.
 set_false_path -hold -from [get_ports rst_core_ni]
