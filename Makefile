@@ -8,9 +8,9 @@ STAGES := floorplan grid scan place clock route final
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE all clean bump-map $(foreach l,$(LEVELS),$(l)-synth $(addprefix $(l)-,$(STAGES)) $(l)-gds $(l)-picture) \
-  $(foreach p,$(PARTITIONS),$(p)-views)
+  $(foreach l,$(LEVELS),$(l)-views)
 
-all: lane-gds adapt-gds lane-views adapt-views slice-gds bump-map lane-picture adapt-picture slice-picture
+all: lane-gds adapt-gds lane-views adapt-views slice-gds slice-views bump-map lane-picture adapt-picture slice-picture
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l) $(BUILD)/$(l)_place.png)
@@ -96,8 +96,8 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef
 
-# Abstract and timing views of a routed partition, one session per corner, from constraints without the
-# driving cell, so that the top sees the partition's insertion delay and the clock pin of its root buffer
+# Abstract and timing views of a routed level, one session per corner, from constraints without the
+# driving cell, so that the next level up sees the insertion delay and the clock pin of the root buffer
 VIEW_STAGE ?= final
 
 define views_rules
@@ -155,7 +155,7 @@ endef
 
 $(foreach l,$(LEVELS),$(eval $(call synth_rules,$(l))))
 $(foreach l,$(LEVELS),$(foreach s,$(STAGES),$(eval $(call stage_rules,$(l),$(s)))))
-$(foreach p,$(PARTITIONS),$(eval $(call views_rules,$(p))))
+$(foreach l,$(LEVELS),$(eval $(call views_rules,$(l))))
 $(foreach l,$(LEVELS),$(eval $(call gds_rules,$(l))))
 $(foreach l,$(LEVELS),$(eval $(call picture_rules,$(l))))
 

@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-The slice is delivered as a hardened block with its GDS, netlist, SPEF and
-SDC, and with the LEF abstracts and Liberty timing views of its partitions
-(``make handoff``, see Hand-off views). It contains two kinds of hardened
+The slice is delivered as a hardened block with its GDS, LEF abstract,
+Liberty timing views, netlist, SPEF and SDC, and with the same views of its
+partitions (``make handoff``, see Hand-off views). It contains two kinds of hardened
 partition, which are part of its GDS and need no separate handling at the
 chip level.
 
@@ -109,10 +109,11 @@ lists the SHA-256 of every file.
      - constraints of the functional mode and of scan shift
    * - ``lane/mlsd_lane.gds``, ``adapt/mlsd_adapt.gds``
      - layouts of the partitions
-   * - ``lane/mlsd_lane.lef``, ``adapt/mlsd_adapt.lef``
-     - abstracts of the partitions
-   * - ``<partition>/<module>_SS.lib``, ``_TT``, ``_FF``
-     - timing views of the partitions
+   * - ``<level>/<module>.lef``
+     - abstract of each level
+   * - ``<level>/<module>_SS.lib``, ``_TT``, ``_FF``
+     - timing view of each level per corner, written in a session of its
+       own
    * - ``budgets.rst``
      - port budgets of the three levels and the record of their rebudget
    * - ``timing/<mode>_<corner>/``, ``timing/summary.tsv``
@@ -120,6 +121,5 @@ lists the SHA-256 of every file.
        worst slack of each
 
 The kit has one set of extraction rules, so the three SPEF files of a level
-hold the same parasitics. The slice's are those of its final extraction,
-which the flat timing reads. The constraints source the port budget
+hold the same parasitics, which are also those that the flat timing reads. The constraints source the port budget
 procedures of the sign-off kit (``/opt/signoff/sdc.tcl``).

@@ -9,14 +9,11 @@ HANDOFF_REPORTS  := check_setup.rpt setup_paths.rpt hold_paths.rpt slack.tsv \
 # Every delivered file as SOURCE=NAME, NAME relative to the hand-off folder
 handoff_level = $(BUILD)/$(1)/final.gds=$(1)/$($(1)_TOP).gds $(BUILD)/$(1)/final.v=$(1)/$($(1)_TOP).v \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(1)/$(mode).sdc=$(1)/$($(1)_TOP)_$(mode).sdc)
-handoff_partition = $(BUILD)/$(1)/$(1).lef=$(1)/$($(1)_TOP).lef \
+handoff_views = $(BUILD)/$(1)/$(1).lef=$(1)/$($(1)_TOP).lef \
   $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib=$(1)/$($(1)_TOP)_$(c).lib) \
   $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract_$(c).spef=$(1)/$($(1)_TOP)_$(c).spef)
 
-# The kit has one set of extraction rules, so the top's one extraction stands for every corner
-HANDOFF_FILES := $(foreach l,$(LEVELS),$(call handoff_level,$(l))) \
-  $(foreach p,$(PARTITIONS),$(call handoff_partition,$(p))) \
-  $(foreach c,$(VIEW_CORNERS),$(BUILD)/slice/final.spef=slice/$(slice_TOP)_$(c).spef) \
+HANDOFF_FILES := $(foreach l,$(LEVELS),$(call handoff_level,$(l)) $(call handoff_views,$(l))) \
   doc/budgets.rst=budgets.rst \
   $(FLAT_WORK)/summary.tsv=timing/summary.tsv \
   $(foreach s,$(HANDOFF_SESSIONS),$(foreach r,$(HANDOFF_REPORTS),$(FLAT_WORK)/$(s)/$(r)=timing/$(s)/$(r)))

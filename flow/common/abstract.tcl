@@ -1,4 +1,4 @@
-# Abstract and timing view of a partition
+# Abstract and timing view of a level
 
 source [file join [file dirname [info script]] procs.tcl]
 source $flow_dir/common/plan.tcl
@@ -23,10 +23,12 @@ if {$stage in {route final}} {
 write_timing_model -library_name ${top}_$corner $build_dir/${level}_$corner.lib
 puts "flow: wrote $build_dir/${level}_$corner.lib"
 
-# The abstract once, with the slow view, and stop on an M6 obstruction in a band
+# The abstract once, with the slow view, and stop on a partition's M6 obstruction in a band
 if {$corner eq "SS"} {
   write_abstract_lef $build_dir/$level.lef
   drop_pin_landings $build_dir/$level.lef
-  check_abstract_bands $build_dir/$level.lef
+  if {$level ne "slice"} {
+    check_abstract_bands $build_dir/$level.lef
+  }
   puts "flow: wrote $build_dir/$level.lef"
 }
