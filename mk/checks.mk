@@ -93,13 +93,18 @@ check-reset-x:
 check-exchange:
 	@BUILD=$(BUILD) scripts/check_exchange_latency
 
+# Static drop of the top and the worst partition together, from the levels' sign-off reports
+.PHONY: check-ir-split
+check-ir-split:
+	@BUILD=$(BUILD) scripts/check_ir_split
+
 # Every level from its sources to GDS, then sign-off of the partitions before the top, then the own checks
 .PHONY: signoff
 signoff:
 	$(MAKE) all
 	$(MAKE) -k signoff-lane signoff-adapt
 	$(MAKE) -k signoff-slice checks flat-timing
-	$(MAKE) -k port-budgets check-cases-all
+	$(MAKE) -k port-budgets check-ir-split check-cases-all
 
 # Flat timing of the slice with every partition instance, and the partitions' port budgets against it
 STA_RUN      ?= sta -no_splash -exit
