@@ -366,16 +366,21 @@ Power grid
 ----------
 
 In the partitions, M1 and M2 rails follow the rows. M5 straps (0.12 um,
-VDD and VSS 0.192 um apart) repeat every 5.4 um over the whole core, the
+VDD and VSS 0.192 um apart) repeat every 2.7 um over the whole core, the
 SRAMs included, whose M4 supply bars they join; their offset keeps every
 strap clear of an SRAM edge, where it would meet the bars only in part.
 M6 straps (0.288 um) repeat every 5.4 um between the bands and are the
-supply pins.
+supply pins. Inside a band the current runs on M5 alone to the nearest M6
+strap, which is why M5 has twice the M6 density: with M5 every 5.4 um the
+SRAMs under the top band dropped 9.4 mV (1.34%), and with 2.7 um 5.5 mV
+(0.79%, see Power grid and drop in ``runs/r04_grid_and_rebudget.rst``).
 
 The top has rails, M5 straps and M6 straps in its own rows (the M6 straps
 also avoid the bands in the channels), M7 straps of 0.544 um every 10.8 um
 over the whole die, which join the partitions' M6 pins, and an M8 and M9
-mesh of 1.6 um straps with each rail every 40 um, under the bump array.
+mesh of 1.8 um straps with each rail every 8 um. Sign-off reads M7 to M9
+at 0.4 ohm a square, so the mesh is nearly as wide and dense as the rules
+allow (at most 2 um a strap), and every bump sits on a strap of its net.
 The vias from M6 to M7 and from M8 to M9 are spread (cut pitches 0.078 and
 0.114 um) to meet the via spacing rules. M9 carries the supply pins.
 

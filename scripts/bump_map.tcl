@@ -4,12 +4,12 @@
 source [file join [file dirname [info script]] .. flow common plan.tcl]
 set toml [lindex $argv 0]
 
-# Rail positions of one net on a layer: VDD from the mesh offset, VSS half a pitch further
+# Bump positions of one net along an edge: VDD from the mesh offset, VSS half a bump pitch further
 proc rails {net extent} {
   global plan
-  set first [expr {$plan(slice_margin) + $plan(mesh_offset) + ($net eq "VSS" ? $plan(mesh_pitch) / 2.0 : 0.0)}]
+  set first [expr {$plan(slice_margin) + $plan(mesh_offset) + ($net eq "VSS" ? $plan(bump_pitch) / 2.0 : 0.0)}]
   set positions {}
-  for {set at $first} {$at + $plan(bump_pad) / 2.0 <= $extent} {set at [expr {$at + $plan(mesh_pitch)}]} {
+  for {set at $first} {$at + $plan(bump_pad) / 2.0 <= $extent} {set at [expr {$at + $plan(bump_pitch)}]} {
     lappend positions $at
   }
   return $positions
@@ -17,7 +17,7 @@ proc rails {net extent} {
 
 # Place a bump at each crossing of the net's M8 and M9 rails whose pad lies on the die, fed along the M9 strap
 set lines [list "# Supply bumps over the slice, written by scripts/bump_map.tcl from the plan: each rail every" \
-  "# $plan(mesh_pitch) um, with feed points every $plan(bump_feed_step) um along the M9 strap under each $plan(bump_pad) um pad" \
+  "# $plan(bump_pitch) um, with feed points every $plan(bump_feed_step) um along the M9 strap under each $plan(bump_pad) um pad" \
   {[power]}]
 foreach net {VDD VSS} {
   set points {}

@@ -11,8 +11,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Offset the M5 straps so that none straddles an SRAM edge, where it would meet the SRAM's supply bars only in part
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.200
+# Offset the M5 straps so that none straddles an SRAM edge, where it would meet the SRAM's supply bars only in part.
+# They run at half the M6 pitch, because the bands remove M6 over most of some SRAMs and over a third of the cells,
+# whose current then runs on M5 to the nearest M6 strap.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 2.0}] -offset 1.200
 
 # Center M6 strap pairs in each gap between the bands
 set gaps {}

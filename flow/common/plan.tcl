@@ -24,10 +24,15 @@ set plan(pin_length) 0.288
 # Largest share of SLVT cells at each level, in percent
 set plan(slvt_cap) 32.0
 
-# Top supply mesh on M8 and M9 under the bump array: each rail every 40 um from 10 um inside the core, and
-# a feed point every 2 um along the M9 strap under each 16 um pad
-set plan(mesh_pitch) 40.0
+# Top supply mesh on M8 and M9: each rail every 8 um from 10 um inside the core, so that every bump of a rail
+# sits on one of its straps. M8 and M9 read 0.4 ohm a square at sign-off, so the mesh is dense and nearly as wide
+# as the rules allow (2 um): a 1.6 um strap every 40 um dropped 39 mV from the bumps to the lanes.
+set plan(mesh_pitch) 8.0
 set plan(mesh_offset) 10.0
-set plan(mesh_width) 1.6
+set plan(mesh_width) 1.8
+
+# Bump array: each rail every 40 um, VSS 20 um from VDD in both directions, and a feed point every 2 um along
+# the M9 strap under each 16 um pad
+set plan(bump_pitch) 40.0
 set plan(bump_pad) 16.0
 set plan(bump_feed_step) 2.0

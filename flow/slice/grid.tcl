@@ -44,9 +44,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the partitions' M6 supply pins to the M7 straps
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {mlsd_lane mlsd_adapt} -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+# Give each partition M7 straps of its own at twice the die's density, with a VDD and VSS pair astride its
+# middle, and join them to its M6 supply pins. Sign-off draws a partition's current from the middle of each
+# supply pin, and with the die's straps alone 12 of the 20 mV of drop lay on M6 between the nearest strap and
+# a lane's middle.
+foreach partition {mlsd_lane mlsd_adapt} {
+  set middle [expr {[[[ord::get_db] findMaster $partition] getWidth] / 2000.0}]
+  set offset [expr {fmod($middle - 0.816, 5.4)}]
+  define_pdn_grid -name $partition -voltage_domains CORE -macro -cells $partition -halo {0.54 0.54 0.54 0.54}
+  add_pdn_stripe -grid $partition -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset $offset
+  add_pdn_connect -grid $partition -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $partition -layers {M7 M8}
+}
 
 # Build
 pdngen
