@@ -18,6 +18,9 @@ module mlsd_slice_tb;
   localparam real WATCHDOG_NS = 100000.0;
   localparam real RATE_GOAL = 3.163;
 
+  // Table level beyond every cancelled sample of the constant channel with the coefficients at a limit (at most 360)
+  localparam int FAR_LEVEL = 400;
+
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_DOMAIN = 12'h004;
@@ -571,6 +574,51 @@ module mlsd_slice_tb;
     rst_fabric_ni = 1'b1;
   endtask
 
+  // Time after which both clocks repeat their phase, from the two periods in picoseconds
+  function automatic realtime phase_repeat();
+    longint core_ps;
+    longint fabric_ps;
+    longint a;
+    longint b;
+    longint rest;
+    core_ps = longint'(period_ns * 1000.0);
+    fabric_ps = longint'(FABRIC_PERIOD_NS * 1000.0);
+    a = core_ps;
+    b = fabric_ps;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return real'(core_ps / a * fabric_ps) / 1000.0;
+  endfunction
+
+  // Time a STAT_SUM read issued some fabric cycles after the release of a core reset, the reset starting at the same
+  // phase of both clocks every time
+  task automatic time_statistic_read(int lane, int delay_cycles, output realtime taken);
+    realtime repeat_ns;
+    realtime start;
+    realtime issue;
+    logic [31:0] data;
+    repeat_ns = phase_repeat();
+    start = repeat_ns * $floor($realtime / repeat_ns + 1.0);
+    #(start - $realtime);
+    core_reset_pulse();
+    wait_core_up();
+    write_reg(REG_STAT_SEL, 32'(lane << 8));
+    issue = start + CORE_RESET_NS + FABRIC_PERIOD_NS * real'(delay_cycles);
+    if ($realtime > issue) begin
+      report_error($sformatf("STAT_SUM read planned %0d fabric cycles after the reset, too early", delay_cycles));
+    end else begin
+      #(issue - $realtime);
+    end
+    read_reg(REG_STAT_SUM, data);
+    taken = $realtime - start;
+    if (data != 32'h0) begin
+      report_error($sformatf("STAT_SUM of lane %0d reads 0x%08h with no statistic since reset", lane, data));
+    end
+  endtask
+
   // Expect ERROR after a core reset until DOMAIN.CORE_RESET reads 0, and OKAY from then on
   task automatic follow_core_release(bit first_must_fail);
     logic [31:0] domain;
@@ -926,6 +974,14 @@ module mlsd_slice_tb;
     logic [31:0] data;
     int functional_cycles;
     int scan_cycles;
+    int first_delay;
+    int last_delay;
+    int edge_delay;
+    realtime floor_ns;
+    realtime late_ns;
+    realtime before_ns;
+    realtime edge_ns;
+    realtime taken_ns;
     start_up();
 
     // Compare the release with the synchronizer and with its scan bypass
@@ -984,6 +1040,30 @@ module mlsd_slice_tb;
     bench.queue_windows(6);
     drain(20000);
     check_counters("after the sweep");
+
+    // Read STAT_SUM of each lane where such reads stop waiting for the clear after reset, at the same clock phases.
+    // The four memories are alike, so every lane must answer after the same time.
+    note("STAT_SUM read of each lane as the clear after reset ends");
+    first_delay = fabric_cycles(80);
+    last_delay = fabric_cycles(CONTEXTS + 64);
+    time_statistic_read(0, first_delay, floor_ns);
+    time_statistic_read(0, last_delay, late_ns);
+    edge_delay = last_delay - int'((late_ns - floor_ns) / FABRIC_PERIOD_NS) + 1;
+    time_statistic_read(0, edge_delay - 1, before_ns);
+    time_statistic_read(0, edge_delay, edge_ns);
+    if (before_ns != floor_ns || edge_ns <= floor_ns) begin
+      report_error($sformatf("STAT_SUM reads issued %0d and %0d fabric cycles after reset took %0.3f and %0.3f ns",
+                             edge_delay - 1, edge_delay, before_ns, edge_ns));
+      report_error($sformatf("expected %0.3f ns, as for early reads, and then more", floor_ns));
+    end
+    for (int l = 1; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      time_statistic_read(l, edge_delay, taken_ns);
+      if (taken_ns != edge_ns) begin
+        report_error($sformatf("STAT_SUM read of lane %0d, %0d fabric cycles after reset: %0.3f ns, lane 0 %0.3f ns", l,
+                               edge_delay, taken_ns, edge_ns));
+      end
+    end
   endtask
 
   task automatic test_fabric_reset();
@@ -1253,14 +1333,30 @@ module mlsd_slice_tb;
     expect_reg(REG_EPOCHS, 32'h1, "EPOCHS after a commit");
     bench.current_version = bench.add_version(banks);
 
-    // A second COMMIT during a write-out is kept and follows it
-    note("COMMIT written again during its write-out");
+    // A second COMMIT during a write-out is kept and follows it, and its write-out must wait until no window in
+    // flight uses the bank that it writes
+    note("COMMIT written again during its write-out, with windows in flight");
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      banks[l].c_west ^= 6'h30;
+      banks[l].c_east ^= 6'h30;
+      write_reg(coef_addr(l), coef_word(banks[l]));
+    end
+    bench.set_channel(bench.CHANNEL_RANDOM, 10.0, 0.1, 0.1);
+    bench.valid_percent = 100;
+    bench.deferred_mode = 1'b1;
+    bench.queue_windows(30);
+    wait_windows(4);
     write_reg(REG_COMMIT, 32'h1);
     write_reg(REG_COMMIT, 32'h1);
     wait_adapt_idle();
     expect_reg(REG_EPOCHS, 32'h3, "EPOCHS after a COMMIT during a write-out");
+    void'(bench.add_version(banks));
     bench.current_version = bench.add_version(banks);
-    bench.current_version = bench.add_version(banks);
+    bench.stop_at_window_end();
+    drain(20000);
+    bench.deferred_mode = 1'b0;
+    bench.match_deferred();
 
     // A read of STAT_SEL leaves it as written, whatever data the bus last carried
     note("STAT_SEL across reads");
@@ -1274,7 +1370,7 @@ module mlsd_slice_tb;
     bench.set_channel(bench.CHANNEL_RANDOM, 10.0, 0.1, 0.1);
     bench.valid_percent = 80;
     bench.queue_windows(10);
-    wait_windows(4);
+    wait_windows(bench.windows_done + 4);
     issue_sync(9, 1'b0, "mid-window for DROPS");
     drain(20000);
     check_counters("after windows");
@@ -1295,8 +1391,26 @@ module mlsd_slice_tb;
     longint sum;
     longint count;
     longint last_count;
+    logic [31:0] epochs_before;
+    logic [31:0] data;
+    bank_t limits[LANES];
+    bank_t derived[LANES];
+    bank_t read_back[LANES];
+    int far;
     start_up();
     wait_stat_ready();
+
+    // Put the coefficients of lanes 0 to 2 at -32 with entry 15 above every cancelled sample, and those of lane 3 at 31
+    // with entry 15 below every sample. The errors and correlations then push every coefficient against its limit.
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      far = (l < LANES - 1) ? FAR_LEVEL : -FAR_LEVEL;
+      limits[l] = nominal_bank();
+      limits[l].c_west = (l < LANES - 1) ? 6'h20 : 6'h1F;
+      limits[l].c_east = limits[l].c_west;
+      limits[l].level[15] = 10'(far);
+    end
+    commit_tables(limits);
     write_reg(REG_DECIM, 32'd4);
     write_reg(REG_CTRL, 32'(CTRL_STAT_EN));
     bench.set_channel(bench.CHANNEL_CONSTANT, 0.0, 0.0, 0.0);
@@ -1317,10 +1431,42 @@ module mlsd_slice_tb;
     end
     drain(40000);
     repeat (50) @(negedge clk_core);
+    bench.stat_track = 1'b0;
     compare_statistics(2, 6, hypothesis);
     expect_reg(REG_STAT_DROPS, 32'h0, "STAT_DROPS");
-    expect_reg(REG_EPOCHS, 32'h0, "EPOCHS with ADAPT_EN at 0");
+    expect_reg(REG_EPOCHS, 32'h1, "EPOCHS after one COMMIT with ADAPT_EN at 0");
     check_counters("after statistics");
+
+    // Run one epoch on these statistics and compare the derived tables
+    note("one epoch with every coefficient at a limit");
+    read_reg(REG_EPOCHS, epochs_before);
+    write_reg(REG_EPOCH, 32'd10);
+    write_reg(REG_CTRL, 32'(CTRL_ADAPT_EN | CTRL_STAT_EN));
+    for (int i = 0; i < 2000; i++) begin
+      /*verilator unroll_disable*/
+      read_reg(REG_EPOCHS, data);
+      if (data != epochs_before) begin
+        break;
+      end
+    end
+    write_reg(REG_CTRL, 32'(CTRL_STAT_EN));
+    if (data == epochs_before) begin
+      report_error("no epoch ended with ADAPT_EN at 1");
+    end
+    wait_adapt_idle();
+    read_tables(read_back);
+    bench.derive_banks(hypothesis, limits, derived);
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      if (read_back[l] != derived[l]) begin
+        report_error($sformatf("lane %0d derived tables: read %s", l, bench.bank_text(read_back[l])));
+        report_error($sformatf("lane %0d derived tables: model %s", l, bench.bank_text(derived[l])));
+      end
+      far = level_of(limits[l], 15);
+      if (far > 0 ? level_of(derived[l], 15) >= far : level_of(derived[l], 15) <= far) begin
+        report_error($sformatf("lane %0d: entry 15 did not move toward the samples, so no coefficient was pushed", l));
+      end
+    end
     check_lockstep();
   endtask
 
