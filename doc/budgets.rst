@@ -111,7 +111,7 @@ well above the 8 ps of hold uncertainty.
      - neighbor's register, one channel
      - 135
      - 714
-     - 0
+     - 15 in, 0 out
      - 579
    * - LLRs (lane)
      - ``llr_*``
@@ -125,14 +125,14 @@ well above the 8 ps of hold uncertainty.
      - lane 3 to the adaptation partition, 390 um
      - 453
      - 714
-     - 0
+     - 15 into the lane, 20 into adapt, 0 out
      - 261
    * - settings, reset, scan
      - ``cfg_*``, ``rst_core_ni``, ``scan_*``
      - top register in the west column to lane 3, 400 um
      - 453
      - 714
-     - 0
+     - 20 for the lane's ``cfg_*`` and ``rst_core_ni``, else 0
      - 261
    * - register bus (adapt)
      - ``reg_*``, ``stat_ready_o``, ``adapt_busy_o``
@@ -142,14 +142,16 @@ well above the 8 ps of hold uncertainty.
      - 0
      - 579
 
-The same set serves all four lanes, since each group's maximum is taken at
-its farthest position and its minimum at its nearest. Lanes 0 and 3 see
+The minimum column is the frozen set after the one rebudget (see
+Rebudget). The same set serves all four lanes, since each group's maximum
+is taken at its farthest position and its minimum at its nearest. Lanes 0 and 3 see
 constants on their outer exchange inputs, which only relaxes them.
 
 In scan shift the same split applies to the 5 ns scan clock: 3750 ps
 outside and 0 ps minimum on every partition port. The signoff
 configurations state these budgets as 75% of the period outside, so that
-one entry serves both modes.
+one entry serves both modes, and the functional hold shares of the
+rebudget as 1.6% (15 ps) and 2.2% (20 ps) of the period.
 
 Slice ports
 -----------
@@ -279,10 +281,55 @@ five instances agreed within 6.5 ps at FF and 9.1 ps at SS, against the
 30 ps of skew that the minimum budgets allow.
 
 The revision keeps every maximum budget and raises the minimum (hold)
-budgets of the inputs whose least outside share is at least twice the new
+budgets of the inputs whose least outside share was at least twice the new
 value: ``xt_*_i`` and ``tbl_*_i`` of the lane to 15 ps, ``cfg_*`` and
 ``rst_core_ni`` of the lane and ``st_*`` and ``tbl_busy_i`` of adapt to
-20 ps. The others stay at 0, since their least share is only 12 to 27 ps.
-This revision is not applied yet: it changes the partitions' constraints
-and their sign-off port entries, and is followed by a new flat run before
-the budgets are frozen.
+20 ps. The others stay at 0, since their least share was only 12 to 27 ps.
+With the higher minimum a partition's hold repair leaves the first
+picoseconds of such a path to the top, which the flat run shows it has.
+
+.. list-table:: Minimum budgets before and after the rebudget (ps)
+   :header-rows: 1
+
+   * - partition and ports
+     - before
+     - after
+     - least outside share at FF, after (run r04)
+   * - lane ``xt_west_i``, ``xt_east_i``
+     - 0
+     - 15
+     - 33.9 (u_lane3 ``xt_west_i[7]``)
+   * - lane ``tbl_valid_i``, ``tbl_addr_i``, ``tbl_data_i``, ``tbl_commit_i``
+     - 0
+     - 15
+     - 33.0 (u_lane0 ``tbl_commit_i``)
+   * - lane ``cfg_*``
+     - 0
+     - 20
+     - 62.4 (u_lane0 ``cfg_decim_i[2]``)
+   * - lane ``rst_core_ni``
+     - 0
+     - 20
+     - 37.2 (u_lane1)
+   * - adapt ``st_*``
+     - 0
+     - 20
+     - 64.8 (``st_context_i[7]``)
+   * - adapt ``tbl_busy_i``
+     - 0
+     - 20
+     - 45.8 (``tbl_busy_i[0]``)
+   * - every other port
+     - 0
+     - 0
+     - unchanged
+
+The rebudget was applied in the partitions' functional constraints and in
+their sign-off configurations (``[[timing.port]]``), the flow was run
+again, and the second flat run (run r04) met every budget in every lane
+position and in adapt: setup +29.4 ps at SS, hold +9.1 ps at FF, both
+modes, and ``make port-budgets`` passes. The budget set is frozen from
+this revision on. The tightest maximum use after it is lane 3's
+``tbl_data_i[1]`` at 593 of 714 ps, and the tightest inside shares are
+``xt_east_o[23]`` of lanes 1 and 2 and adapt's ``tbl_data_o[2]`` at 196 and
+202 of 238 ps.

@@ -27,13 +27,19 @@ model = ["sim/fakeram7_128x64.sv"]
 [sim]
 models = ["sim/ICGx1_ASAP7_75t_R.sv"]
 
-# Partition budgets: one register and its wire inside, 75% of the period outside
+# Partition budgets: one register and its wire inside, 75% of the period outside. The hold share of the
+# one rebudget is 20 ps for the statistics and the busy flags (2.2% of the 952 ps period); the other
+# inputs keep none.
 [[timing.port]]
 name = ["*"]
-input_pct = [0.0, 75.0]
+input_pct = [2.2, 75.0]
 output_pct = [0.0, 75.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+[[timing.port]]
+name = ["rst_core_ni", "cfg_*", "reg_*_i*", "scan_in_i*"]
+input_pct = [0.0, 75.0]
 
 [[inserted]]
 hold = { scan_en_i = 0 }

@@ -32,13 +32,23 @@ models = ["sim/ICGx1_ASAP7_75t_R.sv"]
 name = ["llr_*"]
 load_ff = 10
 
-# Partition budgets: one register and its wire inside, 75% of the period outside
+# Partition budgets: one register and its wire inside, 75% of the period outside. The hold shares of the
+# one rebudget are 20 ps for the settings and the reset (2.2% of the 952 ps period) and 15 ps for the
+# exchange and the table bus (1.6%); the other inputs keep none.
 [[timing.port]]
 name = ["*"]
-input_pct = [0.0, 75.0]
+input_pct = [2.2, 75.0]
 output_pct = [0.0, 75.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+[[timing.port]]
+name = ["xt_west_i*", "xt_east_i*", "tbl_valid_i", "tbl_addr_i*", "tbl_data_i*", "tbl_commit_i"]
+input_pct = [1.6, 75.0]
+
+[[timing.port]]
+name = ["smp_*", "scan_in_i*"]
+input_pct = [0.0, 75.0]
 
 [[inserted]]
 hold = { scan_en_i = 0 }

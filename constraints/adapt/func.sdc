@@ -31,13 +31,13 @@ set_input_delay {*}$core -min 0 [get_ports rst_core_ni]
 
 # Statistics from the lanes
 set_input_delay {*}$core -max 714 [get_ports st_*]
-set_input_delay {*}$core -min 0 [get_ports st_*]
+set_input_delay {*}$core -min 20 [get_ports st_*]
 
 # Table bus to the lanes
 set_output_delay {*}$core -max 714 [get_ports tbl_*_o*]
 set_output_delay {*}$core -min 0 [get_ports tbl_*_o*]
 set_input_delay {*}$core -max 714 [get_ports tbl_busy_i*]
-set_input_delay {*}$core -min 0 [get_ports tbl_busy_i*]
+set_input_delay {*}$core -min 20 [get_ports tbl_busy_i*]
 
 # Settings and register bus
 set_input_delay {*}$core -max 714 [get_ports {cfg_* reg_*_i*}]

@@ -28,7 +28,7 @@ set core [at_mean_arrival clk_core]
 
 # Reset from the top
 set_input_delay {*}$core -max 714 [get_ports rst_core_ni]
-set_input_delay {*}$core -min 0 [get_ports rst_core_ni]
+set_input_delay {*}$core -min 20 [get_ports rst_core_ni]
 
 # Dispatcher
 set_input_delay {*}$core -max 714 [get_ports smp_*]
@@ -38,7 +38,7 @@ set_output_delay {*}$core -min 0 [get_ports eng_free_o*]
 
 # Crosstalk exchange
 set_input_delay {*}$core -max 714 [get_ports {xt_west_i* xt_east_i*}]
-set_input_delay {*}$core -min 0 [get_ports {xt_west_i* xt_east_i*}]
+set_input_delay {*}$core -min 15 [get_ports {xt_west_i* xt_east_i*}]
 set_output_delay {*}$core -max 714 [get_ports {xt_west_o* xt_east_o*}]
 set_output_delay {*}$core -min 0 [get_ports {xt_west_o* xt_east_o*}]
 
@@ -50,11 +50,11 @@ set_output_delay {*}$core -min 0 [get_ports llr_*]
 set_output_delay {*}$core -max 714 [get_ports {st_* tbl_busy_o}]
 set_output_delay {*}$core -min 0 [get_ports {st_* tbl_busy_o}]
 set_input_delay {*}$core -max 714 [get_ports {tbl_valid_i tbl_addr_i* tbl_data_i* tbl_commit_i}]
-set_input_delay {*}$core -min 0 [get_ports {tbl_valid_i tbl_addr_i* tbl_data_i* tbl_commit_i}]
+set_input_delay {*}$core -min 15 [get_ports {tbl_valid_i tbl_addr_i* tbl_data_i* tbl_commit_i}]
 
 # Settings
 set_input_delay {*}$core -max 714 [get_ports cfg_*]
-set_input_delay {*}$core -min 0 [get_ports cfg_*]
+set_input_delay {*}$core -min 20 [get_ports cfg_*]
 
 # Scan chains
 set_input_delay {*}$core -max 714 [get_ports scan_in_i*]
