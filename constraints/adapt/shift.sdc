@@ -33,7 +33,9 @@ set_output_delay {*}$core -min 0 [get_ports scan_out_o*]
 
 # Functional inputs
 set_input_delay {*}$core -max 3750 [get_ports {rst_core_ni st_* tbl_busy_i* cfg_* reg_*_i*}]
-set_input_delay {*}$core -min 0 [get_ports {rst_core_ni st_* tbl_busy_i* cfg_* reg_*_i*}]
+# The hold shares of the functional mode hold while shifting, since the scan clock takes the same tree
+set_input_delay {*}$core -min 0 [get_ports {rst_core_ni cfg_* reg_*_i*}]
+set_input_delay {*}$core -min 20 [get_ports {st_* tbl_busy_i*}]
 
 # Functional outputs
 set_output_delay {*}$core -max 3750 [get_ports {tbl_*_o* reg_*_o* stat_ready_o adapt_busy_o}]

@@ -34,7 +34,10 @@ set_output_delay {*}$core -min 0 [get_ports scan_out_o*]
 
 # Functional inputs
 set_input_delay {*}$core -max 3750 [get_ports {rst_core_ni smp_* xt_west_i* xt_east_i* tbl_valid_i tbl_addr_i* tbl_data_i* tbl_commit_i cfg_*}]
-set_input_delay {*}$core -min 0 [get_ports {rst_core_ni smp_* xt_west_i* xt_east_i* tbl_valid_i tbl_addr_i* tbl_data_i* tbl_commit_i cfg_*}]
+# The hold shares of the functional mode hold while shifting, since the scan clock takes the same tree
+set_input_delay {*}$core -min 0 [get_ports smp_*]
+set_input_delay {*}$core -min 15 [get_ports {xt_west_i* xt_east_i* tbl_valid_i tbl_addr_i* tbl_data_i* tbl_commit_i}]
+set_input_delay {*}$core -min 20 [get_ports {rst_core_ni cfg_*}]
 
 # Functional outputs
 set_output_delay {*}$core -max 3750 [get_ports {eng_free_o* xt_west_o* xt_east_o* llr_* st_* tbl_busy_o}]
