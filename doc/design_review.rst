@@ -141,8 +141,8 @@ Budgets
      - medium
      - Maximum budgets from lane 3, minimum budgets from lane 0, and the
        top's tree balances arrival at the registers of every partition.
-     - Flat timing at FF in every lane position and the per-instance,
-       per-port budget report (first full pass).
+     - ``make flat-timing`` at FF in every lane position and ``make
+       port-budgets``: both pass in runs r03 and r04.
    * - B3
      - With one feed point per bump at a 50 um pitch, the top grid of this
        kit dropped 2.7% at 1.6 W/mm2, above the top's 2.0%, and M6 bands
@@ -151,8 +151,10 @@ Budgets
      - The 2.0% and 1.0% split is kept, with a 40 um bump array per rail,
        feed points spread over each pad, and bands of at most 20 um
        between partition M6 straps.
-     - Static IR drop of sign-off at each level with the bump map as power
-       sources (first full pass).
+     - Sign-off's static IR drop at each level with the bump map as power
+       sources, and ``make check-ir-split``: lane 0.79%, top 1.37% and
+       1.68% in run r04, after the lane's M5 and the top's M7 to M9 were
+       strengthened (r03 missed both shares).
    * - B4
      - M7 is vertical in the technology LEF, so the east-west buses have
        only the M6 bands over a partition.

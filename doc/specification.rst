@@ -390,8 +390,8 @@ set serves all four instances: maximum (setup) budgets are set for lane 3,
 the farthest from adapt (about 390 um), and minimum (hold) budgets for
 lane 0, the nearest. The top's tree balances clock arrival at the registers
 of adapt and the four lanes, not only at their clock pins. After the first
-flat timing run with extracted parasitics the budgets are rebudgeted once
-and then frozen.
+flat timing run with extracted parasitics the budgets were rebudgeted once
+(run r04) and are now frozen, as the budget document records.
 
 Risks
 -----
@@ -405,3 +405,16 @@ Risks
 * The M6 reservation squeezes the branch-metric fan-out into the ACS and
   the SRAM read paths into the LLR adders, so each engine's logic is kept
   next to its SRAM pins.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0816ade: the files under ``rtl/`` as they stand
+there, which every later run and layout is built from. The freeze was
+declared after the whole sign-off runs of r03 and the rebudget of r04, when
+no report, review row or failing test called for a change of the RTL. The
+macro models under ``sim/``, the reference model and the testbench are not
+part of the freeze and may be strengthened, as they were for the mutant
+checks. A later change of the RTL needs a reason from a report, a review
+or a failing test, and is listed here with that reason and its commit.
+No change has been made since the freeze.
