@@ -234,6 +234,9 @@ class mlsd_slice_checker;
         report_error($sformatf("engine %0d window %0d: llr_restart_o %b, expected %b", e, rec.index, restart,
                                rec.restart));
       end
+    end else if (restart !== 1'b0) begin
+      report_error($sformatf("engine %0d window %0d symbol %0d: llr_restart_o %b away from llr_first_o", e, rec.index,
+                             k, restart));
     end
     for (int l = 0; l < LANES; l++) begin
       seen_msb = int'($signed(data[12*l + 6 +: 6]));
@@ -282,6 +285,10 @@ class mlsd_slice_checker;
     bit in_grace;
     in_grace = core_in_reset && reset_cycles < RESET_GRACE_CYCLES;
     for (int e = 0; e < ENGINES; e++) begin
+      if (valid[e] !== 1'b1 && !in_grace && {first[e], last[e], restart[e]} !== 3'b000) begin
+        report_error($sformatf("engine %0d: llr_first_o, llr_last_o, llr_restart_o %b%b%b with llr_valid_o at 0", e,
+                               first[e], last[e], restart[e]));
+      end
       if (valid[e] === 1'b1) begin
         held_llr[e] = data[48*e +: 48];
         if (engine_queue[e].size() == 0) begin

@@ -17,6 +17,7 @@ module mlsd_slice_tb;
   localparam int AHB_TIMEOUT_CYCLES = 3000;
   localparam real WATCHDOG_NS = 100000.0;
   localparam real RATE_GOAL = 3.163;
+  localparam int COMMIT_AT_REST_READS = 60;
 
   // Table level beyond every cancelled sample of the constant channel with the coefficients at a limit (at most 360)
   localparam int FAR_LEVEL = 400;
@@ -505,6 +506,31 @@ module mlsd_slice_tb;
     bench.current_version = bench.add_version(banks);
   endtask
 
+  // Commit the register copy with no window in flight, so the write-out has nothing to wait for
+  task automatic commit_at_rest(bank_t banks[LANES], logic [31:0] epochs, string when, output bit landed);
+    logic [31:0] data;
+    int reads;
+    write_reg(REG_COMMIT, 32'h1);
+    data = '0;
+    reads = 0;
+    while (reads < COMMIT_AT_REST_READS) begin
+      /*verilator unroll_disable*/
+      read_reg(REG_STATUS, data);
+      reads++;
+      if (!data[2]) begin
+        break;
+      end
+    end
+    note($sformatf("STATUS.ADAPT_BUSY read %0d times after the COMMIT", reads));
+    landed = !data[2];
+    if (!landed) begin
+      report_error($sformatf("COMMIT %s: STATUS.ADAPT_BUSY still 1 after %0d reads", when, COMMIT_AT_REST_READS));
+      return;
+    end
+    expect_reg(REG_EPOCHS, epochs, {"EPOCHS after a COMMIT ", when});
+    bench.current_version = bench.add_version(banks);
+  endtask
+
   // Wait until every queued beat is sent and every window's LLRs are seen
   task automatic drain(int timeout_cycles);
     for (int i = 0; i < timeout_cycles; i++) begin
@@ -747,6 +773,8 @@ module mlsd_slice_tb;
   endtask
 
   task automatic test_signs();
+    bank_t banks[LANES];
+    bit landed;
     start_up();
     bench.set_channel(bench.CHANNEL_NOISELESS, 0.0, 0.0, 0.0);
     bench.sign_check = 1'b1;
@@ -754,6 +782,17 @@ module mlsd_slice_tb;
     note("noiseless windows at the nominal levels");
     bench.queue_windows(40);
     drain(20000);
+
+    // Every window so far took bank 0, and a lane that closed one on the wrong bank stays busy
+    note("COMMIT after the windows on the first bank are done");
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      banks[l] = nominal_bank();
+    end
+    commit_at_rest(banks, 32'h1, "after windows on bank 0", landed);
+    if (!landed) begin
+      return;
+    end
     note("windows with noise bounded below half the level spacing");
     bench.set_channel(bench.CHANNEL_BOUNDED, 0.0, 0.0, 0.0);
     bench.queue_windows(20);
@@ -845,6 +884,17 @@ module mlsd_slice_tb;
     wait_windows(bench.windows_done + 3);
     bench.valid_percent = 100;
     wait_windows(bench.windows_done + 4);
+
+    // Drop each engine's window right after its beat 0, while the engine takes it or ends the one before
+    for (int e = 0; e < ENGINES; e++) begin
+      /*verilator unroll_disable*/
+      wait_windows(bench.windows_done + 2);
+      while (bench.turn != e || bench.window_beat > 0) begin
+        @(negedge clk_core);
+      end
+      issue_sync(1, 1'b0, $sformatf("with beat 1 of a window on engine %0d", e));
+    end
+    wait_windows(bench.windows_done + 4);
     bench.sync_ready_low_cycles = 0;
     issue_sync(13, 1'b0, "mid-window with beat 13, then held input");
     sync_window = bench.last_sync_window;
@@ -868,8 +918,8 @@ module mlsd_slice_tb;
     if (rate < RATE_GOAL) begin
       report_error($sformatf("rate after a sync %0.4f symbols per cycle, below %0.3f", rate, RATE_GOAL));
     end
-    if (bench.drops_done != 5) begin
-      report_error($sformatf("testbench dropped %0d windows, expected 5", bench.drops_done));
+    if (bench.drops_done != 5 + ENGINES) begin
+      report_error($sformatf("testbench dropped %0d windows, expected %0d", bench.drops_done, 5 + ENGINES));
     end
     check_counters("after syncs");
     check_lockstep();
