@@ -233,8 +233,10 @@ LLR output
 Each engine outputs one window as 64 consecutive cycles of
 ``llr_valid_o[e]``, from symbol 71 (``llr_first_o[e]``) down to symbol 8
 (``llr_last_o[e]``), with the LLRs of all four lanes side by side. There
-is no backpressure. The windows of one engine leave in the order in which
-they arrived. Windows of different engines overlap in time, and their
+is no backpressure. ``llr_first_o[e]``, ``llr_last_o[e]`` and
+``llr_restart_o[e]`` are 1 only in their own cycle of the window, and 0
+whenever ``llr_valid_o[e]`` is 0. The windows of one engine leave in the
+order in which they arrived. Windows of different engines overlap in time, and their
 order is free: the FEC tells them apart by ``llr_valid_o``. The latency
 from a window's last beat to its first LLRs is fixed for uninterrupted
 input, and is not part of the interface.

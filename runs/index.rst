@@ -96,3 +96,47 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0 (sign-off)
      -
      - :doc:`r03_signoff_runs`
+   * - r04
+     - f8a07d0
+     - lane
+     - routed, GDS
+     - +12.5
+     - 0
+     - +11.8
+     - 19 gcells, 1 after repair
+     - 0
+     - 5,831
+     - :doc:`r04_grid_and_rebudget`
+   * - r04
+     - f8a07d0
+     - adapt
+     - routed, GDS
+     - +25.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 2,697
+     - :doc:`r04_grid_and_rebudget`
+   * - r04
+     - f8a07d0
+     - slice
+     - routed, GDS
+     - +85.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 714
+     - :doc:`r04_grid_and_rebudget`
+   * - r04
+     - 66d7bc1
+     - all
+     - flat timing and port budgets
+     - +29.4 (flat)
+     - 0
+     - +9.1 (flat, FF)
+     -
+     -
+     -
+     - :doc:`r04_grid_and_rebudget`
