@@ -116,6 +116,9 @@ extraction:
 The per-port figures after the rebudget are in the budget document
 (section Rebudget). The lane's whole sign-off run on these layouts, made
 before the sign-off entries were corrected, failed only ``sdc`` (the entry
-above) and ``mutants`` (25 of 30, against 26 in r03, with no RTL change:
-one mutant that r03 proved equivalent was not proved this time on a
-loaded machine, and one other slipped past the bench).
+above) and ``mutants`` (25 of 30, against 26 in r03, with no RTL change).
+One mutant that r03 proved equivalent (a bit of the ACS compare) was not
+proved this time on a loaded machine. Another (the reset value of an
+engine's LLR bank) was caught in r03 and missed in this run, after the
+bench had changed for adapt's mutants. Run r05 records the tests that
+catch it and two others.
