@@ -140,3 +140,14 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      -
      -
      - :doc:`r04_grid_and_rebudget`
+   * - r05
+     - 8b90a64, c93bd8d, 5cffb19
+     - all
+     - whole sign-off: PASS at every level
+     - +14.9 (lane, sign-off)
+     - 0
+     - +5.7 (top, sign-off)
+     - 0
+     - 0 (sign-off)
+     -
+     - :doc:`r05_whole_signoff`

@@ -8,18 +8,18 @@ adapt,bench_steady_end_ns,5525.4
 adapt,bench_steady_start_ns,2060.1
 adapt,bench_sync_lane_symbols_per_cycle,3.2
 adapt,bench_sync_ready_low_cycles,0
-adapt,cell_area_um2,2721.68
+adapt,cell_area_um2,2697.39
 adapt,core_area_um2,7318.69
 adapt,die_area_um2,7533.08
 adapt,excepted_endpoints,0
 adapt,exceptions,2
-adapt,hold_slack_ns,0.013804
+adapt,hold_slack_ns,0.011852
 adapt,period_ns,0.952
-adapt,power_mw,23.0581
-adapt,setup_slack_ns,0.019478
+adapt,power_mw,23.0648
+adapt,setup_slack_ns,0.026359
 adapt,synth_cells,16583
 adapt,timed_endpoints,12958
-adapt,wire_length_um,114292
+adapt,wire_length_um,114240
 lane,bench_lane_symbols_per_cycle,3.2
 lane,bench_llr_latency_cycles,88
 lane,bench_ready_low_cycles,0
@@ -29,18 +29,18 @@ lane,bench_steady_end_ns,5525.4
 lane,bench_steady_start_ns,2060.1
 lane,bench_sync_lane_symbols_per_cycle,3.2
 lane,bench_sync_ready_low_cycles,0
-lane,cell_area_um2,5807.23
+lane,cell_area_um2,5831.2
 lane,core_area_um2,12048.7
 lane,die_area_um2,12297.6
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.011235
+lane,hold_slack_ns,0.012024
 lane,period_ns,0.952
-lane,power_mw,51.9574
-lane,setup_slack_ns,0.01111
+lane,power_mw,52.3389
+lane,setup_slack_ns,0.014912
 lane,synth_cells,32645
 lane,timed_endpoints,29684
-lane,wire_length_um,214695
+lane,wire_length_um,216441
 slice,bench_lane_symbols_per_cycle,3.2
 slice,bench_llr_latency_cycles,88
 slice,bench_ready_low_cycles,0
@@ -50,16 +50,16 @@ slice,bench_steady_end_ns,5525.4
 slice,bench_steady_start_ns,2060.1
 slice,bench_sync_lane_symbols_per_cycle,3.2
 slice,bench_sync_ready_low_cycles,0
-slice,cell_area_um2,690.261
+slice,cell_area_um2,713.706
 slice,core_area_um2,76338.4
 slice,die_area_um2,77000.6
 slice,excepted_endpoints,529
 slice,exceptions,15
-slice,hold_slack_ns,0.009609
+slice,hold_slack_ns,0.005683
 slice,max_delays_ns,1.428
 slice,period_ns,0.952
-slice,power_mw,233.158
-slice,setup_slack_ns,0.104847
+slice,power_mw,234.765
+slice,setup_slack_ns,0.092856
 slice,synth_cells,2377
 slice,timed_endpoints,4391
-slice,wire_length_um,89291.2
+slice,wire_length_um,86888.9
