@@ -92,3 +92,13 @@ misses:
 * The kill of the lane's bank mutant rests on the window count not being
   a multiple of 16 at the commit, and the beat-1 syncs on the front end's
   present depth; no check confirms that those states are reached.
+
+``make signoff`` in an empty checkout of commit 5cffb19 rebuilt every
+level to the same layouts, gave SIGNOFF PASS at the lane and adapt (28
+checks each, ``record`` included), and passed flat timing and the own
+checks. The top failed only ``record`` (cell area 713.7 against the
+recorded 690.3 um2, wire length 86,889 against 89,291 um), because the
+record then still held r03's figures. In the same checkout at commit
+46f0c2a, which adds this run's figures to ``runs/signoff.csv``, the top
+gave SIGNOFF PASS with 30 checks, and ``make port-budgets``, every case
+of ``make check-cases-all`` and ``make check-ir-split`` passed.
