@@ -23,3 +23,8 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline of the adaptation partition at 62% starting utilization of the frozen RTL: 50.544 x 149.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 7534

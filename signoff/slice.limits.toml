@@ -59,3 +59,8 @@ output_ns = [0.0, 1.25]
 [[goal]]
 figure = "bench_lane_symbols_per_cycle"
 min = 3.163
+
+# Outline of the slice, 5:2, from the partitions at 62% with channels of at most 12 um: 438.75 x 175.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 77001
