@@ -1,6 +1,6 @@
 # Floorplan and scan targets
 
-# Usage: LEVEL=lane DEF=build/lane/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+# Usage: LEVEL=lane DEF=build/lane/place.def START_DEF=build/lane/scan.def openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # Run the body under catch, so that an error in it also ends in a FAIL line
 if {![info exists checking]} {
@@ -184,16 +184,42 @@ proc pin_side {inst} {
 
 # Partition utilization and macro halos
 if {$level ne "slice"} {
-  set start_area 0.0
   set placed_area 0.0
   foreach inst $cells {
     set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-    set placed_area [expr {$placed_area + $area}]
-    if {![regexp {^(BUF|HB)} [$master getName]]} {
-      set start_area [expr {$start_area + $area}]
+    set placed_area [expr {$placed_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  }
+
+  # Add up the cells of the netlist that placement starts from, as the scan stage wrote it
+  if {![info exists ::env(START_DEF)] || ![file readable $::env(START_DEF)]} {
+    give_up "START_DEF, the scan stage's layout, is not set or cannot be read"
+  }
+  set start_area 0.0
+  set start_cells 0
+  set in_components 0
+  set start_channel [open $::env(START_DEF)]
+  while {[gets $start_channel line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} {
+      set in_components 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      set in_components 0
+    } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL"} {
+        give_up "$::env(START_DEF) names the unknown cell $master_name"
+      }
+      if {[$master isBlock] || [string match "CORE_*" [$master getType]] || [$master getType] in {ENDCAP WELLTAP}} {
+        continue
+      }
+      set start_area [expr {$start_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+      incr start_cells
     }
   }
+  close $start_channel
+  if {$start_cells == 0} {
+    give_up "$::env(START_DEF) holds no standard cells"
+  }
+
   set core_area [expr {($core_xMax - $core_xMin) * ($core_yMax - $core_yMin)}]
   # Add up the union of the halo boxes, since the halos of stacked macros overlap
   set boxes {}
@@ -227,12 +253,11 @@ if {$level ne "slice"} {
   }
   set free_area [expr {$core_area - $kept_out}]
   set utilization [expr {100.0 * $start_area / $free_area}]
-  # The start counts every cell but buffers and delay cells, which placement repair and hold fixing add. Within 3 points
-  # of 62% it leaves the 7 to 10 points that taps, repair and the clock tree add under the 72% that routes on M2 to M6,
-  # and above 59% the shared partition height is not wasted.
-  judge utilization [expr {abs($utilization - 62.0) <= 3.0}] \
-    [format "%.1f%% at start, %.1f%% as placed, of %.0f um2 (core less macros and halos), target 62 +- 3" \
-      $utilization [expr {100.0 * $placed_area / $free_area}] $free_area]
+  # The start is the netlist after the scan swap, ahead of placement repair. Within one point of 62% it leaves the
+  # 7 to 10 points that taps, repair and the clock tree add under the 72% that routes on M2 to M6.
+  judge utilization [expr {abs($utilization - 62.0) <= 1.0}] \
+    [format "%.1f%% at start (%d cells), %.1f%% as placed, of %.0f um2 (core less macros and halos), target 62 +- 1" \
+      $utilization $start_cells [expr {100.0 * $placed_area / $free_area}] $free_area]
 
   set crowded {}
   foreach inst $macros {

@@ -13,4 +13,4 @@ global_connect
 
 # Report and save
 report_stage scan
-save_stage scan
+save_stage scan 1

@@ -14,7 +14,7 @@ echo "lane_sram_pins_outward: $mirrored mirrored SRAMs turned to R0 in $bad"
 
 # Run the check and expect the orientation to fail
 status=0
-LEVEL=lane DEF="$bad" openroad -no_splash -exit scripts/check_floorplan.tcl > "$log" 2>&1 || status=$?
+LEVEL=lane DEF="$bad" START_DEF=build/lane/scan.def openroad -no_splash -exit scripts/check_floorplan.tcl > "$log" 2>&1 || status=$?
 grep -E '^(pass|FAIL)|^CHECK' "$log"
 if [ "$status" -ne 0 ] && grep -q '^FAIL  macro_orientation' "$log"; then
   echo "lane_sram_pins_outward: PASS, the check failed on the orientation"
