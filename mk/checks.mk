@@ -20,9 +20,12 @@ designs:
 bench:
 	scripts/run_bench.sh
 
-# Whole sign-off of a level
+# Whole sign-off of a level, on its layout. SIGNOFF_ARGS takes --record or --release.
+SIGNOFF_ARGS ?=
+signoff-lane signoff-adapt: signoff-%: $(BUILD)/%/final.gds
+signoff-slice: $(BUILD)/slice/final.gds $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 $(foreach l,$(CI_LEVELS),signoff-$(l)): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Function checks of a level in a folder of their own. Mutants are drawn over every module of the slice,
 # partitions included, so the partitions' runs leave them out.
@@ -36,7 +39,7 @@ $(foreach l,$(CI_LEVELS),early-$(l)): early-%: $(BUILD)/%/place.odb
 
 # Floorplan and scan targets of a placed level
 $(foreach l,$(CI_LEVELS),check-floorplan-$(l)): check-floorplan-%: $(BUILD)/%/place.odb
-	@LEVEL=$* DEF=$(BUILD)/$*/place.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	@LEVEL=$* DEF=$(BUILD)/$*/place.def START_DEF=$(BUILD)/$*/scan.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 # Slack of a level's last stage against signoff/pending
 CI_LAST_STAGE ?= final
@@ -59,12 +62,26 @@ ci-function: $(foreach l,$(CI_LEVELS),function-$(l))
 ci-flow: all
 ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) equiv checks check-cases
 
-# The landing test: function checks, the flow at full size, then the gates on its result
+# The landing test in two tracks side by side: the slice's function checks, whose mutants take longest, and
+# the flow followed by the partitions' function checks and the gates on the flow's result. Each track keeps
+# about half of the cores busy, and the flow's thread count stays as in a whole run, so that it repeats.
+CI_FLOW_JOBS     ?= 3
+CI_SIGNOFF_JOBS  ?= 4
+ci_timed = start=$$(date +%s); echo "ci: $(1) started at $$(date -u +%H:%M:%S)"; \
+  $(2); status=$$?; echo "ci: $(1) $$( [ $$status -eq 0 ] && echo passed || echo FAILED ) in $$(( $$(date +%s) - start )) s"; exit $$status
+
+.PHONY: ci-track-function ci-track-flow
 ci:
-	$(MAKE) ci-function
-	$(MAKE) ci-flow
-	$(MAKE) ci-gates
+	@$(call ci_timed,the whole landing test,$(MAKE) -j 2 --output-sync=target ci-track-function ci-track-flow)
 	@echo "CI PASS"
+
+ci-track-function:
+	@$(call ci_timed,function checks of slice,$(MAKE) function-slice)
+
+ci-track-flow:
+	@$(call ci_timed,flow,$(MAKE) ci-flow)
+	@$(call ci_timed,function checks of lane and adapt,$(MAKE) -j 2 --output-sync=target SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) function-lane function-adapt)
+	@$(call ci_timed,gates,$(MAKE) -j $(CI_FLOW_JOBS) --output-sync=target SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-gates)
 
 # Own checks beside sign-off, on the stage that sign-off reads
 CHECK_STAGE ?= final
@@ -98,13 +115,41 @@ check-exchange:
 check-ir-split:
 	@BUILD=$(BUILD) scripts/check_ir_split
 
-# Every level from its sources to GDS, then sign-off of the partitions before the top, then the own checks
+# Every level from its sources to GDS, sign-off of every level, then the own checks. Each step runs even
+# when an earlier one failed, as far as its inputs can be built, and the failed steps are listed at the end.
+# Steps joined by + run side by side, in the order of the groups.
+SIGNOFF_STEPS ?= all signoff-lane+signoff-adapt signoff-slice \
+  check-floorplan-lane+check-floorplan-adapt+check-floorplan-slice+checks+equiv+flat-timing \
+  port-budgets+check-ir-split check-cases-all
+SIGNOFF_STEP_LOG ?= $(BUILD)/signoff_steps.tsv
+SIGNOFF_STEP_LEVELS = $(patsubst signoff-%,%,$(filter $(addprefix signoff-,$(CI_LEVELS)),$(subst +, ,$(SIGNOFF_STEPS))))
+
 .PHONY: signoff
 signoff:
-	$(MAKE) all
-	$(MAKE) -k signoff-lane signoff-adapt
-	$(MAKE) -k signoff-slice checks flat-timing
-	$(MAKE) -k port-budgets check-ir-split check-cases-all
+	@mkdir -p $(BUILD)
+	@rm -f $(foreach l,$(SIGNOFF_STEP_LEVELS),$(BUILD)/signoff/$(l)/report.json)
+	@printf 'step\tresult\tseconds\n' > $(SIGNOFF_STEP_LOG)
+	@for group in $(SIGNOFF_STEPS); do \
+	  for step in $$(echo $$group | tr + ' '); do \
+	    ( echo "signoff step $$step: started at $$(date -u +%H:%M:%S)"; \
+	      start=$$(date +%s); \
+	      if $(MAKE) -k $$step; then result=pass; else result=FAIL; fi; \
+	      printf '%s\t%s\t%s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(SIGNOFF_STEP_LOG); \
+	      echo "signoff step $$step: $$result" ) & \
+	  done; \
+	  wait; \
+	done
+	@echo "signoff steps (step, result, seconds):"
+	@sed 1d $(SIGNOFF_STEP_LOG) | sed 's/^/  /'
+	@failed=$$(awk -F '\t' 'NR > 1 && $$2 != "pass" { printf " %s", $$1 }' $(SIGNOFF_STEP_LOG)); \
+	for level in $(SIGNOFF_STEP_LEVELS); do \
+	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	    $(BUILD)/signoff/$$level/report.json 2>/dev/null || echo "no report"); \
+	  echo "  sign-off verdict of $$level: $$verdict"; \
+	  [ "$$verdict" = PASS ] || failed="$$failed $$level:$$verdict"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi
+	@echo "MAKE SIGNOFF PASS: every step passed and every level gave SIGNOFF PASS"
 
 # Flat timing of the slice with every partition instance, and the partitions' port budgets against it
 STA_RUN      ?= sta -no_splash -exit
