@@ -7,7 +7,7 @@ LEVELS := lane adapt slice
 STAGES := floorplan grid scan place clock route final
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all clean bump-map $(foreach l,$(LEVELS),$(l)-synth $(addprefix $(l)-,$(STAGES)) $(l)-gds $(l)-picture) \
+.PHONY: FORCE all clean bump-map slice-layout-picture $(foreach l,$(LEVELS),$(l)-synth $(addprefix $(l)-,$(STAGES)) $(l)-gds $(l)-picture) \
   $(foreach l,$(LEVELS),$(l)-views)
 
 all: lane-gds adapt-gds lane-views adapt-views slice-gds slice-views bump-map lane-picture adapt-picture slice-picture
@@ -152,6 +152,21 @@ $(BUILD)/$(1)_place.png: $(BUILD)/$(1)/place.odb scripts/picture.tcl
 
 $(1)-picture: $(BUILD)/$(1)_place.png
 endef
+
+# Layout picture of the routed slice, with the partitions' own layouts; kept in doc/ once it has been looked at
+$(BUILD)/slice_layout.png: $(BUILD)/slice/final.gds scripts/layout_picture.py
+	@echo "layout picture slice: $@ from final.gds"
+	@start=$$(date +%s); \
+	GDS=$(BUILD)/slice/final.gds TOP=$(slice_TOP) LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt IMAGE=$@ IMAGE_WIDTH=1400 \
+	  MACRO_LEFS="$(foreach m,$(lane_MACROS) $(adapt_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
+	  $(KLAYOUT_RUN) scripts/layout_picture.py > $(BUILD)/slice/logs/layout_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/slice/logs/layout_picture.log; rm -f $@; exit 1; }; \
+	grep -E '^picture:' $(BUILD)/slice/logs/layout_picture.log | sed 's/^picture:/layout picture slice:/'; \
+	echo "layout picture slice: done in $$(( $$(date +%s) - start )) s"
+
+slice-layout-picture: $(BUILD)/slice_layout.png
+	@cp $< doc/slice_layout.png
+	@echo "layout picture slice: copied to doc/slice_layout.png"
 
 $(foreach l,$(LEVELS),$(eval $(call synth_rules,$(l))))
 $(foreach l,$(LEVELS),$(foreach s,$(STAGES),$(eval $(call stage_rules,$(l),$(s)))))
