@@ -148,7 +148,8 @@ is taken at its farthest position and its minimum at its nearest. Lanes 0 and 3 
 constants on their outer exchange inputs, which only relaxes them.
 
 In scan shift the same split applies to the 5 ns scan clock: 3750 ps
-outside and 0 ps minimum on every partition port. The signoff
+outside, and the minimum shares of the functional set (0, 15 or 20 ps),
+since hold does not scale with the period. The signoff
 configurations state these budgets as 75% of the period outside, so that
 one entry serves both modes, and the functional hold shares of the
 rebudget as 1.6% (15 ps) and 2.2% (20 ps) of the period.

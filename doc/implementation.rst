@@ -166,6 +166,15 @@ die height is rounded to 552 rows, 149.04 um, with a core margin of
      - 2,552
      - 62.4%
 
+The floorplan check holds each partition to 62% within one point. It
+counts the starting area on the netlist that the scan stage writes
+(``scan.def``), before placement repair adds buffers and resizes cells,
+and divides it by the core less the macros and their halos. On the frozen
+RTL this reads 62.8% for the lane (5,335 of 8,493 um2) and 62.4% for adapt
+(2,552 of 4,089 um2); the check prints the placed figure beside it. The
+stage summaries divide by the rows left after cutting round the halos
+(8,467 and 4,081 um2) and so read a few tenths higher.
+
 Partition widths are multiples of 0.432 um, the placement grid of the top
 (next section). If a level's cell area moves by more than a few percent,
 rederive its width from this table before the outline is frozen.
@@ -580,14 +589,138 @@ buffers.
      -
 
 At the top, the tree reaches the partitions' clock pins about 140 ps
-after the root and the top's own registers about 350 ps after it, level
-with the partitions' registers behind their own routed trees (about 230 ps
-in a lane at the slow corner), as the plan asks.
+after the root and the top's own registers about 326 ps after it, level
+within 11 ps with the partitions' registers behind their own routed trees
+(about 190 ps in a lane at the slow corner), as the plan asks. The section
+Clock skew across the levels gives the measured spread and its bound.
 
 The timer's figure includes derates and the skew that the tree builder
 spends on purpose on late paths. Sign-off holds the registers on port paths
 to a window round their mean arrival, so the skew limit is still to be
 tuned against that check.
+
+Clock skew across the levels
+----------------------------
+
+Every level counts its port delays from the mean clock arrival at its own
+registers, and its own timing covers the spread of its registers round that
+mean. How far the levels' means lie apart is set by the top's tree, and no
+single level sees it. ``make flat-timing`` measures it in every mode and
+corner, for ``clk_core`` and ``clk_fabric`` (both carry the scan clock in
+``shift``). The arrival of each register clock pin is taken midway between
+its early and late arrival, as the port budgets take it, with the
+corner's parasitics of every level loaded. The pins are grouped by level
+(the top and each partition instance), with flops and SRAM clock pins in
+separate groups. Clock gates are part of the tree and are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in the flat folder
+     - contents
+   * - ``<session>/clock_arrivals.tsv``
+     - per clock and group: registers, pins without arrival, least, mean
+       and greatest arrival, earliest and latest pin
+   * - ``clock_skew.tsv``
+     - per session and clock: skew over every register, spread of the flop
+       groups' means, bound
+   * - ``summary.tsv``
+     - the margin to the bound, as check ``skew``
+
+Two figures are given for each clock. The skew over every register
+(greatest less least arrival, SRAMs included) is reported only, because
+each level's own timing already checks its share of it. The spread of the
+flop groups' means is checked against the bound below. Every partition port
+is registered next to its pin, so no path across the levels starts or ends
+at an SRAM, and the SRAM groups only have to be present and reached.
+``clk_fabric`` reaches the top alone. The check fails when the spread is
+over the bound, when a group is missing or has no register, when a clock
+pin has no arrival, or when a table cannot be read or written. You can
+judge the tables of the last run again with ``scripts/check_clock_skew``,
+or give it other tables as ``func_FF=<file>`` and so on.
+
+The bound follows from the hold shares. A path between two levels is
+shortest at the nearest positions, where its outside part is the launching
+register's clock to output and about 1 ps of channel wire (*Port budgets*,
+section Partition ports). The capturing level has repaired hold only for
+data that arrives its minimum budget h after its own mean arrival. If that
+mean lies s later than the launching level's, hold across the levels is
+safe while t\ :sub:`co` + 1 - s >= h. The largest minimum budget is 20 ps
+(the lane's ``cfg_*`` and ``rst_core_ni``, adapt's ``st_*`` and
+``tbl_busy_i``) in both modes, since the shift constraints keep the
+functional shares. The hold uncertainty of 8 ps is part of both the
+capturing level's check and the flat one, so it is not spent again here.
+The launching level's pin buffer (22 ps at the fast corner) is left out of
+the outside part, which covers a port register that sits early in its own
+group. Setup does not bind: a spread takes as much from the outside share
+of a setup path, whose least margin in the budgets is 261 ps in ``func``
+and over 3 ns in ``shift``.
+
+.. list-table:: Bound on the spread of the group means (ps)
+   :header-rows: 1
+
+   * - session
+     - clock to output
+     - hold bound (t\ :sub:`co` + 1 - 20)
+     - least setup margin
+     - bound
+   * - ``func_SS``
+     - 77
+     - 58
+     - 261
+     - 58
+   * - ``func_FF``
+     - 31
+     - 12
+     - over 261
+     - 12
+   * - ``shift_SS``
+     - 77
+     - 58
+     - over 3000
+     - 58
+   * - ``shift_FF``
+     - 31
+     - 12
+     - over 3000
+     - 12
+
+The bound protects the minimum budgets and the hold repair that each
+partition made against them. While the spread stays under it, a partition
+that meets hold against its frozen budgets also meets hold in the slice. A
+spread over it means that the budgets no longer describe the slice, even
+where the flat hold check still passes on the current layouts.
+
+On the layouts of *Results after routing*, both modes give the same
+figures, since the scan clock takes the functional tree. The top's own
+flops are the earliest group at both corners, and lanes 0 and 1 the latest.
+
+.. list-table:: ``clk_core`` across the levels (ps)
+   :header-rows: 1
+
+   * - corner
+     - mean of the top's flops
+     - means of the partitions' flops
+     - spread of the means
+     - skew over every register
+     - bound
+   * - SS
+     - 325.7
+     - 330.7 to 336.5
+     - 10.8
+     - 26.9
+     - 58
+   * - FF
+     - 193.6
+     - 201.1 to 204.4
+     - 10.8
+     - 24.4
+     - 12
+
+The fast corner passes by 1.2 ps. The partitions' means alone lie within
+3.3 ps of each other there, so any later change of the top's tree should be
+checked against this bound first. ``clk_fabric`` reaches 86 flops of the
+top, 1.9 ps apart at FF.
 
 Routing
 -------

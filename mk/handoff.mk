@@ -3,7 +3,7 @@
 HANDOFF          ?= $(BUILD)/handoff
 HANDOFF_MODES    := func shift
 HANDOFF_SESSIONS := func_SS func_FF shift_SS shift_FF
-HANDOFF_REPORTS  := check_setup.rpt setup_paths.rpt hold_paths.rpt slack.tsv \
+HANDOFF_REPORTS  := check_setup.rpt setup_paths.rpt hold_paths.rpt slack.tsv clock_arrivals.tsv \
   $(foreach check,setup hold,$(foreach scope,u_lane0 u_lane1 u_lane2 u_lane3 u_adapt,$(check)_$(scope).rpt))
 
 # Every delivered file as SOURCE=NAME, NAME relative to the hand-off folder
@@ -15,7 +15,7 @@ handoff_views = $(BUILD)/$(1)/$(1).lef=$(1)/$($(1)_TOP).lef \
 
 HANDOFF_FILES := $(foreach l,$(LEVELS),$(call handoff_level,$(l)) $(call handoff_views,$(l))) \
   doc/budgets.rst=budgets.rst \
-  $(FLAT_WORK)/summary.tsv=timing/summary.tsv \
+  $(FLAT_WORK)/summary.tsv=timing/summary.tsv $(FLAT_WORK)/clock_skew.tsv=timing/clock_skew.tsv \
   $(foreach s,$(HANDOFF_SESSIONS),$(foreach r,$(HANDOFF_REPORTS),$(FLAT_WORK)/$(s)/$(r)=timing/$(s)/$(r)))
 
 .PHONY: handoff

@@ -240,4 +240,59 @@ foreach {instance level} $partitions {
   progress [format "%s: mean clock arrival %.1f ps over %d registers" $instance $mean $count]
 }
 close $pins
+
+# Measure each clock's arrival at the registers of the top and of every partition instance. A register's
+# arrival is taken midway between early and late, as the port budgets take it. Clock gates are part of
+# the tree, not sinks, and SRAM clock pins form groups of their own.
+set arrivals [open $out/clock_arrivals.tsv w]
+puts $arrivals "clock\tgroup\tkind\tregisters\tno_arrival\tarrival_min_ps\tarrival_mean_ps\tarrival_max_ps\tearliest\tlatest"
+foreach clock {clk_core clk_fabric} {
+  if {[get_clocks -quiet $clock] eq ""} {
+    progress "$clock: no such clock"
+    continue
+  }
+  set found [dict create]
+  set missing [dict create]
+  foreach clock_pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+    set name [get_full_name $clock_pin]
+    set cell [get_property [get_cells -of_objects $clock_pin] ref_name]
+    if {[string match ICG* $cell]} continue
+    set group [lindex [split $name /] 0]
+    if {![dict exists $partitions $group]} {
+      set group top
+    }
+    set kind [expr {$cell in $srams ? "sram" : "flop"}]
+    set early [get_property $clock_pin arrival_min_rise]
+    set late [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+      dict lappend missing $group,$kind $name
+      dict lappend found $group,$kind
+    } else {
+      dict lappend found $group,$kind [list [expr {($early + $late) / 2.0}] $name]
+    }
+  }
+  foreach key [lsort [dict keys $found]] {
+    lassign [split $key ,] group kind
+    set unreached [expr {[dict exists $missing $key] ? [llength [dict get $missing $key]] : 0}]
+    set sorted [lsort -real -index 0 [dict get $found $key]]
+    if {[llength $sorted] == 0} {
+      puts $arrivals [format "%s\t%s\t%s\t0\t%d\tnone\tnone\tnone\t%s\t-" $clock $group $kind $unreached \
+        [lindex [dict get $missing $key] 0]]
+      progress "$clock: $group ${kind}s have no arrival at $unreached clock pins"
+      continue
+    }
+    set sum 0.0
+    foreach entry $sorted {
+      set sum [expr {$sum + [lindex $entry 0]}]
+    }
+    lassign [lindex $sorted 0] least earliest
+    lassign [lindex $sorted end] greatest latest
+    set mean [expr {$sum / [llength $sorted]}]
+    puts $arrivals [format "%s\t%s\t%s\t%d\t%d\t%.1f\t%.1f\t%.1f\t%s\t%s" $clock $group $kind [llength $sorted] $unreached \
+      $least $mean $greatest $earliest $latest]
+    progress [format "%s: %s %d %ss from %.1f to %.1f ps, mean %.1f ps%s" $clock $group [llength $sorted] $kind \
+      $least $greatest $mean [expr {$unreached ? ", $unreached without arrival" : ""}]]
+  }
+}
+close $arrivals
 progress "done"
