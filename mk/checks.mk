@@ -49,14 +49,21 @@ $(foreach l,$(CI_LEVELS),check-slack-$(l)): check-slack-%:
 # Each own check fails on its bad input. The flat timing cases take a flat run each, so only
 # check-cases-all runs them.
 SLOW_CASES := flat_short_period port_budget_tightened
+CASES       = $(sort $(wildcard tests/cases/*/run.sh))
+run_cases = failed=""; \
+	for script in $(1); do \
+	  echo "case $$script"; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) sh $$script || failed="$$failed $$(basename $$(dirname $$script))"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECK CASES FAIL:$$failed"; exit 1; fi; \
+	echo "CHECK CASES PASS: $(words $(1)) cases"
+
 check-cases:
-	@for script in tests/cases/*/run.sh; do \
-	  case " $(SLOW_CASES) " in *" $$(basename $$(dirname $$script)) "*) echo "case $$script: left to check-cases-all"; continue;; esac; \
-	  echo "case $$script"; sh $$script || exit 1; \
-	done
+	@$(call run_cases,$(filter-out $(foreach c,$(SLOW_CASES),tests/cases/$(c)/run.sh),$(CASES)))
+	@echo "check-cases: left to check-cases-all: $(SLOW_CASES)"
 
 check-cases-all:
-	@for script in tests/cases/*/run.sh; do echo "case $$script"; sh $$script || exit 1; done
+	@$(call run_cases,$(CASES))
 
 ci-function: $(foreach l,$(CI_LEVELS),function-$(l))
 ci-flow: all
