@@ -227,3 +227,77 @@ Second round
        ``rst_fabric_ni``).
      - ``test=core_reset``: a reset of the minimum length started in each
        cycle of a register transfer.
+
+Reset coverage
+--------------
+
+Each reset requirement is met by these runs of the slice testbench.
+Every reset in them has its minimum length, except the three resets of
+``test=core_reset`` that measure the release latency, which end at the
+next falling core edge after 32 ns. Every LLR, strobe and register value
+that the runs see is checked against the model and the register map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - requirement
+     - run
+     - what it checks
+   * - core reset alone in mid-traffic
+     - ``test=core_reset``, seed 4
+     - The reset starts at a random point between beats 5 and 14 of a
+       window. ``smp_ready_o`` and every LLR strobe fall within 12 cycles,
+       no LLR of a lost window appears, the tables read nominal, ``CTRL``
+       reads 0, the statistics are cleared again and the windows after
+       the release decode with the restart mark.
+   * - fabric reset alone in mid-traffic
+     - ``test=fabric_reset``, seed 5
+     - Decoding goes on through the reset with every LLR checked, and
+       ``DECIM`` keeps its value.
+   * - both resets together in mid-traffic
+     - ``test=both_resets``, seed 6
+     - ``ID`` and ``DOMAIN`` answer while the core is held, a core-domain
+       write gets ERROR, and decoding restarts after the release.
+   * - access in the first cycle after the fabric reset
+     - ``test=fabric_reset``, seed 5
+     - A write and a read of ``STAT_SEL`` and a read of ``ID`` start in
+       the first three fabric cycles after the release and complete with
+       OKAY, the read returning the value just written.
+   * - access in the first cycle after the core reset
+     - ``test=core_reset``, seed 4
+     - A ``DECIM`` read in the first fabric cycle after the release gets
+       ERROR, and reads get OKAY with the reset value once
+       ``DOMAIN.CORE_RESET`` reads 0. A beat is offered in the first core
+       cycle after the release, and ``smp_ready_o`` stays 0 for at least
+       three cycles.
+   * - access in the first cycle after both resets
+     - ``test=both_resets``, seed 6
+     - Reads of ``ID`` and ``DOMAIN`` and a write of ``DECIM`` start in the
+       first fabric cycle after the fabric release, while the core is
+       still in reset. A ``DECIM`` read issued as soon as the core is
+       released and these transfers are over gets ERROR.
+   * - minimum lengths, alone and together
+     - every run, and the three reset runs
+     - Each run starts from a core reset of 32 ns and a fabric reset of 8
+       fabric cycles. The reset runs use only these lengths, alone and
+       together.
+   * - random start state
+     - every run, in ``make bench-random-start`` (part of ``make ci`` and
+       ``make signoff``)
+     - All registers and memories start random before the first minimum
+       resets. Sign-off's bench check does not start from a random state;
+       its gate-level check does, on the netlists.
+   * - each cycle of a transfer between the clocks
+     - ``test=core_reset``, ``test=fabric_reset``, ``test=both_resets``
+     - A core reset starts in each core cycle of a core-domain write and
+       of a read (at a random point within the cycle), a fabric reset and
+       both resets in each fabric cycle of a write and of a read. The
+       transfer either completes or ends with ERROR or by the fabric
+       reset, a completed write is kept, and no register holds a value
+       that was never written.
+   * - phase of the two clocks at a core reset
+     - ``test=core_reset``, seed 4
+     - The first ``STAT_SUM`` read of every lane after the clear is timed
+       with the reset starting at four phases of the two clocks, and
+       every lane must answer after the same time at each phase.

@@ -65,6 +65,7 @@ class mlsd_slice_checker;
   int window_index;
   int windows_checked;
   int last_sync_window;
+  int early_drops;
   longint llr_count;
   longint soft_llr_count;
   mlsd_window_record current;
@@ -114,6 +115,7 @@ class mlsd_slice_checker;
     window_index = 0;
     windows_checked = 0;
     last_sync_window = 0;
+    early_drops = 0;
     llr_count = 0;
     soft_llr_count = 0;
     stat_track = 1'b0;
@@ -373,6 +375,17 @@ class mlsd_slice_checker;
   endfunction
 
   function void take_sync();
+    mlsd_window_record previous;
+
+    // Count the syncs at beat 1 that come while the engine has given no LLRs of its previous window
+    if (window_beat == 1 && engine_queue[turn].size() > 0) begin
+      previous = engine_queue[turn][$];
+      if (previous.emitted == 0) begin
+        early_drops++;
+        note($sformatf("sync drops window %0d on engine %0d while window %0d there has given no LLRs", window_index - 1,
+                       turn, previous.index));
+      end
+    end
     if (window_beat > 0) begin
       drops_done++;
       window_beat = 0;

@@ -19,6 +19,11 @@ module mlsd_slice_tb;
   localparam real RATE_GOAL = 3.163;
   localparam int COMMIT_AT_REST_READS = 60;
 
+  // Starts of the timed core resets within the time after which both clock phases repeat, so that the reset meets
+  // each clock at four different phases
+  localparam int RESET_PHASES = 4;
+  localparam real RESET_PHASE_STEP_NS = 0.7;
+
   // Table level beyond every cancelled sample of the constant channel with the coefficients at a limit (at most 360)
   localparam int FAR_LEVEL = 400;
 
@@ -531,6 +536,54 @@ module mlsd_slice_tb;
     bench.current_version = bench.add_version(banks);
   endtask
 
+  // Poll STATUS until ADAPT_BUSY reads the wanted value, keeping the core cycle of that read and the longest gap
+  // between two reads
+  task automatic poll_adapt_busy(bit wanted, int limit, output longint seen_cycle, inout longint longest_gap);
+    logic [31:0] data;
+    longint last_cycle;
+    last_cycle = bench.cycle;
+    seen_cycle = -1;
+    for (int i = 0; i < limit; i++) begin
+      /*verilator unroll_disable*/
+      read_reg(REG_STATUS, data);
+      if (bench.cycle - last_cycle > longest_gap) begin
+        longest_gap = bench.cycle - last_cycle;
+      end
+      last_cycle = bench.cycle;
+      if (data[2] == wanted) begin
+        seen_cycle = bench.cycle;
+        return;
+      end
+    end
+  endtask
+
+  // Measure the core cycles from the landing of a commit to the end of the next epoch, with ADAPT_EN at 1
+  task automatic check_epoch_length(int setting, int exponent);
+    longint rise;
+    longint fall;
+    longint end_cycle;
+    longint gap;
+    longint length;
+    longint expected;
+    gap = 0;
+    expected = longint'(1) << exponent;
+    poll_adapt_busy(1'b1, 2 * int'(expected), rise, gap);
+    poll_adapt_busy(1'b0, 2000, fall, gap);
+    gap = 0;
+    poll_adapt_busy(1'b1, 2 * int'(expected), end_cycle, gap);
+    if (rise < 0 || fall < 0 || end_cycle < 0) begin
+      report_error($sformatf("EPOCH %0d: no epoch ended and landed with ADAPT_EN at 1", setting));
+      return;
+    end
+    length = end_cycle - fall;
+    note($sformatf("EPOCH %0d: ADAPT_BUSY low for %0d core cycles after a landing, reads %0d cycles apart", setting,
+                   length, gap));
+    if (length > expected + gap + 4 || length < expected - gap - 4) begin
+      report_error($sformatf("EPOCH %0d: epoch of %0d core cycles, expected %0d (2**%0d)", setting, length, expected,
+                             exponent));
+    end
+  endtask
+
   // Wait until every queued beat is sent and every window's LLRs are seen
   task automatic drain(int timeout_cycles);
     for (int i = 0; i < timeout_cycles; i++) begin
@@ -620,14 +673,14 @@ module mlsd_slice_tb;
   endfunction
 
   // Time a STAT_SUM read issued some fabric cycles after the release of a core reset, the reset starting at the same
-  // phase of both clocks every time
-  task automatic time_statistic_read(int lane, int delay_cycles, output realtime taken);
+  // phase of both clocks every time, an offset after the point where both phases repeat
+  task automatic time_statistic_read(int lane, int delay_cycles, realtime offset_ns, output realtime taken);
     realtime repeat_ns;
     realtime start;
     realtime issue;
     logic [31:0] data;
     repeat_ns = phase_repeat();
-    start = repeat_ns * $floor($realtime / repeat_ns + 1.0);
+    start = repeat_ns * $floor($realtime / repeat_ns + 1.0) + offset_ns;
     #(start - $realtime);
     core_reset_pulse();
     wait_core_up();
@@ -644,6 +697,11 @@ module mlsd_slice_tb;
       report_error($sformatf("STAT_SUM of lane %0d reads 0x%08h with no statistic since reset", lane, data));
     end
   endtask
+
+  // Compare two times that were formed by different sums of reals
+  function automatic bit same_time(realtime a, realtime b);
+    return a - b < 0.001 && b - a < 0.001;
+  endfunction
 
   // Expect ERROR after a core reset until DOMAIN.CORE_RESET reads 0, and OKAY from then on
   task automatic follow_core_release(bit first_must_fail);
@@ -772,9 +830,20 @@ module mlsd_slice_tb;
     check_lockstep();
   endtask
 
+  // Check that the windows closed on the bank that a commit leaves are no multiple of 16, the depth of a lane's
+  // window count, so that a count that missed every opening on that bank is not back at 0
+  function automatic void expect_bank_windows(int closed, string bank);
+    note($sformatf("%0d windows closed on %s before the COMMIT", closed, bank));
+    if (closed % 16 == 0) begin
+      report_error($sformatf("%0d windows on %s, a multiple of 16, would hide a lane count that missed them", closed,
+                             bank));
+    end
+  endfunction
+
   task automatic test_signs();
     bank_t banks[LANES];
     bit landed;
+    int windows_before;
     start_up();
     bench.set_channel(bench.CHANNEL_NOISELESS, 0.0, 0.0, 0.0);
     bench.sign_check = 1'b1;
@@ -789,14 +858,31 @@ module mlsd_slice_tb;
       /*verilator unroll_disable*/
       banks[l] = nominal_bank();
     end
+    expect_bank_windows(bench.windows_done, "bank 0");
     commit_at_rest(banks, 32'h1, "after windows on bank 0", landed);
     if (!landed) begin
       return;
     end
     note("windows with noise bounded below half the level spacing");
     bench.set_channel(bench.CHANNEL_BOUNDED, 0.0, 0.0, 0.0);
+    windows_before = bench.windows_done;
     bench.queue_windows(20);
     drain(20000);
+
+    // Commit twice more, so that each write-out waits on the count of the bank that the windows before it used
+    note("COMMIT after the windows on bank 1 are done");
+    expect_bank_windows(bench.windows_done - windows_before, "bank 1");
+    commit_at_rest(banks, 32'h2, "after windows on bank 1", landed);
+    if (!landed) begin
+      return;
+    end
+    bench.set_channel(bench.CHANNEL_NOISELESS, 0.0, 0.0, 0.0);
+    windows_before = bench.windows_done;
+    bench.queue_windows(10);
+    drain(20000);
+    note("COMMIT after the windows on bank 0 are done again");
+    expect_bank_windows(bench.windows_done - windows_before, "bank 0");
+    commit_at_rest(banks, 32'h3, "after windows on bank 0 again", landed);
     check_counters("after noiseless and bounded windows");
     check_lockstep();
   endtask
@@ -857,6 +943,7 @@ module mlsd_slice_tb;
 
   task automatic test_sync();
     bank_t banks[LANES];
+    bit landed;
     int sync_window;
     int position;
     real rate;
@@ -894,6 +981,10 @@ module mlsd_slice_tb;
       end
       issue_sync(1, 1'b0, $sformatf("with beat 1 of a window on engine %0d", e));
     end
+    if (bench.early_drops != ENGINES) begin
+      report_error($sformatf("%0d of %0d syncs at beat 1 came before the engine's previous window gave its first LLRs",
+                             bench.early_drops, ENGINES));
+    end
     wait_windows(bench.windows_done + 4);
     bench.sync_ready_low_cycles = 0;
     issue_sync(13, 1'b0, "mid-window with beat 13, then held input");
@@ -923,6 +1014,18 @@ module mlsd_slice_tb;
     end
     check_counters("after syncs");
     check_lockstep();
+
+    // Complete the window that the drops left open, then commit twice. Every lane must count no window on either
+    // bank, so that both write-outs land.
+    note("two COMMITs after the drops, with no window in flight");
+    bench.queue_windows(1);
+    bench.stop_at_window_end();
+    drain(20000);
+    commit_at_rest(banks, 32'h2, "after the drops", landed);
+    if (landed) begin
+      commit_at_rest(banks, 32'h3, "after the drops and a COMMIT", landed);
+    end
+    check_counters("after syncs and COMMITs");
   endtask
 
   // Sweep one reset kind across a core-domain transfer
@@ -1032,6 +1135,7 @@ module mlsd_slice_tb;
     realtime before_ns;
     realtime edge_ns;
     realtime taken_ns;
+    realtime offset_ns;
     start_up();
 
     // Compare the release with the synchronizer and with its scan bypass
@@ -1092,26 +1196,32 @@ module mlsd_slice_tb;
     check_counters("after the sweep");
 
     // Read STAT_SUM of each lane where such reads stop waiting for the clear after reset, at the same clock phases.
-    // The four memories are alike, so every lane must answer after the same time.
-    note("STAT_SUM read of each lane as the clear after reset ends");
+    // The four memories are alike, so every lane must answer after the same time. Repeat it with the reset starting
+    // at other phases of the two clocks.
     first_delay = fabric_cycles(80);
     last_delay = fabric_cycles(CONTEXTS + 64);
-    time_statistic_read(0, first_delay, floor_ns);
-    time_statistic_read(0, last_delay, late_ns);
-    edge_delay = last_delay - int'((late_ns - floor_ns) / FABRIC_PERIOD_NS) + 1;
-    time_statistic_read(0, edge_delay - 1, before_ns);
-    time_statistic_read(0, edge_delay, edge_ns);
-    if (before_ns != floor_ns || edge_ns <= floor_ns) begin
-      report_error($sformatf("STAT_SUM reads issued %0d and %0d fabric cycles after reset took %0.3f and %0.3f ns",
-                             edge_delay - 1, edge_delay, before_ns, edge_ns));
-      report_error($sformatf("expected %0.3f ns, as for early reads, and then more", floor_ns));
-    end
-    for (int l = 1; l < LANES; l++) begin
+    for (int phase = 0; phase < RESET_PHASES; phase++) begin
       /*verilator unroll_disable*/
-      time_statistic_read(l, edge_delay, taken_ns);
-      if (taken_ns != edge_ns) begin
-        report_error($sformatf("STAT_SUM read of lane %0d, %0d fabric cycles after reset: %0.3f ns, lane 0 %0.3f ns", l,
-                               edge_delay, taken_ns, edge_ns));
+      offset_ns = RESET_PHASE_STEP_NS * real'(phase);
+      note($sformatf("STAT_SUM read of each lane as the clear after reset ends, reset %0.3f ns after the phase repeat",
+                     offset_ns));
+      time_statistic_read(0, first_delay, offset_ns, floor_ns);
+      time_statistic_read(0, last_delay, offset_ns, late_ns);
+      edge_delay = last_delay - int'((late_ns - floor_ns) / FABRIC_PERIOD_NS) + 1;
+      time_statistic_read(0, edge_delay - 1, offset_ns, before_ns);
+      time_statistic_read(0, edge_delay, offset_ns, edge_ns);
+      if (!same_time(before_ns, floor_ns) || edge_ns < floor_ns + 0.5 * period_ns) begin
+        report_error($sformatf("STAT_SUM reads issued %0d and %0d fabric cycles after reset took %0.3f and %0.3f ns",
+                               edge_delay - 1, edge_delay, before_ns, edge_ns));
+        report_error($sformatf("expected %0.3f ns, as for early reads, and then more", floor_ns));
+      end
+      for (int l = 1; l < LANES; l++) begin
+        /*verilator unroll_disable*/
+        time_statistic_read(l, edge_delay, offset_ns, taken_ns);
+        if (!same_time(taken_ns, edge_ns)) begin
+          report_error($sformatf("STAT_SUM read of lane %0d, %0d fabric cycles after reset: %0.3f ns, lane 0 %0.3f ns",
+                                 l, edge_delay, taken_ns, edge_ns));
+        end
       end
     end
   endtask
@@ -1188,6 +1298,8 @@ module mlsd_slice_tb;
     measure_transfer(transfer_cycles);
     note("both resets swept across a write");
     sweep_transfer_reset(1'b1, 1'b1, 1'b1, fabric_cycles(transfer_cycles) + 3);
+    note("both resets swept across a read");
+    sweep_transfer_reset(1'b1, 1'b1, 1'b0, fabric_cycles(transfer_cycles) + 3);
     bench.queue_windows(6);
     drain(20000);
     check_counters("after the sweep");
@@ -1286,6 +1398,15 @@ module mlsd_slice_tb;
     write_reg(REG_DECIM, 32'h8);
     write_reg(REG_EPOCH, 32'hC);
     write_reg(REG_STAT_SEL, 32'h0);
+
+    // Write the coefficients ahead of the levels, so that a level write that also changes a coefficient shows
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      value = {$urandom};
+      write_reg(coef_addr(l), value);
+      banks[l].c_west = value[5:0];
+      banks[l].c_east = value[13:8];
+    end
     for (int l = 0; l < LANES; l++) begin
       /*verilator unroll_disable*/
       for (int i = 0; i < ENTRIES; i++) begin
@@ -1294,10 +1415,6 @@ module mlsd_slice_tb;
         write_reg(level_addr(l, i), value);
         banks[l].level[i] = value[9:0];
       end
-      value = {$urandom};
-      write_reg(coef_addr(l), value);
-      banks[l].c_west = value[5:0];
-      banks[l].c_east = value[13:8];
     end
     read_tables(read_back);
     for (int l = 0; l < LANES; l++) begin
@@ -1416,6 +1533,24 @@ module mlsd_slice_tb;
     expect_reg(REG_STAT_SEL, 32'h1A5, "STAT_SEL after a write elsewhere");
     expect_reg(REG_STAT_SEL, 32'h1A5, "STAT_SEL read again");
 
+    // Time the epochs with no traffic, while no lane holds a window, below the clamp and above it
+    note("epoch length against EPOCH");
+    write_reg(REG_EPOCH, 32'd3);
+    write_reg(REG_CTRL, 32'(CTRL_ADAPT_EN));
+    check_epoch_length(3, 10);
+    write_reg(REG_EPOCH, 32'd11);
+    check_epoch_length(11, 11);
+    write_reg(REG_CTRL, 32'h0);
+    wait_adapt_idle();
+    read_tables(read_back);
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      if (read_back[l] != banks[l]) begin
+        report_error($sformatf("lane %0d tables after epochs with no statistics read %s", l,
+                               bench.bank_text(read_back[l])));
+      end
+    end
+
     // Windows decoded with the committed random tables, and the counters
     bench.set_channel(bench.CHANNEL_RANDOM, 10.0, 0.1, 0.1);
     bench.valid_percent = 80;
@@ -1489,9 +1624,64 @@ module mlsd_slice_tb;
 
     // Run one epoch on these statistics and compare the derived tables
     note("one epoch with every coefficient at a limit");
+    run_one_epoch(limits[LANES-1]);
+    read_tables(read_back);
+    bench.derive_banks(hypothesis, limits, derived);
+    compare_derived(read_back, derived);
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      far = level_of(limits[l], 15);
+      if (far > 0 ? level_of(derived[l], 15) >= far : level_of(derived[l], 15) <= far) begin
+        report_error($sformatf("lane %0d: entry 15 did not move toward the samples, so no coefficient was pushed", l));
+      end
+    end
+
+    // Again from coefficients of 0, so that every correlation moves its coefficient by one step
+    note("constant context again, then one epoch with every coefficient at 0");
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      limits[l].c_west = '0;
+      limits[l].c_east = '0;
+    end
+    commit_tables(limits);
+    bench.start_statistics(4);
+    bench.queue_windows(20);
+    drain(40000);
+    repeat (50) @(negedge clk_core);
+    bench.stat_track = 1'b0;
+    compare_statistics(2, 2, hypothesis);
+    run_one_epoch(limits[LANES-1]);
+    read_tables(read_back);
+    bench.derive_banks(hypothesis, limits, derived);
+    compare_derived(read_back, derived);
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      if (derived[l].c_west == 6'd0 || derived[l].c_east == 6'd0) begin
+        report_error($sformatf("lane %0d: the model leaves a coefficient at 0, so no step is shown", l));
+      end
+    end
+    check_lockstep();
+  endtask
+
+  function automatic void compare_derived(bank_t read_back[LANES], bank_t derived[LANES]);
+    for (int l = 0; l < LANES; l++) begin
+      if (read_back[l] != derived[l]) begin
+        report_error($sformatf("lane %0d derived tables: read %s", l, bench.bank_text(read_back[l])));
+        report_error($sformatf("lane %0d derived tables: model %s", l, bench.bank_text(derived[l])));
+      end
+    end
+  endfunction
+
+  // Let one epoch end and land with no traffic. The last register write before it goes to COEF of lane 3, with the
+  // value that it holds, so that a table write left pending there cannot reach another lane unseen.
+  task automatic run_one_epoch(bank_t last_lane);
+    logic [31:0] epochs_before;
+    logic [31:0] data;
     read_reg(REG_EPOCHS, epochs_before);
     write_reg(REG_EPOCH, 32'd10);
     write_reg(REG_CTRL, 32'(CTRL_ADAPT_EN | CTRL_STAT_EN));
+    write_reg(coef_addr(LANES - 1), coef_word(last_lane));
+    data = epochs_before;
     for (int i = 0; i < 2000; i++) begin
       /*verilator unroll_disable*/
       read_reg(REG_EPOCHS, data);
@@ -1504,20 +1694,6 @@ module mlsd_slice_tb;
       report_error("no epoch ended with ADAPT_EN at 1");
     end
     wait_adapt_idle();
-    read_tables(read_back);
-    bench.derive_banks(hypothesis, limits, derived);
-    for (int l = 0; l < LANES; l++) begin
-      /*verilator unroll_disable*/
-      if (read_back[l] != derived[l]) begin
-        report_error($sformatf("lane %0d derived tables: read %s", l, bench.bank_text(read_back[l])));
-        report_error($sformatf("lane %0d derived tables: model %s", l, bench.bank_text(derived[l])));
-      end
-      far = level_of(limits[l], 15);
-      if (far > 0 ? level_of(derived[l], 15) >= far : level_of(derived[l], 15) <= far) begin
-        report_error($sformatf("lane %0d: entry 15 did not move toward the samples, so no coefficient was pushed", l));
-      end
-    end
-    check_lockstep();
   endtask
 
   // Read the tables after each commit that EPOCHS reports, while traffic goes on
