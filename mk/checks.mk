@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 8
 CI_LEVELS    := lane adapt slice
 CI_CHECKS    ?= lock,design,bench,coverage,mutants
 
-.PHONY: bench designs ci ci-function ci-flow ci-gates check-cases check-cases-all \
+.PHONY: bench bench-random-start designs ci ci-function ci-flow ci-gates check-cases check-cases-all \
   $(foreach l,$(CI_LEVELS),signoff-$(l) function-$(l) early-$(l) check-floorplan-$(l) check-slack-$(l))
 
 # Regenerate the design descriptions from the instance tree
@@ -19,6 +19,10 @@ designs:
 # Run the slice testbench outside sign-off
 bench:
 	scripts/run_bench.sh
+
+# The same runs from a random state of every register and memory before the first resets
+bench-random-start:
+	BENCH_RANDOM_START=1 scripts/run_bench.sh
 
 # Whole sign-off of a level, on its layout. SIGNOFF_ARGS takes --record or --release.
 SIGNOFF_ARGS ?=
@@ -67,7 +71,7 @@ check-cases-all:
 
 ci-function: $(foreach l,$(CI_LEVELS),function-$(l))
 ci-flow: all
-ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) equiv checks check-cases
+ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) equiv checks check-cases bench-random-start
 
 # The landing test in two tracks side by side: the slice's function checks, whose mutants take longest, and
 # the flow followed by the partitions' function checks and the gates on the flow's result. Each track keeps
@@ -126,7 +130,7 @@ check-ir-split:
 # when an earlier one failed, as far as its inputs can be built, and the failed steps are listed at the end.
 # Steps joined by + run side by side, in the order of the groups.
 SIGNOFF_STEPS ?= all signoff-lane+signoff-adapt signoff-slice \
-  check-floorplan-lane+check-floorplan-adapt+check-floorplan-slice+checks+equiv+flat-timing \
+  check-floorplan-lane+check-floorplan-adapt+check-floorplan-slice+checks+equiv+flat-timing+bench-random-start \
   port-budgets+check-ir-split check-cases-all
 SIGNOFF_STEP_LOG ?= $(BUILD)/signoff_steps.tsv
 SIGNOFF_STEP_LEVELS = $(patsubst signoff-%,%,$(filter $(addprefix signoff-,$(CI_LEVELS)),$(subst +, ,$(SIGNOFF_STEPS))))
