@@ -691,7 +691,8 @@ that meets hold against its frozen budgets also meets hold in the slice. A
 spread over it means that the budgets no longer describe the slice, even
 where the flat hold check still passes on the current layouts.
 
-On the layouts of *Results after routing*, both modes give the same
+In run r06 (commit 18f02dd), on the layouts of *Results after routing*,
+both modes give the same
 figures, since the scan clock takes the functional tree. The top's own
 flops are the earliest group at both corners, and lanes 0 and 1 the latest.
 

@@ -151,3 +151,15 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0 (sign-off)
      -
      - :doc:`r05_whole_signoff`
+   * - r06
+     - 18f02dd
+     - all
+     - ``make signoff``: PASS at every level; floorplan checks of lane and
+       top stopped by a stamp race, passed at 8ecf124
+     - +14.9 (lane, sign-off)
+     - 0
+     - +5.7 (top, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,831 / 2,697 / 714
+     - :doc:`r06_closure_signoff`
