@@ -692,8 +692,8 @@ spread over it means that the budgets no longer describe the slice, even
 where the flat hold check still passes on the current layouts.
 
 In run r06 (commit 18f02dd), on the layouts of *Results after routing*,
-both modes give the same
-figures, since the scan clock takes the functional tree. The top's own
+both modes give the same figures, since the scan clock takes the
+functional tree. The top's own
 flops are the earliest group at both corners, and lanes 0 and 1 the latest.
 
 .. list-table:: ``clk_core`` across the levels (ps)
