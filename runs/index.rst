@@ -163,3 +163,37 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0 (sign-off)
      - 5,831 / 2,697 / 714
      - :doc:`r06_closure_signoff`
+
+Landing test time
+-----------------
+
+A trial of ``.ci/run`` in a fresh clone of commit 8ecf124 with an empty
+HOME and an empty environment passed (CI PASS) in 1,404 s on the
+15-core development machine, with nothing else running. The slice's
+function checks run beside the other track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - track
+     - seconds
+   * - function checks of the slice (lock, design, bench, coverage, mutants)
+     - 1
+     - 702
+   * - flow of every level to GDS, views and pictures
+     - 2
+     - 516
+   * - function checks of lane and adapt, side by side
+     - 2
+     - 153
+   * - gates (slack, early sign-off, floorplan, equivalence, own checks,
+       test cases, random-start bench), three at a time
+     - 2
+     - 735
+   * - whole landing test
+     -
+     - 1,404
+
+The landing test took 37 to 42 minutes in one track before (commits
+c93bd8d and earlier).
