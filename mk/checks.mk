@@ -133,6 +133,7 @@ SIGNOFF_STEPS ?= all signoff-lane+signoff-adapt signoff-slice \
   check-floorplan-lane+check-floorplan-adapt+check-floorplan-slice+checks+equiv+flat-timing+bench-random-start \
   port-budgets+check-ir-split check-cases-all
 SIGNOFF_STEP_LOG ?= $(BUILD)/signoff_steps.tsv
+SIGNOFF_RUN      ?= $(BUILD)/signoff_run.txt
 SIGNOFF_STEP_LEVELS = $(patsubst signoff-%,%,$(filter $(addprefix signoff-,$(CI_LEVELS)),$(subst +, ,$(SIGNOFF_STEPS))))
 
 .PHONY: signoff
@@ -140,6 +141,9 @@ signoff:
 	@mkdir -p $(BUILD)
 	@rm -f $(foreach l,$(SIGNOFF_STEP_LEVELS),$(BUILD)/signoff/$(l)/report.json)
 	@printf 'step\tresult\tseconds\n' > $(SIGNOFF_STEP_LOG)
+	@commit=$$(git rev-parse --short=7 HEAD); \
+	[ -z "$$(git status --porcelain --untracked-files=no)" ] || commit="$$commit+changes"; \
+	printf 'commit=%s\nstarted=%s\narguments=%s\n' $$commit $$(date -u +%Y-%m-%dT%H:%M:%SZ) "$(SIGNOFF_ARGS)" > $(SIGNOFF_RUN)
 	@for group in $(SIGNOFF_STEPS); do \
 	  for step in $$(echo $$group | tr + ' '); do \
 	    ( echo "signoff step $$step: started at $$(date -u +%H:%M:%S)"; \
@@ -159,7 +163,8 @@ signoff:
 	  echo "  sign-off verdict of $$level: $$verdict"; \
 	  [ "$$verdict" = PASS ] || failed="$$failed $$level:$$verdict"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "result=FAIL:$$failed" >> $(SIGNOFF_RUN); echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi
+	@echo "result=PASS" >> $(SIGNOFF_RUN)
 	@echo "MAKE SIGNOFF PASS: every step passed and every level gave SIGNOFF PASS"
 
 # Flat timing of the slice with every partition instance, and the partitions' port budgets against it
@@ -170,9 +175,24 @@ FLAT_THREADS ?= 2
 
 .PHONY: flat-timing port-budgets
 
-flat-timing: $(foreach l,$(CI_LEVELS),$(BUILD)/$(l)/final.v $(BUILD)/$(l)/final.spef)
-	@BUILD=$(BUILD) FLAT_WORK=$(FLAT_WORK) FLAT_JOBS=$(FLAT_JOBS) FLAT_THREADS=$(FLAT_THREADS) \
-	  STA_RUN="$(STA_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing
+# The run is redone when a netlist, parasitics, constraint or script changes, and keeps its result and log,
+# so that the hand-off can take its reports without timing again
+FLAT_LAYOUT := $(foreach l,$(CI_LEVELS),$(BUILD)/$(l)/final.v $(BUILD)/$(l)/final.spef)
+FLAT_INPUTS := scripts/flat_timing scripts/flat_timing.tcl scripts/check_clock_skew \
+  constraints/slice/func.sdc constraints/slice/shift.sdc $(FLAT_LAYOUT)
+
+$(FLAT_WORK)/inputs.stamp: $(FLAT_LAYOUT) FORCE
+	@scripts/stamp $@ $(FLAT_INPUTS) -- $(FLAT_JOBS) $(FLAT_THREADS)
+
+$(FLAT_WORK)/result: $(FLAT_WORK)/inputs.stamp
+	@{ BUILD=$(BUILD) FLAT_WORK=$(FLAT_WORK) FLAT_JOBS=$(FLAT_JOBS) FLAT_THREADS=$(FLAT_THREADS) \
+	  STA_RUN="$(STA_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing; echo $$? > $@.new; } \
+	  | tee $(FLAT_WORK)/check.log
+	@mv $@.new $@
+
+flat-timing: $(FLAT_WORK)/result
+	@if [ "$$(cat $<)" = 0 ]; then echo "flat timing: passed, log in $(FLAT_WORK)/check.log"; \
+	else echo "flat timing: FAILED, log in $(FLAT_WORK)/check.log"; exit 1; fi
 
 # Reads the arrivals of the last flat-timing run, so run that first
 port-budgets:
