@@ -6,42 +6,55 @@ HANDOFF_SESSIONS := func_SS func_FF shift_SS shift_FF
 HANDOFF_REPORTS  := check_setup.rpt setup_paths.rpt hold_paths.rpt slack.tsv clock_arrivals.tsv \
   $(foreach check,setup hold,$(foreach scope,u_lane0 u_lane1 u_lane2 u_lane3 u_adapt,$(check)_$(scope).rpt))
 
-# Every delivered file as SOURCE=NAME, NAME relative to the hand-off folder
-handoff_level = $(BUILD)/$(1)/final.gds=$(1)/$($(1)_TOP).gds $(BUILD)/$(1)/final.v=$(1)/$($(1)_TOP).v \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(1)/$(mode).sdc=$(1)/$($(1)_TOP)_$(mode).sdc)
-handoff_views = $(BUILD)/$(1)/$(1).lef=$(1)/$($(1)_TOP).lef \
-  $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib=$(1)/$($(1)_TOP)_$(c).lib) \
-  $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract_$(c).spef=$(1)/$($(1)_TOP)_$(c).spef)
+# Constraints of each level and mode with the port budgets' reference registers written out
+define handoff_sdc_rules
+$(BUILD)/$(1)/handoff_sdc.stamp: $(BUILD)/$(1)/final.odb $($(1)_final_VIEWS) FORCE
+	@scripts/stamp $$@ $(TOOL_FILES) $(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/handoff_sdc.tcl \
+	  $(foreach m,$(HANDOFF_MODES),constraints/$(1)/$(m).sdc) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $($(1)_final_VIEWS)
 
-HANDOFF_FILES := $(foreach l,$(LEVELS),$(call handoff_level,$(l)) $(call handoff_views,$(l))) \
-  doc/budgets.rst=budgets.rst \
-  $(FLAT_WORK)/summary.tsv=timing/summary.tsv $(FLAT_WORK)/clock_skew.tsv=timing/clock_skew.tsv \
-  $(foreach s,$(HANDOFF_SESSIONS),$(foreach r,$(HANDOFF_REPORTS),$(FLAT_WORK)/$(s)/$(r)=timing/$(s)/$(r)))
+$(foreach m,$(HANDOFF_MODES),$(BUILD)/$(1)/handoff_$(m).sdc) &: $(BUILD)/$(1)/handoff_sdc.stamp
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "handoff sdc $(1): $$$$mode constraints"; \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1)/$$$$mode.sdc HANDOFF_SDC=$(BUILD)/$(1)/handoff_$$$$mode.sdc \
+	    PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOK=$(PNR_HOOK) \
+	    $(PNR_RUN) flow/common/handoff_sdc.tcl > $(BUILD)/$(1)/logs/handoff_sdc_$$$$mode.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/handoff_sdc_$$$$mode.log; exit 1; }; \
+	  grep -E '^flow:' $(BUILD)/$(1)/logs/handoff_sdc_$$$$mode.log | sed 's/^flow:/handoff sdc $(1):/'; \
+	done
+endef
+$(foreach l,$(LEVELS),$(eval $(call handoff_sdc_rules,$(l))))
+
+# Every delivered file as SOURCE=NAME=STAMP, NAME within the hand-off folder and STAMP the content stamp of
+# the step that made it, or 'commit' for a file taken from the repository
+handoff_level = $(BUILD)/$(1)/final.gds=$(1)/$($(1)_TOP).gds=$(BUILD)/$(1)/gds.stamp \
+  $(BUILD)/$(1)/final.v=$(1)/$($(1)_TOP).v=$(BUILD)/$(1)/final.stamp \
+  $(BUILD)/$(1)/final.spef=$(1)/$($(1)_TOP).spef=$(BUILD)/$(1)/final.stamp \
+  $(BUILD)/$(1)/$(1).lef=$(1)/$($(1)_TOP).lef=$(BUILD)/$(1)/views.stamp \
+  $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib=$(1)/$($(1)_TOP)_$(c).lib=$(BUILD)/$(1)/views.stamp) \
+  $(foreach m,$(HANDOFF_MODES),$(BUILD)/$(1)/handoff_$(m).sdc=$(1)/$($(1)_TOP)_$(m).sdc=$(BUILD)/$(1)/handoff_sdc.stamp)
+handoff_budgets = $(foreach m,$(HANDOFF_MODES),constraints/$(1)/$(m).sdc=budgets/$($(1)_TOP)_$(m).sdc=commit)
+FLAT_STAMP := $(FLAT_WORK)/inputs.stamp
+
+HANDOFF_FILES := $(foreach l,$(LEVELS),$(call handoff_level,$(l))) \
+  $(foreach p,$(PARTITIONS),$(call handoff_budgets,$(p))) doc/budgets.rst=budgets/budgets.rst=commit \
+  $(foreach f,summary.tsv clock_skew.tsv port_budgets.tsv,$(FLAT_WORK)/$(f)=timing/$(f)=$(FLAT_STAMP)) \
+  $(foreach s,$(HANDOFF_SESSIONS),$(foreach r,$(HANDOFF_REPORTS),$(FLAT_WORK)/$(s)/$(r)=timing/$(s)/$(r)=$(FLAT_STAMP)))
+HANDOFF_BUILT := $(filter $(BUILD)/%,$(foreach f,$(HANDOFF_FILES),$(firstword $(subst =, ,$(f)))))
 
 .PHONY: handoff
 
-handoff: $(foreach f,$(HANDOFF_FILES),$(firstword $(subst =, ,$(f)))) $(foreach s,$(HANDOFF_SESSIONS),$(FLAT_WORK)/$(s)/status)
-	@rm -rf $(HANDOFF)
+# The port budget report is redone here, since it takes a second; a failing report is delivered and marked so
+handoff: $(filter-out $(FLAT_WORK)/%,$(HANDOFF_BUILT)) $(FLAT_WORK)/result
+	@echo "handoff: port budgets from the flat timing in $(FLAT_WORK)"
+	@BUILD=$(BUILD) FLAT_WORK=$(FLAT_WORK) $(TCLSH) scripts/port_budget_report.tcl > $(FLAT_WORK)/port_budgets.out 2>&1; \
+	  echo $$? > $(FLAT_WORK)/port_budgets.result; tail -n 1 $(FLAT_WORK)/port_budgets.out
+	@$(file > $(BUILD)/handoff.list,$(subst $(space),$(newline),$(HANDOFF_FILES)))
+	@BUILD=$(BUILD) HANDOFF=$(HANDOFF) FLAT_WORK=$(FLAT_WORK) LEVELS="$(LEVELS)" \
+	  FLAT_SESSIONS="$(HANDOFF_SESSIONS)" python3 scripts/handoff.py $(BUILD)/handoff.list
 
-	@echo "handoff: checking the flat timing in $(FLAT_WORK)"
-	@for session in $(HANDOFF_SESSIONS); do \
-	  if [ "$$(cat $(FLAT_WORK)/$$session/status)" != 0 ]; then \
-	    echo "handoff: FAIL, flat timing session $$session did not finish"; exit 1; \
-	  fi; \
-	done
-	@for level in $(LEVELS); do \
-	  if [ $(BUILD)/$$level/final.spef -nt $(FLAT_WORK)/summary.tsv ]; then \
-	    echo "handoff: FAIL, the flat timing is older than $(BUILD)/$$level/final.spef"; exit 1; \
-	  fi; \
-	done
+empty :=
+space := $(empty) $(empty)
+define newline
 
-	@echo "handoff: copying $(words $(HANDOFF_FILES)) files into $(HANDOFF)"
-	@for pair in $(HANDOFF_FILES); do \
-	  source=$${pair%%=*}; \
-	  name=$${pair#*=}; \
-	  mkdir -p $$(dirname $(HANDOFF)/$$name); \
-	  cp $$source $(HANDOFF)/$$name || { echo "handoff: FAIL, cannot copy $$source"; rm -rf $(HANDOFF); exit 1; }; \
-	done
 
-	@cd $(HANDOFF) && find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum > MANIFEST
-	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF), sha256 in MANIFEST"
+endef
