@@ -168,6 +168,11 @@ slice-layout-picture: $(BUILD)/slice_layout.png
 	@cp $< doc/slice_layout.png
 	@echo "layout picture slice: copied to doc/slice_layout.png"
 
+# Pin table of the routed slice for the integration notes
+.PHONY: slice-pin-table
+slice-pin-table: $(BUILD)/slice/final.odb
+	@python3 scripts/pin_table.py $(BUILD)/slice/final.def doc/slice_pins.rst
+
 $(foreach l,$(LEVELS),$(eval $(call synth_rules,$(l))))
 $(foreach l,$(LEVELS),$(foreach s,$(STAGES),$(eval $(call stage_rules,$(l),$(s)))))
 $(foreach l,$(LEVELS),$(eval $(call views_rules,$(l))))

@@ -1,57 +1,284 @@
 Integration notes
 =================
 
-The slice is delivered as a hardened block with its GDS, LEF abstract,
-Liberty timing views, netlist, SPEF and SDC, and with the same views of its
-partitions (``make handoff``, see Hand-off views). It contains two kinds of hardened
-partition, which are part of its GDS and need no separate handling at the
-chip level.
+The slice (``mlsd_slice``) is a hardened block of 438.75 x 175.5 um that
+decodes every sixteenth 80-symbol window of four PAM4 lanes. It takes beats of samples from the equalizer on its
+south edge, gives LLRs to the FEC deinterleaver on its north edge, and is set
+up over AHB-Lite on its west edge. It contains four lane partitions and one
+adaptation partition, which are part of its GDS and need no placement of
+their own. It has one supply (``VDD`` and ``VSS``), fed from a bump array
+over the die, and two asynchronous clocks, ``clk_core`` at 1.05 GHz and
+``clk_fabric`` at 400 MHz. Every crossing between the clocks is inside the
+slice. The ports and registers are specified in the interface document.
 
-Clocks and resets
------------------
+Every figure below comes from run r06 (commit 18f02dd).
 
-Drive ``clk_core`` at up to 1.05 GHz (952 ps) into the pin at the middle
-of the south edge, and ``clk_fabric`` at up to 400 MHz on the west edge.
-The two clocks are asynchronous, and all crossings between them are inside
-the slice.
+Outline and pins
+----------------
 
-``rst_core_ni`` may be asserted and released at any time, but must stay
-low for at least 32 ns. ``rst_fabric_ni`` is the AHB bus's HRESETn: release
-it on a ``clk_fabric`` edge and hold it low for at least eight
-``clk_fabric`` cycles. After ``rst_core_ni`` rises, the slice raises
-``smp_ready_o`` once its pipelines are out of reset, and the AHB register
-``DOMAIN.CORE_RESET`` falls once the register crossing is usable. Until
-then core-domain registers answer with ERROR.
+The die is 5:2, with the long edge east-west. From west to east it holds
+a register column (AHB-Lite slave, registers, synchronizers), ``u_adapt``
+and ``u_lane0`` to ``u_lane3``, all in orientation R0. A strip along the
+south edge holds the sample input registers under each lane and the
+dispatcher between lanes 1 and 2, and a strip along the north edge holds
+the LLR merge registers (see *Implementation*, section Slice outline). The
+edges named here are those of the slice in R0.
 
-Port timing
------------
+Signal pins are on M4 on the west edge and on M5 on the south and north
+edges. They are 0.024 um wide and reach 0.288 um into the die. Each lane's
+32 sample bits lie under that lane and its 48 LLR bits above it. The sample
+handshake and the LLR strobes sit at the channel between lanes 1 and 2, and
+``clk_core`` in the middle of the south edge. Signals of the slice are
+routed up to M7, and M8 and M9 carry its supply mesh over the whole die.
 
-The budgets that the slice meets at its ports, counted from the mean clock
-arrival at the registers behind them, are:
+.. include:: slice_pins.rst
+
+Supply
+------
+
+The slice has one supply, so ``VDD`` and ``VSS`` carry the same current.
+Its supply pins are the M9 straps of its mesh (table above). Sign-off feeds
+the slice at a bump array whose bumps lie on the crossings of each net's M8
+and M9 straps:
+
+.. list-table:: Bump map
+   :header-rows: 1
+
+   * - net
+     - bumps
+     - bump x (um)
+     - bump y (um)
+     - feed points
+   * - ``VDD``
+     - 44
+     - 10.54 + 40 k, k = 0 to 10
+     - 10.54, 50.54, 90.54, 130.54
+     - 352
+   * - ``VSS``
+     - 44
+     - 30.54 + 40 k, k = 0 to 10
+     - 30.54, 70.54, 110.54, 150.54
+     - 352
+
+Each net has a bump every 40 um in both directions, and the ``VSS`` bumps
+sit 20 um from the ``VDD`` bumps in x and in y. A pad is 16 um, and a bump
+whose pad would overhang the die is left out (the ``VDD`` row at 170.54 um).
+Each bump is fed at 8 points, every 2 um along the M9 strap under it, as an
+ideal supply. Place the chip's bumps at these positions, because the drop
+figures below hold for this map only (see *Implementation*, section Power
+grid).
+
+.. list-table:: Power at the typical corner, on the testbench's workload (estimates)
+   :header-rows: 1
+
+   * - level
+     - instances
+     - power per instance (mW)
+     - leakage per instance (mW)
+     - SRAMs per instance (mW)
+     - in the slice (mW)
+   * - lane
+     - 4
+     - 52.3
+     - 1.08
+     - 38.1 (8 x 128x64)
+     - 209.4
+   * - adapt
+     - 1
+     - 23.1
+     - 0.53
+     - 21.8 (4 x 256x64)
+     - 23.1
+   * - top's own cells
+     - 1
+     - 2.3
+     - 0.008
+     -
+     - 2.3
+   * - slice
+     -
+     -
+     -
+     -
+     - 234.8
+
+Every power figure is an estimate. The workload runs ``clk_core`` at
+952 ps and ``clk_fabric`` at 2.5 ns. The slice's power run does not
+simulate the partitions' cells itself. It counts each partition with the
+power of the partition's own run on the same workload, and every lane with
+that of ``u_lane0``. An SRAM counts with the
+power of its typical-only Liberty view plus the stated estimate of 1.8 mW
+per 128x64 and 2.5 mW per 256x64, which sign-off adds to each instance. The
+activity comes from a simulation without cell delays, so glitch power is
+left out. The top's own figure is the slice's total less the partitions'.
+
+The static drops of the levels add, so the limit of 3% is split as 2.0% for
+the top and 1.0% for each partition (the specification, section Power).
+Sign-off takes the bumps as ideal supplies at 0.70 V.
+
+.. list-table:: Static IR drop (share of 0.70 V)
+   :header-rows: 1
+
+   * - level
+     - limit
+     - ``VDD``
+     - ``VSS``
+   * - lane
+     - 1.0%
+     - 0.79% (5.51 mV)
+     - 0.80% (5.59 mV)
+   * - adapt
+     - 1.0%
+     - 0.28% (1.95 mV)
+     - 0.28% (1.95 mV)
+   * - top
+     - 2.0%
+     - 1.37% (9.62 mV)
+     - 1.68% (11.8 mV)
+   * - top and worst partition
+     - 3.0%
+     - 2.16%
+     - 2.48%
+   * - left of the 3% as measured
+     -
+     - 0.84%
+     - 0.52%
+
+The split gives the whole 3% to the slice, so by the budget nothing is left
+for the drop between the chip's supply and these bumps. As measured, the
+slice leaves 0.84% (about 5.9 mV) on ``VDD`` and 0.52% (about 3.6 mV) on
+``VSS``. The top's worst points lie over ``u_lane3`` at (395.496, 82.132) um
+on ``VDD`` and over ``u_lane1`` at (213.192, 82.516) um on ``VSS``.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - clock
+     - pin
+     - period
+     - uncertainty (setup, hold)
+     - reaches
+   * - ``clk_core``
+     - south edge, x 219.372 um, M5
+     - 952 ps (1.05 GHz)
+     - 30 ps, 8 ps
+     - every level
+   * - ``clk_fabric``
+     - west edge, y 4.044 um, M4
+     - 2.5 ns (400 MHz)
+     - 75 ps, 8 ps
+     - the top only
+   * - scan clock
+     - both clock pins, in ``shift``
+     - 5 ns (200 MHz) at most
+     - as the clock it replaces
+     - every level
+
+Each clock pin drives one root buffer of its tree (``BUFx12f_ASAP7_75t_L``),
+and each tree was built and timed from its pin with a
+``BUFx4_ASAP7_75t_R`` driving it. Drive each clock into its pin only,
+because the core tree balances the top's registers against the partitions'
+registers behind their own routed trees. In ``shift`` the scan clock takes
+the same trees, and the flat run gives the same arrivals as in ``func``.
+
+.. list-table:: Mean clock arrival from the slice's pin (ps)
+   :header-rows: 1
+
+   * - clock and registers
+     - SS
+     - FF
+     - source
+   * - ``clk_core``, the top's own
+     - 328.0
+     - 195.8
+     - slice sign-off
+   * - ``clk_core``, ``u_adapt`` (3,058 flops and SRAMs)
+     - 330.7
+     - 201.1
+     - flat timing
+   * - ``clk_core``, ``u_lane0`` to ``u_lane3`` (7,046 each)
+     - 332.3 to 336.5
+     - 202.2 to 204.4
+     - flat timing
+   * - ``clk_fabric``, the top's own
+     - 66.0
+     - 37.2
+     - slice sign-off
+
+The lanes' row gives the least and greatest of the four instances' means.
+The least and greatest arrival of single registers are not given here. The
+spread of the levels' means and the skew over every register are given in
+*Implementation*, section Clock skew across the levels.
+
+Port budgets
+------------
+
+The budgets that the chip's neighbors must meet are the outside shares of
+the paths through the slice's ports. They count from the mean clock arrival
+at the slice's registers behind the ports (the rows of the top's own
+registers in the table above), setup at SS and hold at FF, with derates of
+5%. If the chip's tree clocks a neighbor earlier or later than that, the
+difference comes off one side of its budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbor
+     - ports
+     - edge
      - clock
-     - outside budget
+     - outside budget, max
+     - min
      - driver or load assumed
-   * - ``smp_*``
+   * - equalizer
+     - ``smp_data_i``, ``smp_valid_i``, ``smp_ready_o``
+     - south
      - core
-     - 380 ps in and out
+     - 380 ps in, 380 ps out
+     - 0 ps
      - ``BUFx4_ASAP7_75t_R``, 4 fF
-   * - ``win_sync_i``
+   * - window sync source
+     - ``win_sync_i``
+     - west
      - core
      - 475 ps in
+     - 0 ps
      - ``BUFx4_ASAP7_75t_R``
-   * - ``llr_*``
+   * - FEC deinterleaver
+     - ``llr_*``
+     - north
      - core
      - 430 ps out
+     - 0 ps
      - 10 fF
-   * - ``ahb_*``, ``rst_fabric_ni``
+   * - AHB fabric
+     - ``ahb_*``, ``rst_fabric_ni``
+     - west
      - fabric
      - 1.25 ns in and out
+     - 0 ps
      - ``BUFx4_ASAP7_75t_R``, 4 fF
+   * - tester, functional mode
+     - ``scan_in_i``, ``scan_out_o``
+     - west
+     - core, fabric for chain 39
+     - 238 ps, 625 ps for chain 39
+     - 0 ps
+     - ``BUFx4_ASAP7_75t_R``, 4 fF
+   * - tester, ``shift``
+     - every port
+     - every edge
+     - scan clock
+     - 2 ns in and out
+     - 0 ps
+     - as in the functional mode
+
+``rst_core_ni`` is asynchronous and has no budget. Inside the slice it is
+bounded to 476 ps from the pin to the reset synchronizer. The budgets are
+derived in *Port budgets*, section Slice ports.
 
 Sample and LLR streams
 ----------------------
@@ -64,7 +291,7 @@ set or changes. Scale the samples so that the PAM4 levels lie near -96,
 The LLR stream has no backpressure. Take each engine's windows from its
 ``llr_valid_o`` bit, with ``llr_first_o`` at symbol 71 and ``llr_last_o``
 at symbol 8, and write each LLR by its address. Restart the window
-numbering at a window whose ``llr_restart_o`` is set: it is the first after
+numbering at a window whose ``llr_restart_o`` is set. It is the first after
 a reset or after a sync, and any window that was partly received when the
 sync came has been dropped.
 
@@ -75,23 +302,112 @@ After reset the lanes use nominal tables with no crosstalk cancellation.
 To load other tables, write ``LEVEL`` and ``COEF`` and then ``COMMIT``. To
 let the slice track the channel, set ``DECIM``, ``EPOCH`` and then
 ``CTRL.STAT_EN`` and ``CTRL.ADAPT_EN``. ``EPOCHS`` counts the updates that
-have reached the lanes.
+have reached the lanes. Input that stops in the middle of a window holds
+every table write-out and every access to an adapt register until the
+window is completed or dropped by a sync.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - release
+     - what it does alone
+   * - ``rst_core_ni``
+     - 32 ns
+     - at any time, through a two-stage synchronizer and a retiming
+       register at the top and a register at each partition's pin
+     - Every core-domain register returns to its reset value. Windows in
+       flight are lost, the tables return to nominal, and the statistics
+       memories are cleared again after release. Within 12 core cycles
+       after the pin falls, ``smp_ready_o`` is 0 and no LLR strobe is 1.
+       The fabric domain keeps running. ``ID`` and ``DOMAIN`` answer,
+       core-domain accesses get ERROR, and a waiting core-domain transfer
+       ends with ERROR.
+   * - ``rst_fabric_ni``
+     - 8 ``clk_fabric`` cycles
+     - on a ``clk_fabric`` edge, within the AHB budget
+     - The AHB slave returns to idle and the core side of the register
+       crossing is cleared. Decoding goes on and core-domain registers keep
+       their values. A core-domain write cut by this reset may or may not
+       take effect. Every transfer that starts after the release completes
+       normally, the first one in the first cycle after it.
+
+After ``rst_core_ni`` rises, ``smp_ready_o`` rises once every core stage
+has left reset, and ``win_sync_i`` takes effect only from then on.
+``DOMAIN.CORE_RESET`` falls once the register crossing is usable, so poll
+it before the first core-domain access. Both resets together act as each
+alone. The minimum lengths let each domain see the other's reset before it
+ends (the interface, section Resets).
 
 Scan
 ----
 
-The slice has 40 scan chains, all on the west edge. In shift, hold
-``scan_en_i`` and ``scan_mode_i`` at 1 and drive both clock ports with the
-scan clock (200 MHz at most). ``scan_mode_i`` bypasses the core reset
-synchronizer so that the reset follows its pin during test.
+The slice has 40 scan chains with 31,865 flops, all with their ports on the
+west edge. The first stages of the synchronizers are off the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``scan_in_i``, ``scan_out_o``
+     - level
+     - clock
+     - flops per chain
+   * - ``[8*l+7 : 8*l]``
+     - ``u_lane<l>``
+     - ``clk_core``
+     - 878 to 880
+   * - ``[35:32]``
+     - ``u_adapt``
+     - ``clk_core``
+     - 762 to 764
+   * - ``[38:36]``
+     - top
+     - ``clk_core``
+     - 191 to 192
+   * - ``[39]``
+     - top
+     - ``clk_fabric``
+     - 84
+
+The scan flops have only an inverting output, so data passes inverted from
+flop to flop. Chain 38 delivers its data inverted at ``scan_out_o[38]``, and
+every other chain delivers it true.
+
+.. list-table::
+   :header-rows: 1
+
+   * - control
+     - ``func``
+     - ``shift``
+     - what it does
+   * - ``scan_en_i``
+     - 0
+     - 1
+     - selects the scan input of every scan flop and opens every clock gate
+       (it is their test enable)
+   * - ``scan_mode_i``
+     - 0
+     - 1
+     - bypasses the core reset synchronizer, so that the core reset follows
+       ``rst_core_ni`` directly
+
+To shift, hold ``scan_en_i`` and ``scan_mode_i`` at 1 and drive one scan
+clock of at most 200 MHz into both clock ports, so that both trees see the
+same edges. The longest chain takes 880 cycles. In ``shift``,
+``rst_core_ni`` is timed like any core input. Only ``func`` and ``shift``
+are sign-off modes, so capture (``scan_en_i`` at 0 with ``scan_mode_i`` at
+1) has no constraints of its own.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views into ``build/handoff/`` once the flow
-and the flat timing run have finished. It fails if any view is missing or
-if the flat timing is older than the parasitics of a level. ``MANIFEST``
-lists the SHA-256 of every file.
+``make handoff`` collects the views of the three levels into
+``build/handoff/``. You need the slice's views to place and time it, and
+the partitions' views for a flat timing run of your own.
 
 .. list-table::
    :header-rows: 1
@@ -99,27 +415,72 @@ lists the SHA-256 of every file.
    * - files
      - contents
    * - ``slice/mlsd_slice.gds``
-     - layout of the slice, partitions included
-   * - ``<level>/<module>.v``
-     - routed netlist of each level (``slice``, ``lane``, ``adapt``), the
-       slice's with instances of ``mlsd_lane`` and ``mlsd_adapt``
-   * - ``<level>/<module>_SS.spef``, ``_TT``, ``_FF``
-     - parasitics of each level per corner
-   * - ``<level>/<module>_func.sdc``, ``_shift.sdc``
-     - constraints of the functional mode and of scan shift
+     - layout of the slice with the partitions merged
    * - ``lane/mlsd_lane.gds``, ``adapt/mlsd_adapt.gds``
      - layouts of the partitions
    * - ``<level>/<module>.lef``
-     - abstract of each level
-   * - ``<level>/<module>_SS.lib``, ``_TT``, ``_FF``
-     - timing view of each level per corner, written in a session of its
-       own
-   * - ``budgets.rst``
-     - port budgets of the three levels and the record of their rebudget
+     - abstract of the lane, adapt and the slice
+   * - ``<level>/<module>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing views of the lane, adapt and the slice, written from the
+       routed database with extracted parasitics, one corner per session
+   * - ``<level>/<module>.v``
+     - final netlist of each level, the slice's with instances of
+       ``mlsd_lane`` and ``mlsd_adapt``
+   * - ``<level>/<module>.spef``
+     - parasitics of each level. The kit has one set of extraction rules,
+       so one file serves every corner.
+   * - ``<level>/<module>_func.sdc``, ``_shift.sdc``
+     - constraints of each level in each mode, with each port budget's
+       reference register written out
+   * - ``budgets/``
+     - the frozen budget set as it is kept in the repository: the lane's
+       and adapt's constraints by mode, and the budget document with the
+       record of the one rebudget
    * - ``timing/<mode>_<corner>/``, ``timing/summary.tsv``
-     - flat timing reports of ``func`` and ``shift`` at SS and FF, and the
-       worst slack of each
+     - flat timing reports of ``func`` and ``shift`` at SS and FF, for
+       every lane instance and adapt, with the session's clock arrivals
+       (``clock_arrivals.tsv``), and the worst slack of each
+   * - ``timing/port_budgets.tsv``
+     - the use of every budget, per instance and port
+   * - ``timing/clock_skew.tsv``
+     - clock insertion and skew across the levels
+   * - ``supply/levels.tsv``
+     - power and static drop of each level from its sign-off run, as in
+       the section Supply
+   * - ``MANIFEST.tsv``
+     - every file with its SHA-256, the make step, commit and time that
+       made it, and a note where the file is an estimate
 
-The kit has one set of extraction rules, so the three SPEF files of a level
-hold the same parasitics, which are also those that the flat timing reads. The constraints source the port budget
-procedures of the sign-off kit (``/opt/signoff/sdc.tcl``).
+The SRAM macros have no layout in the kit and stay empty cells in every
+GDS. The repository's constraints place each port budget at the register
+nearest the mean clock arrival with a procedure of the sign-off kit. The
+hand-off copies name that register instead (``-reference_pin``), as found
+on the routed level at SS, so that they read without the kit. Sign-off
+finds the register again at each corner and may choose another one with
+nearly the same arrival. The copies in ``budgets/`` are kept as written and
+need the kit's procedure.
+
+``MANIFEST.tsv`` begins with the commit at which the hand-off was written,
+the ``make signoff`` run of the build and the results of the flat timing
+and the port budget report. ``make handoff`` fails if the checkout has
+uncommitted changes, if a flat timing session did not finish, or if a file
+has no recorded commit.
+
+Estimates and open items
+------------------------
+
+* The SRAMs have a typical-only timing view, which every corner uses with
+  a derate of 10%. Every slack and every timing arc through an SRAM is
+  therefore an estimate.
+* Power and static drop are estimates (section Supply). The lane draws
+  about 4.2 W/mm2, twice the density of the plan, because it has half the
+  planned cells on a correspondingly smaller area.
+* The clock skew across the levels passes at FF with 1.2 ps to spare.
+* The testbench does not reach the high half of ``STAT_COUNT`` or the wrap
+  of the 32-bit counts and sums, does not time the epoch clamp at
+  2\ :sup:`20` cycles, drives no ``win_sync_i`` before ``smp_ready_o``
+  rises after a core reset, sees the front end of a lane only at the ports
+  when it checks a sync on beat 1, and never stops the input for long.
+* In run r06 every level passed sign-off, but two floorplan checks did not
+  start, and passed later on the same layouts. A run in which every step
+  passes at one commit is still to be made (the record of run r06).
