@@ -163,6 +163,17 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0 (sign-off)
      - 5,831 / 2,697 / 714
      - :doc:`r06_closure_signoff`
+   * - r07
+     - a0e3b44
+     - all
+     - ``make signoff``: every step passed, PASS at every level
+     - +14.9 (lane, sign-off)
+     - 0
+     - +5.7 (top, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,831 / 2,697 / 714
+     - :doc:`r07_one_commit_signoff`
 
 Landing test time
 -----------------
@@ -197,3 +208,7 @@ function checks run beside the other track.
 
 The landing test took 37 to 42 minutes in one track before (commits
 c93bd8d and earlier).
+
+A trial at commit 5f9351d, in the same way, passed in 1,531 s while run
+r07 shared the machine: slice function checks 771 s, flow 619 s, lane and
+adapt function checks 178 s, gates 734 s.

@@ -65,7 +65,8 @@ after the fix.
      - setup +26.4 ps, hold +11.9 ps; drop 0.28%; 23.1 mW; mutants 27 of
        30 and 19 of 20; coverage 98.9%, 97.6%; die 7,533.1 um2
    * - slice
-     - SIGNOFF PASS, 31 checks, levels and goals included
+     - SIGNOFF PASS, 30 checks, levels and goals included (this row
+       said 31 until run r07)
      - setup +92.9 ps, hold +5.7 ps; drop 1.37% (VDD), 1.68% (VSS);
        234.8 mW; mutants 27 of 30 and 15 of 20; coverage 98.5%, 97.5%;
        die 77,000.6 um2
