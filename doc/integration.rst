@@ -11,7 +11,8 @@ over the die, and two asynchronous clocks, ``clk_core`` at 1.05 GHz and
 ``clk_fabric`` at 400 MHz. Every crossing between the clocks is inside the
 slice. The ports and registers are specified in the interface document.
 
-Every figure below comes from run r06 (commit 18f02dd).
+This is release 1.0 (commit 5f9351d). Every figure below comes from its
+sign-off run r08, and ``make handoff`` in that build wrote the views.
 
 Outline and pins
 ----------------
@@ -184,33 +185,38 @@ because the core tree balances the top's registers against the partitions'
 registers behind their own routed trees. In ``shift`` the scan clock takes
 the same trees, and the flat run gives the same arrivals as in ``func``.
 
-.. list-table:: Mean clock arrival from the slice's pin (ps)
+.. list-table:: Clock arrival from the slice's pin at the registers, least, mean and greatest (ps)
    :header-rows: 1
 
    * - clock and registers
      - SS
      - FF
-     - source
-   * - ``clk_core``, the top's own
-     - 328.0
-     - 195.8
-     - slice sign-off
-   * - ``clk_core``, ``u_adapt`` (3,058 flops and SRAMs)
-     - 330.7
-     - 201.1
-     - flat timing
-   * - ``clk_core``, ``u_lane0`` to ``u_lane3`` (7,046 each)
-     - 332.3 to 336.5
-     - 202.2 to 204.4
-     - flat timing
-   * - ``clk_fabric``, the top's own
-     - 66.0
-     - 37.2
-     - slice sign-off
+   * - ``clk_core``, the top's 578 flops
+     - 318.4, 325.7, 331.9
+     - 186.4, 193.6, 200.2
+   * - ``clk_core``, ``u_adapt``'s 3,054 flops
+     - 325.7, 330.7, 337.3
+     - 196.5, 201.1, 206.1
+   * - ``clk_core``, ``u_adapt``'s 4 SRAMs
+     - 327.3, 327.9, 328.2
+     - 198.4, 199.1, 199.5
+   * - ``clk_core``, 7,038 flops in each of ``u_lane0`` to ``u_lane3``
+     - 324.4, 332.3 to 336.5, 345.3
+     - 197.4, 202.2 to 204.4, 210.8
+   * - ``clk_core``, 8 SRAMs in each lane
+     - 323.6, 328.2 to 332.3, 338.5
+     - 196.9, 201.4 to 203.5, 207.9
+   * - ``clk_fabric``, the top's 86 flops
+     - 64.9, 66.1, 67.0
+     - 36.1, 37.2, 38.0
 
-The lanes' row gives the least and greatest of the four instances' means.
-The least and greatest arrival of single registers are not given here. The
-spread of the levels' means and the skew over every register are given in
+The figures come from the flat timing of the functional mode
+(``timing/<mode>_<corner>/clock_arrivals.tsv`` in the hand-off), and
+``shift`` gives the same. A lane row gives the least over the four
+instances, the range of their means, and the greatest. The spread of the
+levels' means is 10.8 ps at both corners, and the skew over every register
+of ``clk_core`` is 26.9 ps at SS and 24.4 ps at FF
+(``timing/clock_skew.tsv``). The bound on the spread is derived in
 *Implementation*, section Clock skew across the levels.
 
 Port budgets
@@ -481,6 +487,6 @@ Estimates and open items
   2\ :sup:`20` cycles, drives no ``win_sync_i`` before ``smp_ready_o``
   rises after a core reset, sees the front end of a lane only at the ports
   when it checks a sync on beat 1, and never stops the input for long.
-* In run r06 every level passed sign-off, but two floorplan checks did not
-  start, and passed later on the same layouts. A run in which every step
-  passes at one commit is still to be made (the record of run r06).
+* The hand-off constraints name the register that each port budget counts
+  from as it was found at SS. Sign-off finds it again at each corner and
+  may take another register with nearly the same arrival.

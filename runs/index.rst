@@ -174,6 +174,18 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0 (sign-off)
      - 5,831 / 2,697 / 714
      - :doc:`r07_one_commit_signoff`
+   * - r08
+     - 5f9351d
+     - all
+     - release 1.0: ``make signoff`` with the release bars, every step
+       passed, PASS at every level; ``make handoff``
+     - +14.9 (lane, sign-off)
+     - 0
+     - +5.7 (top, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,831 / 2,697 / 714
+     - :doc:`r08_release`
 
 Landing test time
 -----------------
