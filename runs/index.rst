@@ -224,3 +224,7 @@ c93bd8d and earlier).
 A trial at commit 5f9351d, in the same way, passed in 1,531 s while run
 r07 shared the machine: slice function checks 771 s, flow 619 s, lane and
 adapt function checks 178 s, gates 734 s.
+
+A trial at commit 72d0e52, the release's records, passed in 1,592 s with
+nothing else running: slice function checks 730 s, flow 556 s, lane and
+adapt function checks 185 s, gates 851 s.
