@@ -6,6 +6,8 @@ BUILD  := build
 LEVELS := lane adapt slice
 STAGES := floorplan grid scan place clock route final
 
+include mk/release.mk
+
 .DELETE_ON_ERROR:
 .PHONY: FORCE all clean bump-map slice-layout-picture $(foreach l,$(LEVELS),$(l)-synth $(addprefix $(l)-,$(STAGES)) $(l)-gds $(l)-picture) \
   $(foreach l,$(LEVELS),$(l)-views)
@@ -30,7 +32,7 @@ PARTITIONS       := lane adapt
 # Sources and constraints of each level
 $(foreach l,$(LEVELS),$(eval $(l)_FILES ?= flow/$(l)/rtl.f))
 $(foreach l,$(LEVELS),$(eval $(l)_SDC ?= constraints/$(l)/func.sdc))
-rtl_files = $(shell grep -v -e '^\s*\#' -e '^\s*$$' $($(1)_FILES))
+rtl_files = $(shell grep -v -e '^\s*\#' -e '^\s*$$' $($(1)_FILES) 2> /dev/null)
 
 # Scripts read by each stage
 COMMON_SCRIPTS   := flow/common/procs.tcl flow/common/plan.tcl
@@ -187,3 +189,4 @@ FORCE:
 
 include mk/checks.mk
 include mk/handoff.mk
+include mk/eco.mk

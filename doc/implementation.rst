@@ -893,6 +893,110 @@ synchronizer, whose functional constraints carry no hold check, while the
 shift constraints do. The flow times the functional mode only, so it does
 not repair that path.
 
+LLR saturation ECO (release 1.1)
+--------------------------------
+
+Release 1.1 saturates both LLRs of every symbol to -31 to +31. It is made
+as an ECO on release 1.0's routed lane, which is built unchanged by ``make``
+from the committed RTL and scripts. ``make eco-sources`` copies the RTL, the
+reference model and the testbench to ``build/eco/`` and applies the patches
+in ``eco/``. The lane of release 1.1 is ``build/lane_eco/``, written by the
+stage ``flow/lane/eco_llr.tcl`` from ``build/lane/final.odb``. The top's
+layout is not touched, and the slice's GDS of release 1.1
+(``build/slice_eco/final.gds``) is release 1.0's top with the ECO'd lane
+merged in.
+
+The change in gates
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis folds the hold and the reset of each LLR output register
+(``u_llr.llr_o``, six bits per LLR, two LLRs per engine) into the logic in
+front of its data input, so the data inputs ``D5`` to ``D0`` of one LLR
+carry the next value, in true polarity. Release 1.1 differs from release
+1.0 only where release 1.0 writes ``100000`` (-32), which it does for a
+difference of exactly -32 and for every difference below. Setting bit 0 in
+that case gives ``100001`` (-31). The stage therefore gives bit 0 the data
+
+``D0' = D0 | (D5 & ~D4 & ~D3 & ~D2 & ~D1 & valid)``
+
+where ``valid`` is the engine's LLR enable register
+(``u_llr.minimum_valid_q``). Its scan flop drives only ``QN``, which is
+``~valid``. The enable term keeps a held value as it is, so the new
+function equals the patched RTL's next state for every register state, not
+only the reachable ones, and the equivalence holds register by register.
+Three cells build it without the weak ``xp`` cells that the flow bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - inputs
+     - output
+   * - ``NOR3x1_ASAP7_75t_R``
+     - ``QN`` of the enable, ``D1``, ``D2``
+     - low while the engine writes and bits 1 and 2 are 0
+   * - ``NOR2x1_ASAP7_75t_R``
+     - ``D3``, ``D4``
+     - bits 3 and 4 are 0
+   * - ``AO31x2_ASAP7_75t_R``
+     - ``D5`` and both outputs above, or ``D0``
+     - the new data input of bit 0
+
+The stage finds the registers by name (``*.u_llr.llr_o[*]`` and
+``*.u_llr.minimum_valid_q*`` under each engine), stops unless it finds four
+engines of twelve bits, and stops if an enable register drives ``Q`` in
+place of ``QN``.
+
+Derived cost
+~~~~~~~~~~~~
+
+This is what the change should cost, derived before the ECO's sign-off run
+from release 1.0's routed lane (run r08).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - value
+   * - cells added
+     - 3 cells x 2 LLRs x 4 engines
+     - 24
+   * - cells removed, resized or moved
+     - no release 1.0 cell changes; the new cells go into sites that only
+       fill held
+     - 0
+   * - nets routed again
+     - per LLR the six data nets (bit 0's old net now ends at the AO31,
+       bits 1 to 5 gain a load) and three new nets, 9 x 2 LLRs, and the
+       enable net of each engine, x 4 engines
+     - 76
+   * - setup slack of the LLR registers
+     - bits 0 and 6 had 120 to 233 ps at SS; a NOR and the AO31 add about
+       50 to 60 ps there, and a few microns of wire 10 to 20 ps more. The
+       other bits gain one gate input each, 5 to 15 ps.
+     - 30 to 60 ps at worst, positive
+   * - lane setup and hold
+     - the lane's worst paths (sample inputs and window buffers) do not
+       pass through the change
+     - unchanged
+   * - power and IR drop
+     - 24 small cells against about 38,000, toggling with the LLRs
+     - well under 0.1% more
+
+Fill is taken out only within 3 um and one row of each field's bit-0
+register, the other cells are locked while the new ones are legalized, and
+the stage stops if any placed cell moves. The touched nets lose their wires
+and are routed again within an incremental global route, with the bands
+kept as in the route stage. The stage then fills the gaps again, extracts,
+and repairs only if setup or hold went negative. It writes the slack of
+every LLR register before and after to ``reports/eco_llr_slack.tsv``.
+
+The lane's pins, outline, grid and clock tree stay, so its abstract keeps
+its pins, and the LLR output pins are driven by the lane's own output
+registers one stage behind the changed ones, whose clock-to-output arcs the
+change does not reach. The port budgets and constraints are release 1.0's.
+
 Still open
 ----------
 

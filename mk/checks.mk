@@ -7,34 +7,39 @@ include tools/equiv.mk
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_LEVELS    := lane adapt slice
+ECO_CONFIGS  := lane_eco slice_eco
 CI_CHECKS    ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-random-start designs ci ci-function ci-flow ci-gates check-cases check-cases-all \
-  $(foreach l,$(CI_LEVELS),signoff-$(l) function-$(l) early-$(l) check-floorplan-$(l) check-slack-$(l))
+  $(foreach l,$(CI_LEVELS),signoff-$(l) function-$(l) early-$(l) check-floorplan-$(l) check-slack-$(l)) \
+  $(foreach l,$(ECO_CONFIGS),signoff-$(l) function-$(l)) check-floorplan-lane_eco check-slack-lane_eco
 
 # Regenerate the design descriptions from the instance tree
 designs:
 	python3 scripts/design_files.py
 
-# Run the slice testbench outside sign-off
-bench:
-	scripts/run_bench.sh
+# Run the release's slice testbench outside sign-off
+bench: $(SOURCES)
+	BENCH_DESIGN=$(SLICE_DESIGN) BENCH_BUILD=$(BENCH_BUILD) scripts/run_bench.sh
 
 # The same runs from a random state of every register and memory before the first resets
-bench-random-start:
-	BENCH_RANDOM_START=1 scripts/run_bench.sh
+bench-random-start: $(SOURCES)
+	BENCH_RANDOM_START=1 BENCH_DESIGN=$(SLICE_DESIGN) BENCH_BUILD=$(BENCH_BUILD) scripts/run_bench.sh
 
 # Whole sign-off of a level, on its layout. SIGNOFF_ARGS takes --record or --release.
 SIGNOFF_ARGS ?=
 signoff-lane signoff-adapt: signoff-%: $(BUILD)/%/final.gds
 signoff-slice: $(BUILD)/slice/final.gds $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
-$(foreach l,$(CI_LEVELS),signoff-$(l)): signoff-%:
+signoff-lane_eco: $(ECO_LANE)/final.gds $(ECO_LANE)/synth.v $(ECO_COPY)/applied
+signoff-slice_eco: $(ECO_SLICE)/final.gds $(ECO_LANE)/lane.lef $(BUILD)/adapt/final.gds $(ECO_COPY)/applied
+$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS),signoff-$(l)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Function checks of a level in a folder of their own. Mutants are drawn over every module of the slice,
 # partitions included, so the partitions' runs leave them out.
-function-lane function-adapt: CI_CHECKS = lock,design,bench,coverage
-$(foreach l,$(CI_LEVELS),function-$(l)): function-%:
+function-lane function-adapt function-lane_eco: CI_CHECKS = lock,design,bench,coverage
+$(foreach l,$(ECO_CONFIGS),function-$(l)): $(ECO_COPY)/applied
+$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS),function-$(l)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_$*
 
 # Constraints and taps of a placed level
@@ -45,14 +50,18 @@ $(foreach l,$(CI_LEVELS),early-$(l)): early-%: $(BUILD)/%/place.odb
 $(foreach l,$(CI_LEVELS),check-floorplan-$(l)): check-floorplan-%: $(BUILD)/%/place.odb
 	@LEVEL=$* DEF=$(BUILD)/$*/place.def START_DEF=$(BUILD)/$*/scan.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
+# The ECO'd lane on its final layout, which holds release 1.0's placement and the new cells
+check-floorplan-lane_eco: $(ECO_LANE)/final.odb $(BUILD)/lane/scan.odb
+	@LEVEL=lane DEF=$(ECO_LANE)/final.def START_DEF=$(BUILD)/lane/scan.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
 # Slack of a level's last stage against signoff/pending
 CI_LAST_STAGE ?= final
-$(foreach l,$(CI_LEVELS),check-slack-$(l)): check-slack-%:
+$(foreach l,$(CI_LEVELS) lane_eco,check-slack-$(l)): check-slack-%:
 	@scripts/check_slack.sh $* $(CI_LAST_STAGE)
 
 # Each own check fails on its bad input. The flat timing cases take a flat run each, so only
 # check-cases-all runs them.
-SLOW_CASES := flat_short_period port_budget_tightened
+SLOW_CASES := flat_short_period port_budget_tightened eco_netlist_against_release_rtl
 CASES       = $(sort $(wildcard tests/cases/*/run.sh))
 run_cases = failed=""; \
 	for script in $(1); do \
@@ -69,9 +78,10 @@ check-cases:
 check-cases-all:
 	@$(call run_cases,$(CASES))
 
-ci-function: $(foreach l,$(CI_LEVELS),function-$(l))
-ci-flow: all
-ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) equiv checks check-cases bench-random-start
+ci-function: $(foreach l,$(CI_LEVELS) $(ECO_CONFIGS),function-$(l))
+ci-flow: all eco
+ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) check-slack-lane_eco equiv equiv-lane_eco \
+  checks check-cases bench-random-start
 
 # The landing test in two tracks side by side: the slice's function checks, whose mutants take longest, and
 # the flow followed by the partitions' function checks and the gates on the flow's result. Each track keeps
@@ -88,10 +98,11 @@ ci:
 
 ci-track-function:
 	@$(call ci_timed,function checks of slice,$(MAKE) function-slice)
+	@$(call ci_timed,function checks of the ECO'd slice,$(MAKE) function-slice_eco)
 
 ci-track-flow:
 	@$(call ci_timed,flow,$(MAKE) ci-flow)
-	@$(call ci_timed,function checks of lane and adapt,$(MAKE) -j 2 --output-sync=target SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) function-lane function-adapt)
+	@$(call ci_timed,function checks of lane and adapt and of the ECO'd lane,$(MAKE) -j 3 --output-sync=target SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) function-lane function-adapt function-lane_eco)
 	@$(call ci_timed,gates,$(MAKE) -j $(CI_FLOW_JOBS) --output-sync=target SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-gates)
 
 # Own checks beside sign-off, on the stage that sign-off reads
@@ -102,39 +113,49 @@ CHECK_STAGE ?= final
 checks: $(foreach l,$(CI_LEVELS),check-scan-$(l) check-slvt-$(l)) check-reset-x check-exchange
 
 # Scan shift through every chain of a level; the top's run takes in both partitions' netlists
-check-scan-lane check-scan-adapt: check-scan-%: $(BUILD)/%/$(CHECK_STAGE).odb
+check-scan-lane: $(BUILD)/$(LANE_DIR)/$(CHECK_STAGE).odb
+check-scan-adapt: $(BUILD)/adapt/$(CHECK_STAGE).odb
+check-scan-lane check-scan-adapt: check-scan-%:
 	@BUILD=$(BUILD) SCAN_STAGE=$(CHECK_STAGE) PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_RUN="$(OPENROAD_RUN)" \
 	  scripts/check_scan_shift $*
 
-check-scan-slice: $(foreach l,$(CI_LEVELS),$(BUILD)/$(l)/$(CHECK_STAGE).odb)
+check-scan-slice: $(foreach l,$(CI_LEVELS),$(BUILD)/$(call level_dir,$(l))/$(CHECK_STAGE).odb)
 	@BUILD=$(BUILD) SCAN_STAGE=$(CHECK_STAGE) PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_RUN="$(OPENROAD_RUN)" \
 	  scripts/check_scan_shift slice
 
 # SLVT share of a level's layout
-$(foreach l,$(CI_LEVELS),check-slvt-$(l)): check-slvt-%: $(BUILD)/%/$(CHECK_STAGE).odb
-	@BUILD=$(BUILD) scripts/check_slvt $*
+# The ECO'd lane has only its final layout
+$(foreach l,$(CI_LEVELS),$(eval check-slvt-$(l): $(BUILD)/$(call level_dir,$(l))/$(CHECK_STAGE).odb))
+$(foreach l,$(CI_LEVELS),check-slvt-$(l)): check-slvt-%:
+	@BUILD=$(BUILD) scripts/check_slvt $* $(if $(and $(filter lane,$*),$(filter-out lane,$(LANE_DIR))),$(BUILD)/$(LANE_DIR)/final.def)
 
 # Four-state reset run and exchange latency of the slice RTL
-check-reset-x:
-	@BUILD=$(BUILD) SIM_RUN="$(SIM_RUN)" scripts/check_reset_x
+check-reset-x: $(SOURCES)
+	@BUILD=$(BUILD) DESIGN=$(SLICE_DESIGN) SIM_RUN="$(SIM_RUN)" scripts/check_reset_x
 
-check-exchange:
-	@BUILD=$(BUILD) scripts/check_exchange_latency
+check-exchange: $(SOURCES)
+	@BUILD=$(BUILD) DESIGN=$(SLICE_DESIGN) scripts/check_exchange_latency
 
 # Static drop of the top and the worst partition together, from the levels' sign-off reports
 .PHONY: check-ir-split
 check-ir-split:
-	@BUILD=$(BUILD) scripts/check_ir_split
+	@BUILD=$(BUILD) scripts/check_ir_split lane=$(BUILD)/signoff/$(LANE_CONFIG)/report.json slice=$(BUILD)/signoff/$(SLICE_CONFIG)/report.json
 
 # Every level from its sources to GDS, sign-off of every level, then the own checks. Each step runs even
 # when an earlier one failed, as far as its inputs can be built, and the failed steps are listed at the end.
 # Steps joined by + run side by side, in the order of the groups.
+ifeq ($(RELEASE),1.0)
 SIGNOFF_STEPS ?= all signoff-lane+signoff-adapt signoff-slice \
   check-floorplan-lane+check-floorplan-adapt+check-floorplan-slice+checks+equiv+flat-timing+bench-random-start \
   port-budgets+check-ir-split check-cases-all
+else
+SIGNOFF_STEPS ?= all eco signoff-lane_eco+signoff-adapt signoff-slice_eco \
+  check-floorplan-lane_eco+check-floorplan-adapt+check-floorplan-slice+checks+equiv-lane_eco+equiv-adapt+equiv-slice+flat-timing+bench-random-start \
+  port-budgets+check-ir-split check-cases-all
+endif
 SIGNOFF_STEP_LOG ?= $(BUILD)/signoff_steps.tsv
 SIGNOFF_RUN      ?= $(BUILD)/signoff_run.txt
-SIGNOFF_STEP_LEVELS = $(patsubst signoff-%,%,$(filter $(addprefix signoff-,$(CI_LEVELS)),$(subst +, ,$(SIGNOFF_STEPS))))
+SIGNOFF_STEP_LEVELS = $(patsubst signoff-%,%,$(filter $(addprefix signoff-,$(CI_LEVELS) $(ECO_CONFIGS)),$(subst +, ,$(SIGNOFF_STEPS))))
 
 .PHONY: signoff
 signoff:
@@ -177,12 +198,12 @@ FLAT_THREADS ?= 2
 
 # The run is redone when a netlist, parasitics, constraint or script changes, and keeps its result and log,
 # so that the hand-off can take its reports without timing again
-FLAT_LAYOUT := $(foreach l,$(CI_LEVELS),$(BUILD)/$(l)/final.v $(BUILD)/$(l)/final.spef)
+FLAT_LAYOUT := $(foreach l,$(CI_LEVELS),$(BUILD)/$(call level_dir,$(l))/final.v $(BUILD)/$(call level_dir,$(l))/final.spef)
 FLAT_INPUTS := scripts/flat_timing scripts/flat_timing.tcl scripts/check_clock_skew \
   constraints/slice/func.sdc constraints/slice/shift.sdc $(FLAT_LAYOUT)
 
 $(FLAT_WORK)/inputs.stamp: $(FLAT_LAYOUT) FORCE
-	@scripts/stamp $@ $(FLAT_INPUTS) -- $(FLAT_JOBS) $(FLAT_THREADS)
+	@scripts/stamp $@ $(FLAT_INPUTS) -- $(FLAT_JOBS) $(FLAT_THREADS) $(LANE_DIR)
 
 $(FLAT_WORK)/result: $(FLAT_WORK)/inputs.stamp
 	@{ BUILD=$(BUILD) FLAT_WORK=$(FLAT_WORK) FLAT_JOBS=$(FLAT_JOBS) FLAT_THREADS=$(FLAT_THREADS) \

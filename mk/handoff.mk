@@ -26,11 +26,14 @@ $(foreach l,$(LEVELS),$(eval $(call handoff_sdc_rules,$(l))))
 
 # Every delivered file as SOURCE=NAME=STAMP, NAME within the hand-off folder and STAMP the content stamp of
 # the step that made it, or 'commit' for a file taken from the repository
-handoff_level = $(BUILD)/$(1)/final.gds=$(1)/$($(1)_TOP).gds=$(BUILD)/$(1)/gds.stamp \
-  $(BUILD)/$(1)/final.v=$(1)/$($(1)_TOP).v=$(BUILD)/$(1)/final.stamp \
-  $(BUILD)/$(1)/final.spef=$(1)/$($(1)_TOP).spef=$(BUILD)/$(1)/final.stamp \
-  $(BUILD)/$(1)/$(1).lef=$(1)/$($(1)_TOP).lef=$(BUILD)/$(1)/views.stamp \
-  $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib=$(1)/$($(1)_TOP)_$(c).lib=$(BUILD)/$(1)/views.stamp) \
+# In release 1.1 the lane's files come from the ECO, and the slice's GDS holds the ECO'd lane. The hand-off
+# constraints stay those of release 1.0's layouts, whose clock trees and pins the ECO keeps.
+handoff_gds_dir = $(if $(filter slice,$(1)),$(SLICE_GDS_DIR),$(call level_dir,$(1)))
+handoff_level = $(BUILD)/$(call handoff_gds_dir,$(1))/final.gds=$(1)/$($(1)_TOP).gds=$(BUILD)/$(call handoff_gds_dir,$(1))/gds.stamp \
+  $(BUILD)/$(call level_dir,$(1))/final.v=$(1)/$($(1)_TOP).v=$(BUILD)/$(call level_dir,$(1))/final.stamp \
+  $(BUILD)/$(call level_dir,$(1))/final.spef=$(1)/$($(1)_TOP).spef=$(BUILD)/$(call level_dir,$(1))/final.stamp \
+  $(BUILD)/$(call level_dir,$(1))/$(1).lef=$(1)/$($(1)_TOP).lef=$(BUILD)/$(call level_dir,$(1))/views.stamp \
+  $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(call level_dir,$(1))/$(1)_$(c).lib=$(1)/$($(1)_TOP)_$(c).lib=$(BUILD)/$(call level_dir,$(1))/views.stamp) \
   $(foreach m,$(HANDOFF_MODES),$(BUILD)/$(1)/handoff_$(m).sdc=$(1)/$($(1)_TOP)_$(m).sdc=$(BUILD)/$(1)/handoff_sdc.stamp)
 handoff_budgets = $(foreach m,$(HANDOFF_MODES),constraints/$(1)/$(m).sdc=budgets/$($(1)_TOP)_$(m).sdc=commit)
 FLAT_STAMP := $(FLAT_WORK)/inputs.stamp
@@ -49,7 +52,8 @@ handoff: $(filter-out $(FLAT_WORK)/%,$(HANDOFF_BUILT)) $(FLAT_WORK)/result
 	@BUILD=$(BUILD) FLAT_WORK=$(FLAT_WORK) $(TCLSH) scripts/port_budget_report.tcl > $(FLAT_WORK)/port_budgets.out 2>&1; \
 	  echo $$? > $(FLAT_WORK)/port_budgets.result; tail -n 1 $(FLAT_WORK)/port_budgets.out
 	@$(file > $(BUILD)/handoff.list,$(subst $(space),$(newline),$(HANDOFF_FILES)))
-	@BUILD=$(BUILD) HANDOFF=$(HANDOFF) FLAT_WORK=$(FLAT_WORK) LEVELS="$(LEVELS)" \
+	@BUILD=$(BUILD) HANDOFF=$(HANDOFF) FLAT_WORK=$(FLAT_WORK) LEVELS="$(LEVELS)" RELEASE=$(RELEASE) \
+	  REPORTS="lane=$(LANE_CONFIG) adapt=adapt slice=$(SLICE_CONFIG)" \
 	  FLAT_SESSIONS="$(HANDOFF_SESSIONS)" python3 scripts/handoff.py $(BUILD)/handoff.list
 
 empty :=

@@ -9,6 +9,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 LEVELS = {"lane": "mlsd_lane", "adapt": "mlsd_adapt", "slice": "mlsd_slice"}
 MODEL = "model/mlsd_model_pkg.sv"
+ECO_LEVELS = ("lane", "slice")
+ECO_COPY = "build/eco/"
 
 
 def code_of(path):
@@ -56,3 +58,16 @@ for level, top in LEVELS.items():
         str(path.relative_to(ROOT)) for path in bench_files]
     design_path.write_text(json.dumps(design, indent=2) + "\n")
     print(f"design_files: {level}: {len(own)} design files, {len(rest)} more for the bench, {len(bench_files)} bench files")
+
+    # The ECO's levels read the patched copy under build/eco, and keep their own list of runs
+    if level not in ECO_LEVELS:
+        continue
+    eco_path = ROOT / "designs" / f"{level}_eco.json"
+    eco = json.loads(json.dumps(design))
+    eco["files"] = [ECO_COPY + name for name in design["files"]]
+    eco["bench"]["files"] = [ECO_COPY + name if not name.startswith("sim/") else name for name in design["bench"]["files"]]
+    eco["model"] = ECO_COPY + design["model"]
+    if eco_path.exists():
+        eco["bench"]["plusargs"] = json.loads(eco_path.read_text())["bench"]["plusargs"]
+    eco_path.write_text(json.dumps(eco, indent=2) + "\n")
+    print(f"design_files: {level}_eco: the same lists in {ECO_COPY}")

@@ -28,10 +28,11 @@ foreach vt {LVT RVT SLVT} {
 foreach sram $srams {
   lappend libraries $platform/lib/NLDM/$sram.lib
 }
-set netlists [list $build/lane/final.v $build/adapt/final.v $build/slice/final.v]
+set folders [dict create lane [expr {[info exists ::env(LANE_DIR)] ? $::env(LANE_DIR) : "lane"}] adapt adapt slice slice]
+set netlists [lmap level {lane adapt slice} {string cat $build/[dict get $folders $level]/final.v}]
 set parasitics [list {} $build/slice/final.spef]
 foreach {instance level} $partitions {
-  lappend parasitics $instance $build/$level/final.spef
+  lappend parasitics $instance $build/[dict get $folders $level]/final.spef
 }
 foreach file [concat $libraries $netlists [dict values $parasitics] [list $sdc]] {
   if {![file readable $file]} {

@@ -15,6 +15,8 @@ flat_work = os.environ.get("FLAT_WORK", os.path.join(build, "checks", "flat"))
 levels = os.environ.get("LEVELS", "lane adapt slice").split()
 sessions = os.environ.get("FLAT_SESSIONS", "func_SS func_FF shift_SS shift_FF").split()
 allow_changes = os.environ.get("HANDOFF_CHANGES", "") == "allow"
+release = os.environ.get("RELEASE", "1.0")
+report_names = dict(pair.split("=", 1) for pair in os.environ.get("REPORTS", "").split())
 
 # Files that rest on an estimated view, by the start of their name in the hand-off folder
 ESTIMATES = [
@@ -47,6 +49,8 @@ def step_name(stamp, name):
         return "flat timing"
     level = os.path.basename(os.path.dirname(stamp))
     stage = os.path.basename(stamp)[: -len(".stamp")]
+    if level.endswith("_eco") and stage == "final":
+        return f"{level[:-4]} LLR saturation ECO"
     return {"gds": f"{level} GDS", "views": f"{level} views", "handoff_sdc": f"{level} hand-off constraints"}.get(
         stage, f"{level} {stage} stage"
     )
@@ -132,7 +136,7 @@ for source, name, stamp in entries:
 # Write the supply figures of each level from its sign-off run
 figures = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "macro_power_mw",
            "ir_drop_pct", "ir_drop_mv", "clock_latency_ns"]
-reports = {level: os.path.join(build, "signoff", level, "report.json") for level in levels}
+reports = {level: os.path.join(build, "signoff", report_names.get(level, level), "report.json") for level in levels}
 missing = [path for path in reports.values() if not os.path.isfile(path)]
 signoff_run = read_key_values(os.path.join(build, "signoff_run.txt"))
 if missing:
@@ -149,7 +153,7 @@ else:
             if absent:
                 fail(f"{path} has no {', '.join(absent)}")
             values = [f"{report['figures'][figure]:.4g}" for figure in figures]
-            table.write("\t".join([level, report["verdict"]] + values) + "\n")
+            table.write("\t".join([report_names.get(level, level), report["verdict"]] + values) + "\n")
     commit = signoff_run.get("commit", "unknown")
     made = datetime.datetime.now(datetime.timezone.utc)
     rows.append([name, sha256(target), str(os.path.getsize(target)), "sign-off reports", commit,
@@ -165,6 +169,11 @@ else:
 with open(os.path.join(handoff, "MANIFEST.tsv"), "w") as manifest:
     manifest.write(f"# Hand-off of Primrose-MLSD written by scripts/handoff.py (make handoff) at commit {head}"
                    f"{' with uncommitted changes' if changes else ''}\n")
+    if release == "1.1":
+        manifest.write("# release 1.1: release 1.0 with the LLR saturation ECO (patches in eco/, stage flow/lane/eco_llr.tcl) "
+                       "on the lane; the top's layout is release 1.0's\n")
+    else:
+        manifest.write(f"# release {release}\n")
     manifest.write(f"# sign-off run in this build: {run}\n")
     manifest.write(f"# flat timing: {'passed' if flat_result == '0' else 'FAILED'}; "
                    f"port budget report: {'passed' if budget_result == '0' else 'FAILED'}\n")

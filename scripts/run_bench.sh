@@ -4,24 +4,25 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+design=${BENCH_DESIGN:-designs/slice.json}
+build=${BENCH_BUILD:-build/bench}
 filter="${1:-}"
 period_ns=0.952
 mkdir -p "$build"
 
 # Take the RTL list from the design description once it lists more than the package
 rtl_files="$(ls rtl/*_pkg.sv) $(ls rtl/*.sv | grep -v '_pkg\.sv$')"
-if [ -f designs/slice.json ] && python3 -c 'import json, sys; sys.exit(0 if len(json.load(open("designs/slice.json"))["files"]) > 1 else 1)'; then
-  rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/slice.json"))["files"]))')
+if [ -f "$design" ] && python3 -c 'import json, sys; sys.exit(0 if len(json.load(open(sys.argv[1]))["files"]) > 1 else 1)' "$design"; then
+  rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 fi
 rtl_files="$rtl_files sim/fakeram7_128x64.sv sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_R.sv sim/AO22x1_ASAP7_75t_R.sv"
-bench_files="model/mlsd_model_pkg.sv tb/mlsd_window_record.sv tb/mlsd_slice_checker.sv tb/mlsd_slice_tb.sv"
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 # Take the runs from the design description
-mapfile -t runs < <(python3 -c 'import json
-for run in json.load(open("designs/slice.json"))["bench"]["plusargs"]:
-    print(run)')
+mapfile -t runs < <(python3 -c 'import json, sys
+for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    print(run)' "$design")
 if [ "${#runs[@]}" -eq 0 ]; then
-  echo "no runs found in designs/slice.json"
+  echo "no runs found in $design"
   echo "0 passed, 1 failed"
   exit 1
 fi

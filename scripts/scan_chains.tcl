@@ -16,8 +16,12 @@ set partitions [dict create mlsd_lane lane mlsd_adapt adapt]
 set macros {fakeram7_128x64 fakeram_256x64}
 if {$level eq "slice"} {
   dict for {module partition} $partitions {
-    read_lef $::env(BUILD)/$partition/$partition.lef
-    read_liberty $::env(BUILD)/$partition/${partition}_TT.lib
+    set folder $partition
+    if {$partition eq "lane" && [info exists ::env(LANE_DIR)]} {
+      set folder $::env(LANE_DIR)
+    }
+    read_lef $::env(BUILD)/$folder/$partition.lef
+    read_liberty $::env(BUILD)/$folder/${partition}_TT.lib
   }
 } else {
   foreach macro $macros {
