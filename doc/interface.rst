@@ -20,8 +20,10 @@ Conventions
 * The bits of a PAM4 symbol are Gray coded. Level 0 (the most negative)
   carries MSB, LSB = 00, level 1 carries 01, level 2 carries 11 and
   level 3 carries 10.
-* An LLR is a 6-bit two's-complement value. A positive LLR favours a 0
-  bit.
+* An LLR is a 6-bit two's-complement value from -31 to 31, so that its
+  sign and 5-bit magnitude carry it. A positive LLR favours a 0 bit. The
+  value -32 never appears (release 1.0 gave -32 where release 1.1 gives
+  -31).
 
 Slice ports
 -----------

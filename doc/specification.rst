@@ -164,7 +164,7 @@ Backward recursion and LLRs
   - ``M1`` is the ``minmod`` of ``t`` over the states whose Gray MSB is 1
     (levels 2 and 3), ``M0`` over those whose MSB is 0 (levels 0 and 1);
   - the MSB LLR is ``(M1 - M0) mod 1024`` read as a 10-bit signed value and
-    saturated to -32 to 31;
+    saturated to -31 to 31, so that a difference of -32 or less gives -31;
   - the LSB LLR is formed in the same way over levels 1 and 2 (LSB 1)
     against levels 0 and 3 (LSB 0).
 
@@ -417,4 +417,34 @@ macro models under ``sim/``, the reference model and the testbench are not
 part of the freeze and may be strengthened, as they were for the mutant
 checks. A later change of the RTL needs a reason from a report, a review
 or a failing test, and is listed here with that reason and its commit.
-No change has been made since the freeze.
+The files under ``rtl/`` have not changed since the freeze. The one change
+of function since, release 1.1's LLR range, stands as an ECO beside them
+(next section).
+
+Release 1.1: LLR range
+----------------------
+
+Release 1.0 (commit 5f9351d) saturated each LLR to -32 to 31. A
+soft-decision FEC input usually takes an LLR as a sign and a 5-bit
+magnitude, in which -32 has no place, so release 1.1 saturates both LLRs of
+every symbol to -31 to 31. A difference of exactly -32, and every
+difference below it, gives -31. Nothing else changes: the ports, the window
+strobes, the latency of every LLR, the registers and the adaptation are
+those of release 1.0.
+
+The change is made as an ECO, and release 1.0 can still be built and
+signed off from the same checkout:
+
+* ``rtl/``, the reference model and the testbench stay as release 1.0 has
+  them. The patches in ``eco/`` change the saturation in
+  ``mlsd_llr_unit``, the model's LLR saturation and the testbench, and
+  ``make`` applies them to a copy in ``build/eco/``.
+* The lane of release 1.1 is release 1.0's routed lane with three cells
+  added in front of bit 0 of each LLR output register, placed in free
+  sites, with only their nets routed again. Pins, outline, power grid,
+  clock tree and every other cell stay where they are.
+* The top's layout is release 1.0's. The slice of release 1.1 is that top
+  with the ECO'd lane's views and GDS in all four lane positions.
+
+The implementation notes (section LLR saturation ECO) derive the gates and
+what the change costs, and the run records compare that with the run.

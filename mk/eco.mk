@@ -114,3 +114,11 @@ slice_eco-gds: $(ECO_SLICE)/final.gds
 eco: lane_eco-synth lane_eco-gds lane_eco-views slice_eco-gds
 
 $(eval $(call equiv_rules,lane_eco))
+
+# Arcs of the ECO'd lane's timing views against release 1.0's, at the LLR pins and the others
+.PHONY: lane-view-changes
+lane-view-changes: $(ECO_LANE)/lane.lef $(BUILD)/lane/lane.lef
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "lane views $$corner:"; \
+	  python3 scripts/compare_liberty.py $(BUILD)/lane/lane_$$corner.lib $(ECO_LANE)/lane_$$corner.lib llr_ || exit 1; \
+	done
