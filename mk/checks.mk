@@ -61,7 +61,7 @@ $(foreach l,$(CI_LEVELS) lane_eco,check-slack-$(l)): check-slack-%:
 
 # Each own check fails on its bad input. The flat timing cases take a flat run each, so only
 # check-cases-all runs them.
-SLOW_CASES := flat_short_period port_budget_tightened eco_netlist_against_release_rtl
+SLOW_CASES := flat_short_period port_budget_tightened eco_netlist_against_release_rtl top_changed
 CASES       = $(sort $(wildcard tests/cases/*/run.sh))
 run_cases = failed=""; \
 	for script in $(1); do \
@@ -150,7 +150,7 @@ SIGNOFF_STEPS ?= all signoff-lane+signoff-adapt signoff-slice \
   port-budgets+check-ir-split check-cases-all
 else
 SIGNOFF_STEPS ?= all eco signoff-lane_eco+signoff-adapt signoff-slice_eco \
-  check-floorplan-lane_eco+check-floorplan-adapt+check-floorplan-slice+checks+equiv-lane_eco+equiv-adapt+equiv-slice+flat-timing+bench-random-start \
+  check-floorplan-lane_eco+check-floorplan-adapt+check-floorplan-slice+checks+equiv-lane_eco+equiv-adapt+equiv-slice+flat-timing+bench-random-start+check-top-unchanged \
   port-budgets+check-ir-split check-cases-all
 endif
 SIGNOFF_STEP_LOG ?= $(BUILD)/signoff_steps.tsv

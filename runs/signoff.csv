@@ -41,6 +41,27 @@ lane,setup_slack_ns,0.014912
 lane,synth_cells,32645
 lane,timed_endpoints,29684
 lane,wire_length_um,216441
+lane_eco,bench_lane_symbols_per_cycle,3.2
+lane_eco,bench_llr_latency_cycles,88
+lane_eco,bench_ready_low_cycles,0
+lane_eco,bench_soft_llr_percent,1.6
+lane_eco,bench_stat_drops,616
+lane_eco,bench_steady_end_ns,5525.4
+lane_eco,bench_steady_start_ns,2060.1
+lane_eco,bench_sync_lane_symbols_per_cycle,3.2
+lane_eco,bench_sync_ready_low_cycles,0
+lane_eco,cell_area_um2,5835.05
+lane_eco,core_area_um2,12048.7
+lane_eco,die_area_um2,12297.6
+lane_eco,excepted_endpoints,0
+lane_eco,exceptions,2
+lane_eco,hold_slack_ns,0.012024
+lane_eco,period_ns,0.952
+lane_eco,power_mw,52.3935
+lane_eco,setup_slack_ns,0.01395
+lane_eco,synth_cells,32129
+lane_eco,timed_endpoints,29684
+lane_eco,wire_length_um,216614
 slice,bench_lane_symbols_per_cycle,3.2
 slice,bench_llr_latency_cycles,88
 slice,bench_ready_low_cycles,0
@@ -63,3 +84,15 @@ slice,setup_slack_ns,0.092856
 slice,synth_cells,2377
 slice,timed_endpoints,4391
 slice,wire_length_um,86888.9
+slice_eco,cell_area_um2,713.706
+slice_eco,core_area_um2,76338.4
+slice_eco,die_area_um2,77000.6
+slice_eco,excepted_endpoints,529
+slice_eco,exceptions,15
+slice_eco,hold_slack_ns,0.005683
+slice_eco,max_delays_ns,1.428
+slice_eco,period_ns,0.952
+slice_eco,setup_slack_ns,0.092856
+slice_eco,synth_cells,2377
+slice_eco,timed_endpoints,4391
+slice_eco,wire_length_um,86888.9

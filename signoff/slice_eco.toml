@@ -7,7 +7,8 @@ synth = "build/slice/synth.v"
 def = "build/slice/final.def"
 gds = "build/slice_eco/final.gds"
 
-# The top's own layout is release 1.0's, cells, fill and wires alike
+# The top's own layout is release 1.0's, cells, fill and wires alike. Its DEF is the same file as release
+# 1.0's, which the frozen check refuses as a start (see signoff/pending).
 [frozen]
 start = "build/slice/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
