@@ -84,6 +84,15 @@ slice,setup_slack_ns,0.092856
 slice,synth_cells,2377
 slice,timed_endpoints,4391
 slice,wire_length_um,86888.9
+slice_eco,bench_lane_symbols_per_cycle,3.2
+slice_eco,bench_llr_latency_cycles,88
+slice_eco,bench_ready_low_cycles,0
+slice_eco,bench_soft_llr_percent,1.6
+slice_eco,bench_stat_drops,616
+slice_eco,bench_steady_end_ns,5525.4
+slice_eco,bench_steady_start_ns,2060.1
+slice_eco,bench_sync_lane_symbols_per_cycle,3.2
+slice_eco,bench_sync_ready_low_cycles,0
 slice_eco,cell_area_um2,713.706
 slice_eco,core_area_um2,76338.4
 slice_eco,die_area_um2,77000.6
@@ -92,6 +101,7 @@ slice_eco,exceptions,15
 slice_eco,hold_slack_ns,0.005683
 slice_eco,max_delays_ns,1.428
 slice_eco,period_ns,0.952
+slice_eco,power_mw,234.924
 slice_eco,setup_slack_ns,0.092856
 slice_eco,synth_cells,2377
 slice_eco,timed_endpoints,4391
