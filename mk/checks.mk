@@ -66,7 +66,7 @@ CASES       = $(sort $(wildcard tests/cases/*/run.sh))
 run_cases = failed=""; \
 	for script in $(1); do \
 	  echo "case $$script"; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) sh $$script || failed="$$failed $$(basename $$(dirname $$script))"; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_WORK=$(FLAT_WORK) sh $$script || failed="$$failed $$(basename $$(dirname $$script))"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECK CASES FAIL:$$failed"; exit 1; fi; \
 	echo "CHECK CASES PASS: $(words $(1)) cases"
