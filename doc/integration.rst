@@ -11,8 +11,62 @@ over the die, and two asynchronous clocks, ``clk_core`` at 1.05 GHz and
 ``clk_fabric`` at 400 MHz. Every crossing between the clocks is inside the
 slice. The ports and registers are specified in the interface document.
 
-This is release 1.0 (commit 5f9351d). Every figure below comes from its
-sign-off run r08, and ``make handoff`` in that build wrote the views.
+This is release 1.1 (commit 462bf6d). It is release 1.0 (commit
+5f9351d) with one change at the ports, the LLR range, made as an ECO on
+release 1.0's lane (next section). Every figure below comes from release
+1.1's sign-off run r11, and ``make handoff`` in the build of r11 wrote its
+views. Where a figure differs from release 1.0's run r08, the next section
+gives both.
+
+Changes in release 1.1
+----------------------
+
+Both LLRs of every symbol now lie in -31 to +31, so that each has a sign
+and a 5-bit magnitude. Release 1.0 gave -32 for a difference of -32 or
+less, where release 1.1 gives -31, and -32 no longer appears on
+``llr_data_o``. The window strobes, the latency of every LLR, the
+registers and the adaptation are unchanged.
+
+Nothing else changes for integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1 against release 1.0
+     - shown by
+   * - slice outline, pins, bump map, top layout
+     - unchanged; the top's DEF is release 1.0's, and its GDS differs only
+       inside ``mlsd_lane``
+     - ``make check-top-unchanged``: the top's own shapes on every layer
+       and all its instances equal (sign-off's frozen check cannot compare
+       a layout with itself, see Estimates and open items)
+   * - lane pins, pin order, outline, clock tree, placement
+     - unchanged; 24 cells added, none removed, resized or moved, 76 nets
+       routed again
+     - sign-off's frozen check of the lane
+   * - lane abstract (``mlsd_lane.lef``)
+     - the same pins; some obstructions inside the lane follow the new
+       wires, and none enters an M6 band
+     - the views stage's band check, the slice's DRC
+   * - lane timing views
+     - arcs at the LLR pins change by -0.02 to +1.20 ps at SS, -0.03 to
+       +0.79 ps at TT and -0.02 to +0.58 ps at FF; every other arc by at
+       most 0.92 ps
+     - ``make lane-view-changes``
+   * - constraints and port budgets
+     - the same files; the hand-off constraints are release 1.0's
+     - the port budget report of r11
+   * - flat timing
+     - setup +29.4 ps (SS), hold +9.1 ps (FF), skew spread 10.8 ps
+     - flat timing of r11
+   * - power and static drop
+     - lane +0.05 mW, slice +0.16 mW; every drop within 0.002 points of
+       release 1.0's
+     - sign-off of r11
+
+Release 1.0's views can still be built from the same checkout with
+``make ... RELEASE=1.0`` (see the README).
 
 Outline and pins
 ----------------
@@ -80,10 +134,10 @@ grid).
      - in the slice (mW)
    * - lane
      - 4
-     - 52.3
-     - 1.08
+     - 52.4
+     - 1.07
      - 38.1 (8 x 128x64)
-     - 209.4
+     - 209.6
    * - adapt
      - 1
      - 23.1
@@ -101,7 +155,7 @@ grid).
      -
      -
      -
-     - 234.8
+     - 234.9
 
 Every power figure is an estimate. The workload runs ``clk_core`` at
 952 ps and ``clk_fabric`` at 2.5 ns. The slice's power run does not
@@ -134,7 +188,7 @@ Sign-off takes the bumps as ideal supplies at 0.70 V.
      - 0.28% (1.95 mV)
    * - top
      - 2.0%
-     - 1.37% (9.62 mV)
+     - 1.38% (9.63 mV)
      - 1.68% (11.8 mV)
    * - top and worst partition
      - 3.0%
@@ -423,7 +477,7 @@ the partitions' views for a flat timing run of your own.
    * - ``slice/mlsd_slice.gds``
      - layout of the slice with the partitions merged
    * - ``lane/mlsd_lane.gds``, ``adapt/mlsd_adapt.gds``
-     - layouts of the partitions
+     - layouts of the partitions, the lane's after the ECO
    * - ``<level>/<module>.lef``
      - abstract of the lane, adapt and the slice
    * - ``<level>/<module>_SS.lib``, ``_TT.lib``, ``_FF.lib``
@@ -466,6 +520,13 @@ finds the register again at each corner and may choose another one with
 nearly the same arrival. The copies in ``budgets/`` are kept as written and
 need the kit's procedure.
 
+In release 1.1 the lane's GDS, LEF, Liberty, netlist and SPEF come from
+the ECO (``build/lane_eco/``), and the slice's GDS holds the ECO'd lane.
+The top's netlist, SPEF, LEF and Liberty, and the constraints of every
+level, are made as in release 1.0 from layouts that the ECO does not
+change. ``MANIFEST.tsv`` names the release and the ECO, and gives each
+lane file's step as the ECO.
+
 ``MANIFEST.tsv`` begins with the commit at which the hand-off was written,
 the ``make signoff`` run of the build and the results of the flat timing
 and the port budget report. ``make handoff`` fails if the checkout has
@@ -487,6 +548,11 @@ Estimates and open items
   2\ :sup:`20` cycles, drives no ``win_sync_i`` before ``smp_ready_o``
   rises after a core reset, sees the front end of a lane only at the ports
   when it checks a sync on beat 1, and never stops the input for long.
+* Sign-off's frozen check of the slice does not run in release 1.1: it
+  refuses a start equal to the final layout, and the top's DEF is release
+  1.0's. The check stays open in ``signoff/pending`` (with the five goals
+  on its figures), and a comparison of the top in both releases' GDS stands
+  in for it (Changes in release 1.1).
 * The hand-off constraints name the register that each port budget counts
   from as it was found at SS. Sign-off finds it again at each corner and
   may take another register with nearly the same arrival.

@@ -186,6 +186,41 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0 (sign-off)
      - 5,831 / 2,697 / 714
      - :doc:`r08_release`
+   * - r09
+     - d9b945e
+     - lane (ECO)
+     - LLR saturation ECO on r08's routed lane, sign-off of ``lane_eco``
+     - +13.9 (lane, sign-off)
+     - 0
+     - +12.0 (lane, sign-off, FF)
+     - 0 new
+     - 0
+     - 5,835
+     - :doc:`r09_llr_saturation_eco`
+   * - r10
+     - 5d5ff6c
+     - all
+     - release 1.1: ``make signoff``; lane_eco and adapt PASS, slice_eco
+       OPEN (frozen, tool rows); one test case failed on a stale folder
+     - +13.95 (lane, sign-off)
+     - 0
+     - +5.7 (top, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,835 / 2,697 / 714
+     - :doc:`r10_release_trial`
+   * - r11
+     - 462bf6d
+     - all
+     - release 1.1: ``make signoff``, every step passed; lane_eco and
+       adapt PASS, slice_eco OPEN (frozen, tool rows); ``make handoff``
+     - +13.95 (lane, sign-off)
+     - 0
+     - +5.7 (top, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,835 / 2,697 / 714
+     - :doc:`r11_release_1_1`
 
 Landing test time
 -----------------

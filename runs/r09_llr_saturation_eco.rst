@@ -7,8 +7,8 @@ section Release 1.1: LLR range). The change was made as an ECO on release
 was derived beforehand in the implementation notes (section LLR saturation
 ECO). This record compares the two, from the stage's own reports and from
 sign-off's runs of ``signoff/lane_eco.toml`` on the development build at
-commit d9b945e, against release 1.0's lane as run r08 signed it off. Run
-r10 repeats every figure from an empty checkout.
+commit d9b945e, against release 1.0's lane as run r08 signed it off. Runs
+r10 and r11 measured them again from an empty checkout.
 
 The stage took 15 s. It found the twelve LLR output registers and the
 enable register of each of the four engines, added three cells in front of
