@@ -59,9 +59,10 @@ CI_LAST_STAGE ?= final
 $(foreach l,$(CI_LEVELS) lane_eco,check-slack-$(l)): check-slack-%:
 	@scripts/check_slack.sh $* $(CI_LAST_STAGE)
 
-# Each own check fails on its bad input. The flat timing cases take a flat run each, so only
-# check-cases-all runs them.
-SLOW_CASES := flat_short_period port_budget_tightened eco_netlist_against_release_rtl top_changed
+# Each own check fails on its bad input. The slow cases take a flat timing run, a proof, a GDS or a testbench
+# build each, so only check-cases-all runs them.
+SLOW_CASES := flat_short_period port_budget_tightened eco_netlist_against_release_rtl top_changed \
+  bench_llr_range_release_rtl
 CASES       = $(sort $(wildcard tests/cases/*/run.sh))
 run_cases = failed=""; \
 	for script in $(1); do \
