@@ -180,6 +180,21 @@ setup at FF (245.6 ps against 245.9 ps), a path that was not traced. The scan
 check flushes the ECO'd lane's chains, and the SLVT check counts its final
 layout (8.0% SLVT).
 
+Mutants ran on the patched RTL and testbench. The survivors are release
+1.0's, by number and change (lane 7, 94 and 103; slice 2, 6, 21, 91, 101,
+102, 104 and 110), and run r06 gives the argument for each, slice 2 being
+the listed miss of ``STAT_COUNT``'s high half. Sign-off drew no mutant
+in the saturation itself (the function ``saturate`` of the patched LLR
+unit and the line that applies it), so the mutant scores say nothing of
+it. The patched testbench's range check and saturation cover bins test
+it, and seven mutants of it made by hand when the patch was written
+(commit d9b945e) were each caught; those are not kept as a check.
+Release 1.0's RTL is one such mutant. The slow case
+``bench_llr_range_release_rtl``, added after this run (commit 2574a01),
+runs the patched workload on it and sees the range check fail on the
+first window; it passed (the check failed) once on the development build,
+and was not part of r11.
+
 The ECO'd lane's timing views differ from release 1.0's by at most
 1.20 ps at the LLR pins and 0.92 ps elsewhere (``make lane-view-changes``
 in r11's build).
