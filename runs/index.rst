@@ -263,3 +263,11 @@ adapt function checks 178 s, gates 734 s.
 A trial at commit 72d0e52, the release's records, passed in 1,592 s with
 nothing else running: slice function checks 730 s, flow 556 s, lane and
 adapt function checks 185 s, gates 851 s.
+
+Release 1.1 adds the function checks of the ECO'd lane and slice, the ECO
+stage and its equivalence. A trial at commit 2574a01, in the same way,
+passed in 1,156 s with nothing else running: slice function checks 545 s
+beside the flow (436 s), then the ECO'd slice's function checks 611 s
+beside those of lane, adapt and the ECO'd lane (137 s) and the gates
+(460 s). A trial at commit d9b945e had passed in 2,120 s while other
+runs shared the machine.
