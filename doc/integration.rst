@@ -11,10 +11,10 @@ over the die, and two asynchronous clocks, ``clk_core`` at 1.05 GHz and
 ``clk_fabric`` at 400 MHz. Every crossing between the clocks is inside the
 slice. The ports and registers are specified in the interface document.
 
-This is release 1.1 (commit 462bf6d). It is release 1.0 (commit
+This is release 1.1 (commit dd06be0). It is release 1.0 (commit
 5f9351d) with one change at the ports, the LLR range, made as an ECO on
 release 1.0's lane (next section). Every figure below comes from release
-1.1's sign-off run r11, and ``make handoff`` in the build of r11 wrote its
+1.1's sign-off run r12, and ``make handoff`` in the build of r12 wrote its
 views. Where a figure differs from release 1.0's run r08, the next section
 gives both.
 
@@ -56,14 +56,14 @@ Nothing else changes for integration:
      - ``make lane-view-changes``
    * - constraints and port budgets
      - the same files; the hand-off constraints are release 1.0's
-     - the port budget report of r11
+     - the port budget report of r12
    * - flat timing
      - setup +29.4 ps (SS), hold +9.1 ps (FF), skew spread 10.8 ps
-     - flat timing of r11
+     - flat timing of r12
    * - power and static drop
      - lane +0.05 mW, slice +0.16 mW; every drop within 0.002 points of
        release 1.0's
-     - sign-off of r11
+     - sign-off of r12
 
 Release 1.0's views can still be built from the same checkout with
 ``make ... RELEASE=1.0`` (see the README).

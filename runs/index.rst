@@ -221,6 +221,18 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0 (sign-off)
      - 5,835 / 2,697 / 714
      - :doc:`r11_release_1_1`
+   * - r12
+     - dd06be0
+     - all
+     - release 1.1 of record: as r11, with 15 test cases; ``make
+       handoff``
+     - +13.95 (lane, sign-off)
+     - 0
+     - +5.7 (top, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,835 / 2,697 / 714
+     - :doc:`r12_release_1_1`
 
 Landing test time
 -----------------

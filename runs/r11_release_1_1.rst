@@ -8,7 +8,9 @@ handing off, followed by ``make handoff`` in the same checkout. It ran
 without the release bars, since ``signoff/pending`` holds the tool rows
 of the slice's frozen check (below), which the release bars would fail.
 Run r10 was the same at commit 5d5ff6c and failed one test case on a stale
-folder, which 462bf6d mends.
+folder, which 462bf6d mends. Run r12 repeated this run at commit dd06be0,
+with one more test case, and is release 1.1's run of record. Its figures
+are the ones below.
 
 New-user trial
 --------------
