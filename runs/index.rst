@@ -233,6 +233,18 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0 (sign-off)
      - 5,835 / 2,697 / 714
      - :doc:`r12_release_1_1`
+   * - r13
+     - dd06be0
+     - lane, slice
+     - sign-off slack of both lanes and the slice's frozen check, on
+       r12's databases
+     - +14.91 / +13.95 (lane, release 1.0 / 1.1)
+     - 0
+     - +12.0 (lane, FF)
+     -
+     -
+     -
+     - :doc:`r13_lane_input_path`
 
 Landing test time
 -----------------

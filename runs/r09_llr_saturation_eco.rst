@@ -154,8 +154,10 @@ that wire. The other bits lost up to 23 ps, against 15 derived, where a data net
 now runs to a NOR gate a few microns away. No LLR path came near a miss, so the stage
 repaired nothing. The lane's worst setup path is release 1.0's (the sample
 input ``smp_data_i[30]`` into its input register), which the change does
-not reach; it reads 1.0 ps less on the re-extracted layout, and was not
-traced further.
+not reach; it reads 1.0 ps less on the re-extracted layout. Run r13
+traced it later: sign-off took another register's clock pin as the
+reference of the lane's port budgets, 0.96 ps later than release 1.0's,
+and the path itself did not change.
 
 The stage's first trial named each new net after its cell, which a
 netlist reader refuses ("a signal with the same name was already

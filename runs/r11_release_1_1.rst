@@ -124,7 +124,8 @@ Lines from the reports:
 
 The lane's worst setup path is the sample input's, as in release 1.0
 (+14.9 ps there). Its slack is 0.95 ps less after the ECO, and that path
-was not traced further. The slice's timing figures equal release 1.0's
+was not traced in this run (run r13 traces it to sign-off's choice of
+reference pin for the port budgets). The slice's timing figures equal release 1.0's
 (run r08). Its power is 0.16 mW higher and its VSS drop 0.002 points
 higher (1.6833% against 1.6816%), from the ECO'd lane's power.
 
