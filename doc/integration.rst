@@ -39,8 +39,7 @@ Nothing else changes for integration:
      - unchanged; the top's DEF is release 1.0's, and its GDS differs only
        inside ``mlsd_lane``
      - ``make check-top-unchanged``: the top's own shapes on every layer
-       and all its instances equal (sign-off's frozen check cannot compare
-       a layout with itself, see Estimates and open items)
+       and all its instances equal
    * - lane pins, pin order, outline, clock tree, placement
      - unchanged; 24 cells added, none removed, resized or moved, 76 nets
        routed again
@@ -548,11 +547,6 @@ Estimates and open items
   2\ :sup:`20` cycles, drives no ``win_sync_i`` before ``smp_ready_o``
   rises after a core reset, sees the front end of a lane only at the ports
   when it checks a sync on beat 1, and never stops the input for long.
-* Sign-off's frozen check of the slice does not run in release 1.1: it
-  refuses a start equal to the final layout, and the top's DEF is release
-  1.0's. The check stays open in ``signoff/pending`` (with the five goals
-  on its figures), and a comparison of the top in both releases' GDS stands
-  in for it (Changes in release 1.1).
 * The hand-off constraints name the register that each port budget counts
   from as it was found at SS. Sign-off finds it again at each corner and
   may take another register with nearly the same arrival.

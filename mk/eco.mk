@@ -124,8 +124,8 @@ lane-view-changes: $(ECO_LANE)/lane.lef $(BUILD)/lane/lane.lef
 	done
 
 # The top of release 1.1 against release 1.0's in the merged GDS: the top's own shapes and placed instances
-# equal, and only cells below it may differ. Sign-off's frozen check refuses a start that equals the
-# final layout, which the top's DEF of release 1.1 is, so this check stands in for it.
+# equal, and only cells below it may differ. This is release 1.1's check of the top, whose DEF is release
+# 1.0's, so the slice's sign-off configuration freezes nothing and the lane's checks the ECO.
 .PHONY: check-top-unchanged
 check-top-unchanged: $(BUILD)/slice/final.gds $(ECO_SLICE)/final.gds
 	@BEFORE_GDS=$(BUILD)/slice/final.gds AFTER_GDS=$(ECO_SLICE)/final.gds TOP=$(slice_TOP) BEFORE_NAME=1.0 \

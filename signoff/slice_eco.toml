@@ -7,12 +7,8 @@ synth = "build/slice/synth.v"
 def = "build/slice/final.def"
 gds = "build/slice_eco/final.gds"
 
-# The top's own layout is release 1.0's, cells, fill and wires alike. Its DEF is the same file as release
-# 1.0's, which the frozen check refuses as a start (see signoff/pending).
-[frozen]
-start = "build/slice/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.1 changes only the lane's layout, which the top places four times as a hardened block"
+# No frozen table: the top's layout is release 1.0's, and the ECO'd lane's own configuration checks the change
+# against release 1.0's lane. make check-top-unchanged compares the top's shapes and instances in both releases.
 
 [[mode]]
 name = "func"
@@ -835,24 +831,3 @@ reason = "the scan chains are stitched after placement, and the RTL ties the sca
 what = "unread_input"
 names = ["ahb_hburst_i", "ahb_hprot_i", "ahb_htrans_i[0]"]
 reason = "every beat of a burst is a transfer of its own and every access gets the same response, so HBURST and HPROT are unread, and HTRANS bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY"
-
-# Figures of the top against release 1.0's: nothing of its own layout changes
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
