@@ -190,3 +190,4 @@ FORCE:
 include mk/checks.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/formal.mk

@@ -1,0 +1,50 @@
+# Formal proofs of the counters and the statistics words
+
+FORMAL_DIR    ?= formal
+FORMAL_WORK   ?= $(BUILD)/checks/formal
+FORMAL_JOBS   ?= 4
+FORMAL_WALL_S ?= 300
+SBY           ?= sby
+FORMAL_PROOFS ?= $(sort $(basename $(notdir $(wildcard $(FORMAL_DIR)/*.sby))))
+
+.PHONY: formal $(addprefix formal-,$(FORMAL_PROOFS))
+
+# Run the proofs side by side, then count them. A proof passes only with exit 0 and the status PASS.
+formal:
+	@if [ -z "$(FORMAL_PROOFS)" ]; then echo "formal: FAIL, no proofs in $(FORMAL_DIR)"; exit 1; fi
+	@rm -rf $(FORMAL_WORK)
+	@mkdir -p $(FORMAL_WORK)
+	@echo "formal: $(FORMAL_PROOFS) from $(FORMAL_DIR), $(FORMAL_JOBS) at a time"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(FORMAL_JOBS) $(addprefix formal-,$(FORMAL_PROOFS)) 2>&1 || true; \
+	passed=0; failed=0; \
+	for proof in $(FORMAL_PROOFS); do \
+	  if [ "$$(cat $(FORMAL_WORK)/$$proof.result 2> /dev/null)" = PASS ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "formal: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# One proof, run from its folder because the proofs name their sources from there. SymbiYosys takes its
+# solver processes from the job slots of the make above, or runs one at a time without them. A time-out,
+# an error, UNKNOWN or no status file fails.
+$(addprefix formal-,$(FORMAL_PROOFS)): formal-%:
+	@mkdir -p $(FORMAL_WORK)
+	@rm -f $(FORMAL_WORK)/$*.result
+	@start=$$(date +%s); \
+	code=0; \
+	( cd $(FORMAL_DIR) && timeout --kill-after=10 $(FORMAL_WALL_S) $(SBY) -f -j 1 -d $(abspath $(FORMAL_WORK))/$* $*.sby ) \
+	  > $(FORMAL_WORK)/$*.log 2>&1 || code=$$?; \
+	status=$$(cut -d ' ' -f 1 $(FORMAL_WORK)/$*/status 2> /dev/null); \
+	[ -n "$$status" ] || status=MISSING; \
+	[ $$code -ne 124 ] && [ $$code -ne 137 ] || status=TIMEOUT; \
+	echo "$$status" > $(FORMAL_WORK)/$*.result; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$code -eq 0 ] && [ "$$status" = PASS ]; then \
+	  echo "formal $*: PASS in $$seconds s"; \
+	else \
+	  echo "FAIL" > $(FORMAL_WORK)/$*.result; \
+	  echo "formal $*: FAIL, status $$status (exit $$code) in $$seconds s, log $(FORMAL_WORK)/$*.log"; \
+	  grep -E 'failed assertion|ERROR|error:' $(FORMAL_WORK)/$*.log | sed 's/^.*summary: *//; s/^/formal $*:   /' | head -10; \
+	  exit 1; \
+	fi
