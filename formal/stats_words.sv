@@ -51,7 +51,8 @@ module stats_words_check (
     zeroed_addr_q <= seq_addr_i;
   end
 
-  // Keep the port free in the cycle after an accepted statistic, as the sequencer does
+  // Keep the port free in the cycle after an accepted statistic
+  // The sequencer does so, and the proof of the whole partition checks this as an assertion.
   always_comb begin
     if (cycles >= 2'd1) begin
       sequencer_quiet: assume (!(taken_q && (seq_read_i || seq_write_i)));
