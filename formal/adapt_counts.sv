@@ -1,4 +1,4 @@
-// Epoch and drop counters of the adaptation partition
+// Counters and statistics reads of the adaptation registers
 
 module adapt_counts_check (
   input logic        clk_i,
@@ -6,7 +6,13 @@ module adapt_counts_check (
   input logic        committed_i,
   input logic [3:0]  dropped_i,
   input logic [31:0] epochs,
-  input logic [31:0] stat_drops
+  input logic [31:0] stat_drops,
+  input logic        epochs_read,
+  input logic        stat_drops_read,
+  input logic        sum_read,
+  input logic        count_read,
+  input logic [63:0] selected_word,
+  input logic [31:0] read_data
 );
 
   logic [1:0]  cycles = 2'd0;
@@ -18,6 +24,11 @@ module adapt_counts_check (
   logic [31:0] past_epochs;
   logic [31:0] past_stat_drops;
   logic [31:0] past2_dropped_count;
+  logic        past_epochs_read;
+  logic        past_stat_drops_read;
+  logic        past_sum_read;
+  logic        past_count_read;
+  logic [63:0] past_selected_word;
 
   // Keep the last two cycles
   always_ff @(posedge clk_i) begin
@@ -29,6 +40,11 @@ module adapt_counts_check (
     past2_dropped <= past_dropped;
     past_epochs <= epochs;
     past_stat_drops <= stat_drops;
+    past_epochs_read <= epochs_read;
+    past_stat_drops_read <= stat_drops_read;
+    past_sum_read <= sum_read;
+    past_count_read <= count_read;
+    past_selected_word <= selected_word;
   end
 
   assign past2_dropped_count = 32'(past2_dropped[0]) + 32'(past2_dropped[1]) + 32'(past2_dropped[2]) +
@@ -49,13 +65,39 @@ module adapt_counts_check (
     end
   end
 
+  // Return all 32 bits of the count to a read
+  always_comb begin
+    if (cycles >= 2'd1 && past_epochs_read) begin
+      epochs_read_data: assert (read_data == past_epochs);
+    end
+    if (cycles >= 2'd1 && past_stat_drops_read) begin
+      stat_drops_read_data: assert (read_data == past_stat_drops);
+    end
+  end
+
+  // Return each half of the fetched statistics word whole
+  always_comb begin
+    if (cycles >= 2'd1 && past_sum_read) begin
+      sum_read_data: assert (read_data == past_selected_word[31:0]);
+    end
+    if (cycles >= 2'd1 && past_count_read) begin
+      count_read_data: assert (read_data == past_selected_word[63:32]);
+    end
+  end
+
 endmodule
 
 bind mlsd_adapt_regs adapt_counts_check u_adapt_counts_check (
-  .clk_i       (clk_i),
-  .rst_ni      (rst_ni),
-  .committed_i (committed_i),
-  .dropped_i   (dropped_i),
-  .epochs      (epochs_q),
-  .stat_drops  (stat_drops_q)
+  .clk_i           (clk_i),
+  .rst_ni          (rst_ni),
+  .committed_i     (committed_i),
+  .dropped_i       (dropped_i),
+  .epochs          (epochs_q),
+  .stat_drops      (stat_drops_q),
+  .epochs_read     (rst_ni && finish && !reg_write_i && reg_addr_i == ADDR_EPOCHS),
+  .stat_drops_read (rst_ni && finish && !reg_write_i && reg_addr_i == ADDR_STAT_DROPS),
+  .sum_read        (rst_ni && finish && !reg_write_i && reg_addr_i == ADDR_STAT_SUM),
+  .count_read      (rst_ni && finish && !reg_write_i && reg_addr_i == ADDR_STAT_COUNT),
+  .selected_word   (words_i[64*sel_lane +: 64]),
+  .read_data       (reg_rdata_o)
 );
