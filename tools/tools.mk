@@ -33,7 +33,7 @@ TOOL_FILES = tools/tools.mk $(SYNTH_SCRIPT) $(PNR_HOOK)
 # Fail at once on a tool that the machine lacks
 .PHONY: check-tools
 check-tools:
-	@for tool in signoff verilator $(OPENROAD) klayout $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	@for tool in signoff verilator $(OPENROAD) klayout $(SYNTH) $(PNR) $(SIM) $(EQUIV) sby yosys yosys-smtbmc z3; do \
 	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "check-tools: every tool is installed"
