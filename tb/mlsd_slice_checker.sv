@@ -51,6 +51,12 @@ class mlsd_slice_checker;
   int sync_ready_low_cycles;
   int cycles_since_sync;
 
+  // Sync pulse some cycles after a core reset release, whatever smp_ready_o shows
+  int early_sync_cycle;
+  bit early_sync_sent;
+  bit early_sync_ready;
+  int ready_since_release;
+
   // Window tracking
   bit judging;
   bit core_in_reset;
@@ -108,6 +114,10 @@ class mlsd_slice_checker;
     ready_low_cycles = 0;
     sync_ready_low_cycles = 0;
     cycles_since_sync = 1000;
+    early_sync_cycle = -1;
+    early_sync_sent = 1'b0;
+    early_sync_ready = 1'b0;
+    ready_since_release = -1;
     judging = 1'b0;
     core_in_reset = 1'b0;
     reset_cycles = 0;
@@ -276,6 +286,7 @@ class mlsd_slice_checker;
     end
     rec.emitted++;
     if (rec.emitted == DECODED) begin
+      rec.last_llr_cycle = cycle;
       void'(engine_queue[e].pop_front());
       windows_checked++;
     end
@@ -437,6 +448,12 @@ class mlsd_slice_checker;
         hold_cycles = 1;
       end
     end
+    if (early_sync_cycle >= 0 && since_release == early_sync_cycle && !core_in_reset) begin
+      sync = 1'b1;
+      early_sync_cycle = -1;
+      early_sync_sent = 1'b1;
+      early_sync_ready = (ready === 1'b1);
+    end
     if (gap_beat >= 0 && window_beat == gap_beat && beat_queue.size() > 0) begin
       hold_cycles = gap_length;
       gap_beat = -1;
@@ -475,10 +492,15 @@ class mlsd_slice_checker;
 
     // Follow the transfer at the coming edge
     if (!core_in_reset) begin
+      if (ready_now && !ready_risen) begin
+        ready_since_release = since_release;
+      end
       if (ready_now) begin
         ready_risen = 1'b1;
       end
-      if (sync) begin
+
+      // A pulse before smp_ready_o has risen after a core reset is ignored
+      if (sync && ready_risen) begin
         take_sync();
       end
       if (valid && ready_now) begin

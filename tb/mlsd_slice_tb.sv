@@ -19,6 +19,9 @@ module mlsd_slice_tb;
   localparam real RATE_GOAL = 3.163;
   localparam int COMMIT_AT_REST_READS = 60;
 
+  // Input stop in mid-window
+  localparam int STOP_CYCLES = 12000;
+
   // Starts of the timed core resets within the time after which both clock phases repeat, so that the reset meets
   // each clock at four different phases
   localparam int RESET_PHASES = 4;
@@ -191,6 +194,7 @@ module mlsd_slice_tb;
   } ahb_op_t;
 
   ahb_op_t ahb_ops[$];
+  int ahb_timeout_cycles = AHB_TIMEOUT_CYCLES;
 
   function automatic ahb_op_t make_op(bit write, logic [11:0] addr, logic [31:0] wdata);
     ahb_op_t op;
@@ -288,7 +292,7 @@ module mlsd_slice_tb;
             report_error($sformatf("AHB 0x%03h: HRESP fell during ERROR", ahb_ops[data_op].addr));
           end
           waits++;
-          if (waits > AHB_TIMEOUT_CYCLES) begin
+          if (waits > ahb_timeout_cycles) begin
             report_error($sformatf("AHB 0x%03h: no response after %0d cycles", ahb_ops[data_op].addr, waits));
             for (int i = data_op; i < count; i++) begin
               /*verilator unroll_disable*/
@@ -496,8 +500,8 @@ module mlsd_slice_tb;
     end
   endtask
 
-  // Write tables and commit them while no window is in flight, then make them current
-  task automatic commit_tables(bank_t banks[LANES]);
+  // Write the register copy of every lane's tables
+  task automatic write_tables(bank_t banks[LANES]);
     for (int l = 0; l < LANES; l++) begin
       /*verilator unroll_disable*/
       for (int i = 0; i < ENTRIES; i++) begin
@@ -506,6 +510,11 @@ module mlsd_slice_tb;
       end
       write_reg(coef_addr(l), coef_word(banks[l]));
     end
+  endtask
+
+  // Write tables and commit them while no window is in flight, then make them current
+  task automatic commit_tables(bank_t banks[LANES]);
+    write_tables(banks);
     write_reg(REG_COMMIT, 32'h1);
     wait_adapt_idle();
     bench.current_version = bench.add_version(banks);
@@ -1829,6 +1838,212 @@ module mlsd_slice_tb;
     check_lockstep();
   endtask
 
+  // Sync before ready
+
+  // Reset the core with windows waiting at the input, and release it a quarter period after a falling edge, so
+  // that the checker counts the cycles after the release from the next falling edge
+  task automatic timed_core_reset(int windows, int sync_delay);
+    @(negedge clk_core);
+    rst_core_ni = 1'b0;
+    #(CORE_RESET_NS);
+    bench.early_sync_sent = 1'b0;
+    bench.early_sync_cycle = sync_delay;
+    bench.queue_windows(windows);
+    @(negedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_ni = 1'b1;
+  endtask
+
+  // Check that the first window after a reset carried the restart mark and was decoded in full
+  function automatic void expect_restart_window(int index, string when);
+    int position;
+    position = bench.find_window(index);
+    if (position < 0) begin
+      report_error($sformatf("%s: first window %0d after the reset not found", when, index));
+    end else if (!bench.finished[position].restart || bench.finished[position].emitted != DECODED
+                 || bench.finished[position].engine != 0) begin
+      report_error($sformatf("%s: first window %0d after the reset on engine %0d, restart mark %b, %0d LLRs", when,
+                             index, bench.finished[position].engine, bench.finished[position].restart,
+                             bench.finished[position].emitted));
+    end
+  endfunction
+
+  task automatic test_sync_before_ready();
+    int ready_cycles;
+    int first_window;
+    string when;
+    start_up();
+    bench.set_channel(bench.CHANNEL_RANDOM, 12.0, 0.1, 0.08);
+    bench.valid_percent = 100;
+
+    // Count the cycles from the release to smp_ready_o with no pulse
+    timed_core_reset(2, -1);
+    first_window = bench.window_index;
+    drain(20000);
+    ready_cycles = bench.ready_since_release;
+    $display("FIGURE sync_before_ready_cycles %0d", ready_cycles);
+    if (ready_cycles < 1) begin
+      report_error($sformatf("smp_ready_o seen at 1 %0d cycles after the release, no cycle to pulse in", ready_cycles));
+      return;
+    end
+    wait_core_up();
+    check_counters("after a core reset with no pulse");
+    expect_restart_window(first_window, "no pulse");
+
+    // Pulse in every cycle before smp_ready_o rises, then in the first cycle after it has risen
+    for (int delay = 0; delay <= ready_cycles; delay++) begin
+      /*verilator unroll_disable*/
+      when = $sformatf("win_sync_i %0d cycles after the release", delay);
+      note(when);
+      timed_core_reset(3, delay);
+      first_window = bench.window_index;
+      for (int i = 0; i < 200 && !bench.early_sync_sent; i++) begin
+        /*verilator unroll_disable*/
+        @(negedge clk_core);
+      end
+      if (!bench.early_sync_sent) begin
+        report_error($sformatf("%s: pulse never sent", when));
+        return;
+      end
+      if (bench.early_sync_ready != (delay == ready_cycles)) begin
+        report_error($sformatf("%s: smp_ready_o %b at the pulse, expected %b", when, bench.early_sync_ready,
+                               delay == ready_cycles));
+      end
+      drain(20000);
+      wait_core_up();
+      expect_reg(REG_DROPS, 32'h0, {"DROPS after ", when});
+      expect_reg(REG_WINDOWS, 32'(bench.windows_done), {"WINDOWS after ", when});
+      expect_restart_window(first_window, when);
+    end
+    check_lockstep();
+  endtask
+
+  // Input stop
+
+  function automatic bank_t shifted_bank(bank_t bank, int shift, logic [5:0] coefficient_flip);
+    bank_t next;
+    next = bank;
+    for (int i = 0; i < ENTRIES; i++) begin
+      next.level[i] = 10'(level_of(bank, i) + shift);
+    end
+    next.c_west ^= coefficient_flip;
+    next.c_east ^= coefficient_flip;
+    return next;
+  endfunction
+
+  // Hold smp_valid_i low in mid-window while a write-out waits for the bank of that window and an adapt register
+  // access waits for the write-out
+  task automatic test_input_stop();
+    bank_t first[LANES];
+    bank_t second[LANES];
+    bank_t third[LANES];
+    bank_t read_back[LANES];
+    logic [31:0] data;
+    bit landed;
+    int stalled;
+    int position;
+    longint stop_start;
+    longint issue;
+    longint done;
+    int first_version;
+    start_up();
+    wait_stat_ready();
+    bench.set_channel(bench.CHANNEL_RANDOM, 12.0, 0.1, 0.08);
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      first[l] = bench.channel_bank(l);
+      second[l] = shifted_bank(first[l], 4, 6'h00);
+      third[l] = shifted_bank(first[l], -5, 6'h04);
+    end
+    commit_tables(first);
+    first_version = bench.current_version;
+    bench.valid_percent = 100;
+    bench.queue_windows(5);
+    wait_windows(4);
+    bench.gap_length = STOP_CYCLES;
+    bench.gap_beat = 10;
+    for (int i = 0; i < 200 && bench.gap_beat >= 0; i++) begin
+      /*verilator unroll_disable*/
+      @(negedge clk_core);
+    end
+    stop_start = bench.cycle;
+    stalled = bench.window_index - 1;
+    note($sformatf("smp_valid_i held low for %0d cycles at beat %0d of window %0d", STOP_CYCLES, bench.window_beat,
+                   stalled));
+    if (bench.window_beat != 10) begin
+      report_error($sformatf("input stop at beat %0d, planned at beat 10", bench.window_beat));
+    end
+
+    // Commit a second set, which lands in the bank that no window uses
+    write_tables(second);
+    commit_at_rest(second, 32'h2, "during the input stop", landed);
+    if (!landed) begin
+      return;
+    end
+
+    // Commit a third set, whose write-out needs the bank of the stalled window
+    note("COMMIT of a third set into the bank of the stalled window");
+    write_tables(third);
+    write_reg(REG_COMMIT, 32'h1);
+    read_reg(REG_STATUS, data);
+    if (!data[2]) begin
+      report_error("STATUS.ADAPT_BUSY 0 after a COMMIT into the bank of a stalled window");
+    end
+    if (bench.cycle - stop_start > STOP_CYCLES / 2) begin
+      report_error($sformatf("%0d of %0d stop cycles used before the adapt register read", bench.cycle - stop_start,
+                             STOP_CYCLES));
+    end
+
+    // Read EPOCHS while the write-out waits, with a bus time-out past the stop
+    note("EPOCHS read while the write-out waits");
+    ahb_timeout_cycles = fabric_cycles(2 * STOP_CYCLES);
+    issue = bench.cycle;
+    read_reg(REG_EPOCHS, data);
+    done = bench.cycle;
+    ahb_timeout_cycles = AHB_TIMEOUT_CYCLES;
+    $display("FIGURE input_stop_read_cycles %0d", done - issue);
+    if (data != 32'h3) begin
+      report_error($sformatf("EPOCHS read during the write-out gives 0x%08h, expected 0x3 once it has landed", data));
+    end
+    if (done < stop_start + STOP_CYCLES) begin
+      report_error($sformatf("EPOCHS read done %0d cycles into a stop of %0d", done - stop_start, STOP_CYCLES));
+    end
+    position = bench.find_window(stalled);
+    if (position < 0 || bench.finished[position].last_llr_cycle == 0) begin
+      report_error($sformatf("EPOCHS read done before the last LLRs of the stalled window %0d", stalled));
+    end else begin
+      note($sformatf("window %0d gave its last LLRs %0d cycles after the input resumed, the read ended %0d cycles later",
+                     stalled, bench.finished[position].last_llr_cycle - stop_start - STOP_CYCLES,
+                     done - bench.finished[position].last_llr_cycle));
+      if (done < bench.finished[position].last_llr_cycle) begin
+        report_error("EPOCHS read done before the stalled window left its bank");
+      end
+      if (bench.finished[position].version != first_version || bench.finished[position].emitted != DECODED) begin
+        report_error($sformatf("stalled window %0d not decoded in full with the first set", stalled));
+      end
+    end
+    bench.current_version = bench.add_version(third);
+    read_reg(REG_STATUS, data);
+    if (data[2]) begin
+      report_error("STATUS.ADAPT_BUSY 1 after the waiting read");
+    end
+    read_tables(read_back);
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      if (read_back[l] != third[l]) begin
+        report_error($sformatf("lane %0d tables after the stop read %s", l, bench.bank_text(read_back[l])));
+      end
+    end
+
+    // Decode on the third set
+    note("windows on the third set after the stop");
+    bench.queue_windows(8);
+    drain(20000);
+    expect_reg(REG_EPOCHS, 32'h3, "EPOCHS after the stop");
+    check_counters("after the input stop");
+    check_lockstep();
+  endtask
+
   // Watchdog
   initial begin
     #(WATCHDOG_NS);
@@ -1877,6 +2092,8 @@ module mlsd_slice_tb;
       "statistics": test_statistics();
       "adaptation": test_adaptation();
       "edge_lanes": test_edge_lanes();
+      "sync_before_ready": test_sync_before_ready();
+      "input_stop": test_input_stop();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(negedge clk_core);
