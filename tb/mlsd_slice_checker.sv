@@ -56,6 +56,7 @@ class mlsd_slice_checker;
   bit early_sync_sent;
   bit early_sync_ready;
   int ready_since_release;
+  int beat_one_taps;
 
   // Window tracking
   bit judging;
@@ -118,6 +119,7 @@ class mlsd_slice_checker;
     early_sync_sent = 1'b0;
     early_sync_ready = 1'b0;
     ready_since_release = -1;
+    beat_one_taps = 0;
     judging = 1'b0;
     core_in_reset = 1'b0;
     reset_cycles = 0;
@@ -358,6 +360,7 @@ class mlsd_slice_checker;
     if (window_beat == 0) begin
       current = new(window_index, turn, restart_pending, current_version);
       current.deferred = deferred_mode;
+      current.first_beat_cycle = cycle;
       window_index++;
       restart_pending = 1'b0;
     end
@@ -396,6 +399,10 @@ class mlsd_slice_checker;
         note($sformatf("sync drops window %0d on engine %0d while window %0d there has given no LLRs", window_index - 1,
                        turn, previous.index));
       end
+    end
+    // Count the drops at beat 1 whose beat 0 sent a statistic at the literal tap
+    if (window_beat == 1 && stat_track && stat_beats % stat_decim == 0 && (stat_beats / stat_decim - 1) % 4 != 0) begin
+      beat_one_taps++;
     end
     if (window_beat > 0) begin
       drops_done++;

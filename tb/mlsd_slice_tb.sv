@@ -950,6 +950,25 @@ module mlsd_slice_tb;
     end
   endtask
 
+  // Check the latency of a finished window whose beats came in consecutive cycles
+  function automatic void expect_latency(int position, longint latency, string what);
+    mlsd_window_record rec;
+    if (position < 0) begin
+      report_error($sformatf("window %s not found", what));
+      return;
+    end
+    rec = bench.finished[position];
+    if (rec.last_beat_cycle - rec.first_beat_cycle != BEATS_PER_WINDOW - 1) begin
+      note($sformatf("window %0d, %s: beats over %0d cycles, latency not compared", rec.index, what,
+                     rec.last_beat_cycle - rec.first_beat_cycle + 1));
+    end else if (rec.first_llr_cycle - rec.last_beat_cycle != latency) begin
+      report_error($sformatf("window %0d, %s, engine %0d: first LLRs %0d cycles after its last beat, expected %0d",
+                             rec.index, what, rec.engine, rec.first_llr_cycle - rec.last_beat_cycle, latency));
+    end else begin
+      note($sformatf("window %0d, %s, engine %0d: latency %0d cycles", rec.index, what, rec.engine, latency));
+    end
+  endfunction
+
   task automatic test_sync();
     bank_t banks[LANES];
     bit landed;
@@ -957,6 +976,9 @@ module mlsd_slice_tb;
     int position;
     real rate;
     longint span;
+    int beat_one_windows[$];
+    longint latency;
+    int hypothesis;
     start_up();
     bench.set_channel(bench.CHANNEL_RANDOM, 12.0, 0.1, 0.08);
     for (int l = 0; l < LANES; l++) begin
@@ -964,6 +986,11 @@ module mlsd_slice_tb;
       banks[l] = bench.channel_bank(l);
     end
     commit_tables(banks);
+
+    // Follow the statistics through every drop, whose beats before the pulse are still tapped
+    write_reg(REG_DECIM, 32'd4);
+    write_reg(REG_CTRL, 32'(CTRL_STAT_EN));
+    bench.start_statistics(4);
     bench.valid_percent = 100;
     bench.queue_windows(90);
     wait_windows(6);
@@ -989,7 +1016,10 @@ module mlsd_slice_tb;
         @(negedge clk_core);
       end
       issue_sync(1, 1'b0, $sformatf("with beat 1 of a window on engine %0d", e));
+      beat_one_windows.push_back(bench.last_sync_window);
     end
+    note($sformatf("%0d of %0d windows dropped at beat 1 sent a statistic from their beat 0", bench.beat_one_taps,
+                   ENGINES));
     if (bench.early_drops != ENGINES) begin
       report_error($sformatf("%0d of %0d syncs at beat 1 came before the engine's previous window gave its first LLRs",
                              bench.early_drops, ENGINES));
@@ -999,6 +1029,21 @@ module mlsd_slice_tb;
     issue_sync(13, 1'b0, "mid-window with beat 13, then held input");
     sync_window = bench.last_sync_window;
     drain(40000);
+
+    // Compare the latency of each window after a drop at beat 1, and of the one before it on that engine, with the
+    // latency of the last window before the first sync
+    latency = bench.finished[5].first_llr_cycle - bench.finished[5].last_beat_cycle;
+    $display("FIGURE sync_llr_latency_cycles %0d", latency);
+    foreach (beat_one_windows[i]) begin
+      position = bench.find_window(beat_one_windows[i]);
+      expect_latency(position, latency, "after a drop at beat 1");
+      for (int w = position - 1; w >= 0; w--) begin
+        if (bench.finished[w].engine == bench.finished[position].engine) begin
+          expect_latency(w, latency, "before a drop at beat 1 on the same engine");
+          break;
+        end
+      end
+    end
 
     // Measure the rate of the windows that follow the last sync
     position = -1;
@@ -1035,6 +1080,10 @@ module mlsd_slice_tb;
       commit_at_rest(banks, 32'h3, "after the drops and a COMMIT", landed);
     end
     check_counters("after syncs and COMMITs");
+    repeat (50) @(negedge clk_core);
+    bench.stat_track = 1'b0;
+    compare_statistics(4, 2, hypothesis);
+    expect_reg(REG_STAT_DROPS, 32'h0, "STAT_DROPS after syncs");
   endtask
 
   // Sweep one reset kind across a core-domain transfer

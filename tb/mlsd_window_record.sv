@@ -16,6 +16,7 @@ class mlsd_window_record;
   int emitted;
   longint last_beat_cycle;
   longint first_llr_cycle;
+  longint first_beat_cycle;
   longint last_llr_cycle;
 
   function new(int index, int engine, bit restart, int version);
@@ -27,6 +28,7 @@ class mlsd_window_record;
     this.emitted = 0;
     this.last_beat_cycle = 0;
     this.first_llr_cycle = 0;
+    this.first_beat_cycle = 0;
     this.last_llr_cycle = 0;
     for (int l = 0; l < mlsd_model_pkg::LANES; l++) begin
       this.lane_failed[l] = 1'b0;
