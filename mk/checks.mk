@@ -26,6 +26,15 @@ bench: $(SOURCES)
 bench-random-start: $(SOURCES)
 	BENCH_RANDOM_START=1 BENCH_DESIGN=$(SLICE_DESIGN) BENCH_BUILD=$(BENCH_BUILD) scripts/run_bench.sh
 
+# Long runs of the testbench outside sign-off, built once in a folder of their own and run side by side
+BENCH_LONG_RUNS ?= tb/long_runs.txt
+BENCH_LONG_JOBS ?= 4
+
+.PHONY: bench-long
+bench-long: $(SOURCES)
+	BENCH_DESIGN=$(SLICE_DESIGN) BENCH_BUILD=$(BENCH_BUILD)_long BENCH_RUNS_FILE=$(BENCH_LONG_RUNS) \
+	  BENCH_JOBS=$(BENCH_LONG_JOBS) scripts/run_bench.sh
+
 # Whole sign-off of a level, on its layout. SIGNOFF_ARGS takes --record or --release.
 SIGNOFF_ARGS ?=
 signoff-lane signoff-adapt: signoff-%: $(BUILD)/%/final.gds

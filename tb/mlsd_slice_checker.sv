@@ -56,6 +56,7 @@ class mlsd_slice_checker;
   bit early_sync_sent;
   bit early_sync_ready;
   int ready_since_release;
+  bit keep_finished;
   int beat_one_taps;
 
   // Window tracking
@@ -119,6 +120,7 @@ class mlsd_slice_checker;
     early_sync_sent = 1'b0;
     early_sync_ready = 1'b0;
     ready_since_release = -1;
+    keep_finished = 1'b1;
     beat_one_taps = 0;
     judging = 1'b0;
     core_in_reset = 1'b0;
@@ -380,7 +382,9 @@ class mlsd_slice_checker;
         current.predict(banks);
       end
       engine_queue[current.engine].push_back(current);
-      finished.push_back(current);
+      if (keep_finished) begin
+        finished.push_back(current);
+      end
       turn = (turn + 1) % ENGINES;
       window_beat = 0;
       windows_done++;

@@ -22,6 +22,13 @@ module mlsd_slice_tb;
   // Input stop in mid-window
   localparam int STOP_CYCLES = 12000;
 
+  // Cycles allowed on either side of a timed epoch for the registers at the adaptation partition's pins and at STATUS
+  localparam int EPOCH_REGISTER_CYCLES = 4;
+
+  // Statistics per context of the carry test, past the 16-bit carry of the count
+  localparam int CARRY_BELOW = 65000;
+  localparam int CARRY_ABOVE = 70000;
+
   // Starts of the timed core resets within the time after which both clock phases repeat, so that the reset meets
   // each clock at four different phases
   localparam int RESET_PHASES = 4;
@@ -2093,10 +2100,289 @@ module mlsd_slice_tb;
     check_lockstep();
   endtask
 
-  // Watchdog
+  // STAT_COUNT carry
+
+  // Busiest context count of the least busy lane under one tap hypothesis
+  function automatic longint least_busiest(int hypothesis);
+    longint least;
+    longint most;
+    least = -1;
+    for (int l = 0; l < LANES; l++) begin
+      most = 0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (bench.hyp_count[hypothesis][l][c] > most) begin
+          most = bench.hyp_count[hypothesis][l][c];
+        end
+      end
+      if (least < 0 || most < least) begin
+        least = most;
+      end
+    end
+    return least;
+  endfunction
+
+  // Stream windows until every lane's busiest context holds a number of statistics, then drain
+  task automatic stream_statistics(longint target);
+    int literal;
+    longint count;
+    longint reported;
+    literal = bench.literal_hypothesis();
+    reported = 0;
+    count = least_busiest(literal);
+    while (count < target) begin
+      /*verilator unroll_disable*/
+      if (bench.beat_queue.size() < 40 * BEATS_PER_WINDOW) begin
+        bench.queue_windows(100);
+      end
+      repeat (200) @(negedge clk_core);
+      count = least_busiest(literal);
+      if (count >= reported + 10000) begin
+        reported = count - count % 10000;
+        note($sformatf("%0d statistics in the busiest context of every lane", reported));
+      end
+    end
+    bench.stop_at_window_end();
+    drain(40000);
+    repeat (50) @(negedge clk_core);
+  endtask
+
+  // Compare every touched context and two others of each lane with the literal tap sequence
+  task automatic check_stat_counts(string when);
+    int literal;
+    int chosen[$];
+    int context_id;
+    longint sum;
+    longint count;
+    longint model_sum;
+    longint model_count;
+    int misses;
+    literal = bench.literal_hypothesis();
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      chosen.delete();
+      for (int c = 0; c < CONTEXTS; c++) begin
+        for (int h = 0; h < bench.hypotheses; h++) begin
+          if (bench.hyp_count[h][l][c] != 0 && !bench.listed(chosen, c)) begin
+            chosen.push_back(c);
+          end
+        end
+      end
+      for (int n = 0; n < 2; n++) begin
+        context_id = $urandom_range(CONTEXTS - 1);
+        if (!bench.listed(chosen, context_id)) begin
+          chosen.push_back(context_id);
+        end
+      end
+      misses = 0;
+      foreach (chosen[i]) begin
+        read_statistic(l, chosen[i], sum, count);
+        model_sum = longint'($signed(bench.hyp_sum[literal][l][chosen[i]][31:0]));
+        model_count = bench.hyp_count[literal][l][chosen[i]];
+        if (model_count > 0) begin
+          note($sformatf("lane %0d context 0x%02h %s: STAT_COUNT %0d, STAT_SUM %0d, model %0d and %0d", l, chosen[i],
+                         when, count, sum, model_count, model_sum));
+        end
+        if (sum != model_sum || count != model_count) begin
+          misses++;
+          report_error($sformatf("lane %0d context 0x%02h %s: STAT_COUNT %0d, STAT_SUM %0d, expected %0d and %0d", l,
+                                 chosen[i], when, count, sum, model_count, model_sum));
+        end
+      end
+      note($sformatf("lane %0d %s: %0d contexts read, %0d differ from the model: %s", l, when, chosen.size(), misses,
+                     (misses == 0) ? "pass" : "FAIL"));
+    end
+  endtask
+
+  task automatic test_stat_count();
+    bank_t banks[LANES];
+    longint count;
+    start_up();
+    wait_stat_ready();
+
+    // Put entry 15 far below the constant channel, so that every error is large and the sums grow fast
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      banks[l] = nominal_bank();
+      banks[l].level[15] = 10'(-FAR_LEVEL);
+    end
+    commit_tables(banks);
+    write_reg(REG_DECIM, 32'd4);
+    write_reg(REG_CTRL, 32'(CTRL_STAT_EN));
+    bench.set_channel(bench.CHANNEL_CONSTANT, 0.0, 0.0, 0.0);
+    bench.start_statistics(4);
+    bench.keep_finished = 1'b0;
+    bench.valid_percent = 100;
+
+    // Stop once below the carry of the count's low half, and once past it
+    note($sformatf("constant context at D = 4 up to %0d statistics", CARRY_BELOW));
+    stream_statistics(CARRY_BELOW);
+    count = least_busiest(bench.literal_hypothesis());
+    if (count >= 65536) begin
+      report_error($sformatf("%0d statistics in a lane before the first read, past the carry", count));
+    end
+    check_stat_counts("below the carry");
+    note($sformatf("constant context at D = 4 up to %0d statistics", CARRY_ABOVE));
+    stream_statistics(CARRY_ABOVE);
+    count = least_busiest(bench.literal_hypothesis());
+    $display("FIGURE stat_count_least_lane %0d", count);
+    check_stat_counts("past the carry");
+    expect_reg(REG_STAT_DROPS, 32'h0, "STAT_DROPS");
+    expect_reg(REG_EPOCHS, 32'h1, "EPOCHS with ADAPT_EN at 0");
+    check_counters("after the statistics");
+    check_lockstep();
+  endtask
+
+  // Epoch clamp
+
+  // Wait quietly until shortly before an epoch end due some cycles after a start that lies between two core cycles,
+  // then poll ADAPT_BUSY. The rise lies between the issue of the last read of 0 and the end of the first read of 1,
+  // and the spec's register at each partition pin adds a few cycles on either side.
+  task automatic time_epoch_end(string what, longint start_first, longint start_last, longint expected,
+                                logic [31:0] epochs, output bit seen);
+    logic [31:0] data;
+    longint margin;
+    longint check_at;
+    longint zero_issue;
+    longint issue;
+    longint earliest;
+    longint latest;
+    margin = 2000;
+    seen = 1'b0;
+
+    // Read EPOCHS now and then during the quiet wait, to catch an epoch that ends far too early
+    check_at = bench.cycle + 65536;
+    while (bench.cycle < start_first + expected - margin) begin
+      /*verilator unroll_disable*/
+      @(negedge clk_core);
+      if (bench.cycle >= check_at) begin
+        read_reg(REG_EPOCHS, data);
+        if (data != epochs) begin
+          report_error($sformatf("%s: EPOCHS reads %0d after %0d of %0d cycles", what, data, bench.cycle - start_last,
+                                 expected));
+          return;
+        end
+        check_at = bench.cycle + 65536;
+      end
+    end
+
+    // Poll ADAPT_BUSY across the expected end
+    zero_issue = bench.cycle;
+    read_reg(REG_STATUS, data);
+    if (data[2]) begin
+      report_error($sformatf("%s: ADAPT_BUSY already 1 %0d cycles after the start, expected %0d", what,
+                             bench.cycle - start_last, expected));
+      return;
+    end
+    while (bench.cycle < start_last + expected + margin) begin
+      /*verilator unroll_disable*/
+      issue = bench.cycle;
+      read_reg(REG_STATUS, data);
+      if (data[2]) begin
+        seen = 1'b1;
+        break;
+      end
+      zero_issue = issue;
+    end
+    if (!seen) begin
+      report_error($sformatf("%s: ADAPT_BUSY still 0 %0d cycles after the start, expected to rise at %0d", what,
+                             bench.cycle - start_first, expected));
+      return;
+    end
+    earliest = zero_issue - start_last - EPOCH_REGISTER_CYCLES;
+    latest = bench.cycle - start_first + EPOCH_REGISTER_CYCLES;
+    note($sformatf("%s: ADAPT_BUSY rose %0d to %0d cycles after the start, expected %0d", what, earliest, latest,
+                   expected));
+    if (expected < earliest || expected > latest) begin
+      report_error($sformatf("%s: epoch end %0d to %0d cycles after the start, expected %0d", what, earliest, latest,
+                             expected));
+    end
+  endtask
+
+  // Poll ADAPT_BUSY until the write-out lands, keeping the cycles between which it fell
+  task automatic time_landing(string what, output longint fall_first, output longint fall_last, output bit landed);
+    logic [31:0] data;
+    longint issue;
+    landed = 1'b0;
+    fall_first = bench.cycle;
+    fall_last = bench.cycle;
+    for (int i = 0; i < 2000; i++) begin
+      /*verilator unroll_disable*/
+      issue = bench.cycle;
+      read_reg(REG_STATUS, data);
+      if (!data[2]) begin
+        fall_last = bench.cycle;
+        landed = 1'b1;
+        return;
+      end
+      fall_first = issue;
+    end
+    report_error($sformatf("%s: STATUS.ADAPT_BUSY still 1 after 2000 reads", what));
+  endtask
+
+  task automatic test_epoch_clamp();
+    int setting;
+    longint expected;
+    longint start_first;
+    longint start_last;
+    longint rise;
+    longint fall_first;
+    longint fall_last;
+    bit seen;
+    bit landed;
+    bank_t read_back[LANES];
+    if (!$value$plusargs("epoch=%d", setting)) begin
+      setting = 20;
+    end
+    start_up();
+    wait_stat_ready();
+    expected = longint'(1) << effective_epoch(setting);
+    write_reg(REG_EPOCH, 32'(setting));
+    expect_reg(REG_EPOCH, 32'(setting), "EPOCH");
+    note($sformatf("EPOCH %0d, epochs of %0d core cycles with no input", setting, expected));
+
+    // Raise ADAPT_EN, which starts the first epoch
+    start_first = bench.cycle;
+    write_reg(REG_CTRL, 32'(CTRL_ADAPT_EN));
+    start_last = bench.cycle;
+    time_epoch_end("first epoch from ADAPT_EN rising", start_first, start_last, expected, 32'h0, seen);
+    if (!seen) begin
+      return;
+    end
+    rise = bench.cycle;
+    time_landing("first commit", fall_first, fall_last, landed);
+    if (!landed) begin
+      return;
+    end
+    $display("FIGURE epoch_%0d_commit_cycles %0d", setting, fall_last - rise);
+    expect_reg(REG_EPOCHS, 32'h1, "EPOCHS after the first epoch");
+
+    // Time the second epoch from the landing of the first commit
+    time_epoch_end("second epoch from the first landing", fall_first, fall_last, expected, 32'h1, seen);
+    if (!seen) begin
+      return;
+    end
+    time_landing("second commit", fall_first, fall_last, landed);
+    write_reg(REG_CTRL, 32'h0);
+    expect_reg(REG_EPOCHS, 32'h2, "EPOCHS after the second epoch");
+
+    // Epochs with no statistics leave the tables as they were
+    read_tables(read_back);
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      if (read_back[l] != nominal_bank()) begin
+        report_error($sformatf("lane %0d tables after epochs with no statistics: %s", l, bench.bank_text(read_back[l])));
+      end
+    end
+  endtask
+
+  // Watchdog, which a long run lengthens with +watchdog_ns
   initial begin
-    #(WATCHDOG_NS);
-    $display("ERROR watchdog: %0.0f ns passed", WATCHDOG_NS);
+    real watchdog_ns;
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
+      watchdog_ns = WATCHDOG_NS;
+    end
+    #(watchdog_ns);
+    $display("ERROR watchdog: %0.0f ns passed", watchdog_ns);
     $display("BENCH FAIL");
     $finish;
   end
@@ -2143,6 +2429,8 @@ module mlsd_slice_tb;
       "edge_lanes": test_edge_lanes();
       "sync_before_ready": test_sync_before_ready();
       "input_stop": test_input_stop();
+      "stat_count": test_stat_count();
+      "epoch_clamp": test_epoch_clamp();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(negedge clk_core);
