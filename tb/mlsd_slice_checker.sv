@@ -51,6 +51,14 @@ class mlsd_slice_checker;
   int sync_ready_low_cycles;
   int cycles_since_sync;
 
+  // Sync pulse some cycles after a core reset release, whatever smp_ready_o shows
+  int early_sync_cycle;
+  bit early_sync_sent;
+  bit early_sync_ready;
+  int ready_since_release;
+  bit keep_finished;
+  int beat_one_taps;
+
   // Window tracking
   bit judging;
   bit core_in_reset;
@@ -108,6 +116,12 @@ class mlsd_slice_checker;
     ready_low_cycles = 0;
     sync_ready_low_cycles = 0;
     cycles_since_sync = 1000;
+    early_sync_cycle = -1;
+    early_sync_sent = 1'b0;
+    early_sync_ready = 1'b0;
+    ready_since_release = -1;
+    keep_finished = 1'b1;
+    beat_one_taps = 0;
     judging = 1'b0;
     core_in_reset = 1'b0;
     reset_cycles = 0;
@@ -276,6 +290,7 @@ class mlsd_slice_checker;
     end
     rec.emitted++;
     if (rec.emitted == DECODED) begin
+      rec.last_llr_cycle = cycle;
       void'(engine_queue[e].pop_front());
       windows_checked++;
     end
@@ -347,6 +362,7 @@ class mlsd_slice_checker;
     if (window_beat == 0) begin
       current = new(window_index, turn, restart_pending, current_version);
       current.deferred = deferred_mode;
+      current.first_beat_cycle = cycle;
       window_index++;
       restart_pending = 1'b0;
     end
@@ -366,7 +382,9 @@ class mlsd_slice_checker;
         current.predict(banks);
       end
       engine_queue[current.engine].push_back(current);
-      finished.push_back(current);
+      if (keep_finished) begin
+        finished.push_back(current);
+      end
       turn = (turn + 1) % ENGINES;
       window_beat = 0;
       windows_done++;
@@ -385,6 +403,10 @@ class mlsd_slice_checker;
         note($sformatf("sync drops window %0d on engine %0d while window %0d there has given no LLRs", window_index - 1,
                        turn, previous.index));
       end
+    end
+    // Count the drops at beat 1 whose beat 0 sent a statistic at the literal tap
+    if (window_beat == 1 && stat_track && stat_beats % stat_decim == 0 && (stat_beats / stat_decim - 1) % 4 != 0) begin
+      beat_one_taps++;
     end
     if (window_beat > 0) begin
       drops_done++;
@@ -437,6 +459,12 @@ class mlsd_slice_checker;
         hold_cycles = 1;
       end
     end
+    if (early_sync_cycle >= 0 && since_release == early_sync_cycle && !core_in_reset) begin
+      sync = 1'b1;
+      early_sync_cycle = -1;
+      early_sync_sent = 1'b1;
+      early_sync_ready = (ready === 1'b1);
+    end
     if (gap_beat >= 0 && window_beat == gap_beat && beat_queue.size() > 0) begin
       hold_cycles = gap_length;
       gap_beat = -1;
@@ -475,10 +503,15 @@ class mlsd_slice_checker;
 
     // Follow the transfer at the coming edge
     if (!core_in_reset) begin
+      if (ready_now && !ready_risen) begin
+        ready_since_release = since_release;
+      end
       if (ready_now) begin
         ready_risen = 1'b1;
       end
-      if (sync) begin
+
+      // A pulse before smp_ready_o has risen after a core reset is ignored
+      if (sync && ready_risen) begin
         take_sync();
       end
       if (valid && ready_now) begin

@@ -19,6 +19,16 @@ module mlsd_slice_tb;
   localparam real RATE_GOAL = 3.163;
   localparam int COMMIT_AT_REST_READS = 60;
 
+  // Input stop in mid-window
+  localparam int STOP_CYCLES = 12000;
+
+  // Cycles allowed on either side of a timed epoch for the registers at the adaptation partition's pins and at STATUS
+  localparam int EPOCH_REGISTER_CYCLES = 4;
+
+  // Statistics per context of the carry test, past the 16-bit carry of the count
+  localparam int CARRY_BELOW = 65000;
+  localparam int CARRY_ABOVE = 70000;
+
   // Starts of the timed core resets within the time after which both clock phases repeat, so that the reset meets
   // each clock at four different phases
   localparam int RESET_PHASES = 4;
@@ -191,6 +201,7 @@ module mlsd_slice_tb;
   } ahb_op_t;
 
   ahb_op_t ahb_ops[$];
+  int ahb_timeout_cycles = AHB_TIMEOUT_CYCLES;
 
   function automatic ahb_op_t make_op(bit write, logic [11:0] addr, logic [31:0] wdata);
     ahb_op_t op;
@@ -288,7 +299,7 @@ module mlsd_slice_tb;
             report_error($sformatf("AHB 0x%03h: HRESP fell during ERROR", ahb_ops[data_op].addr));
           end
           waits++;
-          if (waits > AHB_TIMEOUT_CYCLES) begin
+          if (waits > ahb_timeout_cycles) begin
             report_error($sformatf("AHB 0x%03h: no response after %0d cycles", ahb_ops[data_op].addr, waits));
             for (int i = data_op; i < count; i++) begin
               /*verilator unroll_disable*/
@@ -496,8 +507,8 @@ module mlsd_slice_tb;
     end
   endtask
 
-  // Write tables and commit them while no window is in flight, then make them current
-  task automatic commit_tables(bank_t banks[LANES]);
+  // Write the register copy of every lane's tables
+  task automatic write_tables(bank_t banks[LANES]);
     for (int l = 0; l < LANES; l++) begin
       /*verilator unroll_disable*/
       for (int i = 0; i < ENTRIES; i++) begin
@@ -506,6 +517,11 @@ module mlsd_slice_tb;
       end
       write_reg(coef_addr(l), coef_word(banks[l]));
     end
+  endtask
+
+  // Write tables and commit them while no window is in flight, then make them current
+  task automatic commit_tables(bank_t banks[LANES]);
+    write_tables(banks);
     write_reg(REG_COMMIT, 32'h1);
     wait_adapt_idle();
     bench.current_version = bench.add_version(banks);
@@ -941,6 +957,25 @@ module mlsd_slice_tb;
     end
   endtask
 
+  // Check the latency of a finished window whose beats came in consecutive cycles
+  function automatic void expect_latency(int position, longint latency, string what);
+    mlsd_window_record rec;
+    if (position < 0) begin
+      report_error($sformatf("window %s not found", what));
+      return;
+    end
+    rec = bench.finished[position];
+    if (rec.last_beat_cycle - rec.first_beat_cycle != BEATS_PER_WINDOW - 1) begin
+      note($sformatf("window %0d, %s: beats over %0d cycles, latency not compared", rec.index, what,
+                     rec.last_beat_cycle - rec.first_beat_cycle + 1));
+    end else if (rec.first_llr_cycle - rec.last_beat_cycle != latency) begin
+      report_error($sformatf("window %0d, %s, engine %0d: first LLRs %0d cycles after its last beat, expected %0d",
+                             rec.index, what, rec.engine, rec.first_llr_cycle - rec.last_beat_cycle, latency));
+    end else begin
+      note($sformatf("window %0d, %s, engine %0d: latency %0d cycles", rec.index, what, rec.engine, latency));
+    end
+  endfunction
+
   task automatic test_sync();
     bank_t banks[LANES];
     bit landed;
@@ -948,6 +983,9 @@ module mlsd_slice_tb;
     int position;
     real rate;
     longint span;
+    int beat_one_windows[$];
+    longint latency;
+    int hypothesis;
     start_up();
     bench.set_channel(bench.CHANNEL_RANDOM, 12.0, 0.1, 0.08);
     for (int l = 0; l < LANES; l++) begin
@@ -955,6 +993,11 @@ module mlsd_slice_tb;
       banks[l] = bench.channel_bank(l);
     end
     commit_tables(banks);
+
+    // Follow the statistics through every drop, whose beats before the pulse are still tapped
+    write_reg(REG_DECIM, 32'd4);
+    write_reg(REG_CTRL, 32'(CTRL_STAT_EN));
+    bench.start_statistics(4);
     bench.valid_percent = 100;
     bench.queue_windows(90);
     wait_windows(6);
@@ -980,7 +1023,10 @@ module mlsd_slice_tb;
         @(negedge clk_core);
       end
       issue_sync(1, 1'b0, $sformatf("with beat 1 of a window on engine %0d", e));
+      beat_one_windows.push_back(bench.last_sync_window);
     end
+    note($sformatf("%0d of %0d windows dropped at beat 1 sent a statistic from their beat 0", bench.beat_one_taps,
+                   ENGINES));
     if (bench.early_drops != ENGINES) begin
       report_error($sformatf("%0d of %0d syncs at beat 1 came before the engine's previous window gave its first LLRs",
                              bench.early_drops, ENGINES));
@@ -990,6 +1036,21 @@ module mlsd_slice_tb;
     issue_sync(13, 1'b0, "mid-window with beat 13, then held input");
     sync_window = bench.last_sync_window;
     drain(40000);
+
+    // Compare the latency of each window after a drop at beat 1, and of the one before it on that engine, with the
+    // latency of the last window before the first sync
+    latency = bench.finished[5].first_llr_cycle - bench.finished[5].last_beat_cycle;
+    $display("FIGURE sync_llr_latency_cycles %0d", latency);
+    foreach (beat_one_windows[i]) begin
+      position = bench.find_window(beat_one_windows[i]);
+      expect_latency(position, latency, "after a drop at beat 1");
+      for (int w = position - 1; w >= 0; w--) begin
+        if (bench.finished[w].engine == bench.finished[position].engine) begin
+          expect_latency(w, latency, "before a drop at beat 1 on the same engine");
+          break;
+        end
+      end
+    end
 
     // Measure the rate of the windows that follow the last sync
     position = -1;
@@ -1026,6 +1087,10 @@ module mlsd_slice_tb;
       commit_at_rest(banks, 32'h3, "after the drops and a COMMIT", landed);
     end
     check_counters("after syncs and COMMITs");
+    repeat (50) @(negedge clk_core);
+    bench.stat_track = 1'b0;
+    compare_statistics(4, 2, hypothesis);
+    expect_reg(REG_STAT_DROPS, 32'h0, "STAT_DROPS after syncs");
   endtask
 
   // Sweep one reset kind across a core-domain transfer
@@ -1829,10 +1894,495 @@ module mlsd_slice_tb;
     check_lockstep();
   endtask
 
-  // Watchdog
+  // Sync before ready
+
+  // Reset the core with windows waiting at the input, and release it a quarter period after a falling edge, so
+  // that the checker counts the cycles after the release from the next falling edge
+  task automatic timed_core_reset(int windows, int sync_delay);
+    @(negedge clk_core);
+    rst_core_ni = 1'b0;
+    #(CORE_RESET_NS);
+    bench.early_sync_sent = 1'b0;
+    bench.early_sync_cycle = sync_delay;
+    bench.queue_windows(windows);
+    @(negedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_ni = 1'b1;
+  endtask
+
+  // Check that the first window after a reset carried the restart mark and was decoded in full
+  function automatic void expect_restart_window(int index, string when);
+    int position;
+    position = bench.find_window(index);
+    if (position < 0) begin
+      report_error($sformatf("%s: first window %0d after the reset not found", when, index));
+    end else if (!bench.finished[position].restart || bench.finished[position].emitted != DECODED
+                 || bench.finished[position].engine != 0) begin
+      report_error($sformatf("%s: first window %0d after the reset on engine %0d, restart mark %b, %0d LLRs", when,
+                             index, bench.finished[position].engine, bench.finished[position].restart,
+                             bench.finished[position].emitted));
+    end
+  endfunction
+
+  task automatic test_sync_before_ready();
+    int ready_cycles;
+    int first_window;
+    string when;
+    start_up();
+    bench.set_channel(bench.CHANNEL_RANDOM, 12.0, 0.1, 0.08);
+    bench.valid_percent = 100;
+
+    // Count the cycles from the release to smp_ready_o with no pulse
+    timed_core_reset(2, -1);
+    first_window = bench.window_index;
+    drain(20000);
+    ready_cycles = bench.ready_since_release;
+    $display("FIGURE sync_before_ready_cycles %0d", ready_cycles);
+    if (ready_cycles < 1) begin
+      report_error($sformatf("smp_ready_o seen at 1 %0d cycles after the release, no cycle to pulse in", ready_cycles));
+      return;
+    end
+    wait_core_up();
+    check_counters("after a core reset with no pulse");
+    expect_restart_window(first_window, "no pulse");
+
+    // Pulse in every cycle before smp_ready_o rises, then in the first cycle after it has risen
+    for (int delay = 0; delay <= ready_cycles; delay++) begin
+      /*verilator unroll_disable*/
+      when = $sformatf("win_sync_i %0d cycles after the release", delay);
+      note(when);
+      timed_core_reset(3, delay);
+      first_window = bench.window_index;
+      for (int i = 0; i < 200 && !bench.early_sync_sent; i++) begin
+        /*verilator unroll_disable*/
+        @(negedge clk_core);
+      end
+      if (!bench.early_sync_sent) begin
+        report_error($sformatf("%s: pulse never sent", when));
+        return;
+      end
+      if (bench.early_sync_ready != (delay == ready_cycles)) begin
+        report_error($sformatf("%s: smp_ready_o %b at the pulse, expected %b", when, bench.early_sync_ready,
+                               delay == ready_cycles));
+      end
+      drain(20000);
+      wait_core_up();
+      expect_reg(REG_DROPS, 32'h0, {"DROPS after ", when});
+      expect_reg(REG_WINDOWS, 32'(bench.windows_done), {"WINDOWS after ", when});
+      expect_restart_window(first_window, when);
+    end
+    check_lockstep();
+  endtask
+
+  // Input stop
+
+  function automatic bank_t shifted_bank(bank_t bank, int shift, logic [5:0] coefficient_flip);
+    bank_t next;
+    next = bank;
+    for (int i = 0; i < ENTRIES; i++) begin
+      next.level[i] = 10'(level_of(bank, i) + shift);
+    end
+    next.c_west ^= coefficient_flip;
+    next.c_east ^= coefficient_flip;
+    return next;
+  endfunction
+
+  // Hold smp_valid_i low in mid-window while a write-out waits for the bank of that window and an adapt register
+  // access waits for the write-out
+  task automatic test_input_stop();
+    bank_t first[LANES];
+    bank_t second[LANES];
+    bank_t third[LANES];
+    bank_t read_back[LANES];
+    logic [31:0] data;
+    bit landed;
+    int stalled;
+    int position;
+    longint stop_start;
+    longint issue;
+    longint done;
+    int first_version;
+    start_up();
+    wait_stat_ready();
+    bench.set_channel(bench.CHANNEL_RANDOM, 12.0, 0.1, 0.08);
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      first[l] = bench.channel_bank(l);
+      second[l] = shifted_bank(first[l], 4, 6'h00);
+      third[l] = shifted_bank(first[l], -5, 6'h04);
+    end
+    commit_tables(first);
+    first_version = bench.current_version;
+    bench.valid_percent = 100;
+    bench.queue_windows(5);
+    wait_windows(4);
+    bench.gap_length = STOP_CYCLES;
+    bench.gap_beat = 10;
+    for (int i = 0; i < 200 && bench.gap_beat >= 0; i++) begin
+      /*verilator unroll_disable*/
+      @(negedge clk_core);
+    end
+    stop_start = bench.cycle;
+    stalled = bench.window_index - 1;
+    note($sformatf("smp_valid_i held low for %0d cycles at beat %0d of window %0d", STOP_CYCLES, bench.window_beat,
+                   stalled));
+    if (bench.window_beat != 10) begin
+      report_error($sformatf("input stop at beat %0d, planned at beat 10", bench.window_beat));
+    end
+
+    // Commit a second set, which lands in the bank that no window uses
+    write_tables(second);
+    commit_at_rest(second, 32'h2, "during the input stop", landed);
+    if (!landed) begin
+      return;
+    end
+
+    // Commit a third set, whose write-out needs the bank of the stalled window
+    note("COMMIT of a third set into the bank of the stalled window");
+    write_tables(third);
+    write_reg(REG_COMMIT, 32'h1);
+    read_reg(REG_STATUS, data);
+    if (!data[2]) begin
+      report_error("STATUS.ADAPT_BUSY 0 after a COMMIT into the bank of a stalled window");
+    end
+    if (bench.cycle - stop_start > STOP_CYCLES / 2) begin
+      report_error($sformatf("%0d of %0d stop cycles used before the adapt register read", bench.cycle - stop_start,
+                             STOP_CYCLES));
+    end
+
+    // Read EPOCHS while the write-out waits, with a bus time-out past the stop
+    note("EPOCHS read while the write-out waits");
+    ahb_timeout_cycles = fabric_cycles(2 * STOP_CYCLES);
+    issue = bench.cycle;
+    read_reg(REG_EPOCHS, data);
+    done = bench.cycle;
+    ahb_timeout_cycles = AHB_TIMEOUT_CYCLES;
+    $display("FIGURE input_stop_read_cycles %0d", done - issue);
+    if (data != 32'h3) begin
+      report_error($sformatf("EPOCHS read during the write-out gives 0x%08h, expected 0x3 once it has landed", data));
+    end
+    if (done < stop_start + STOP_CYCLES) begin
+      report_error($sformatf("EPOCHS read done %0d cycles into a stop of %0d", done - stop_start, STOP_CYCLES));
+    end
+    position = bench.find_window(stalled);
+    if (position < 0 || bench.finished[position].last_llr_cycle == 0) begin
+      report_error($sformatf("EPOCHS read done before the last LLRs of the stalled window %0d", stalled));
+    end else begin
+      note($sformatf("window %0d gave its last LLRs %0d cycles after the input resumed, the read ended %0d cycles later",
+                     stalled, bench.finished[position].last_llr_cycle - stop_start - STOP_CYCLES,
+                     done - bench.finished[position].last_llr_cycle));
+      if (done < bench.finished[position].last_llr_cycle) begin
+        report_error("EPOCHS read done before the stalled window left its bank");
+      end
+      if (bench.finished[position].version != first_version || bench.finished[position].emitted != DECODED) begin
+        report_error($sformatf("stalled window %0d not decoded in full with the first set", stalled));
+      end
+    end
+    bench.current_version = bench.add_version(third);
+    read_reg(REG_STATUS, data);
+    if (data[2]) begin
+      report_error("STATUS.ADAPT_BUSY 1 after the waiting read");
+    end
+    read_tables(read_back);
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      if (read_back[l] != third[l]) begin
+        report_error($sformatf("lane %0d tables after the stop read %s", l, bench.bank_text(read_back[l])));
+      end
+    end
+
+    // Decode on the third set
+    note("windows on the third set after the stop");
+    bench.queue_windows(8);
+    drain(20000);
+    expect_reg(REG_EPOCHS, 32'h3, "EPOCHS after the stop");
+    check_counters("after the input stop");
+    check_lockstep();
+  endtask
+
+  // STAT_COUNT carry
+
+  // Busiest context count of the least busy lane under one tap hypothesis
+  function automatic longint least_busiest(int hypothesis);
+    longint least;
+    longint most;
+    least = -1;
+    for (int l = 0; l < LANES; l++) begin
+      most = 0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (bench.hyp_count[hypothesis][l][c] > most) begin
+          most = bench.hyp_count[hypothesis][l][c];
+        end
+      end
+      if (least < 0 || most < least) begin
+        least = most;
+      end
+    end
+    return least;
+  endfunction
+
+  // Stream windows until every lane's busiest context holds a number of statistics, then drain
+  task automatic stream_statistics(longint target);
+    int literal;
+    longint count;
+    longint reported;
+    literal = bench.literal_hypothesis();
+    reported = 0;
+    count = least_busiest(literal);
+    while (count < target) begin
+      /*verilator unroll_disable*/
+      if (bench.beat_queue.size() < 40 * BEATS_PER_WINDOW) begin
+        bench.queue_windows(100);
+      end
+      repeat (200) @(negedge clk_core);
+      count = least_busiest(literal);
+      if (count >= reported + 10000) begin
+        reported = count - count % 10000;
+        note($sformatf("%0d statistics in the busiest context of every lane", reported));
+      end
+    end
+    bench.stop_at_window_end();
+    drain(40000);
+    repeat (50) @(negedge clk_core);
+  endtask
+
+  // Compare every touched context and two others of each lane with the literal tap sequence
+  task automatic check_stat_counts(string when);
+    int literal;
+    int chosen[$];
+    int context_id;
+    longint sum;
+    longint count;
+    longint model_sum;
+    longint model_count;
+    int misses;
+    literal = bench.literal_hypothesis();
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      chosen.delete();
+      for (int c = 0; c < CONTEXTS; c++) begin
+        for (int h = 0; h < bench.hypotheses; h++) begin
+          if (bench.hyp_count[h][l][c] != 0 && !bench.listed(chosen, c)) begin
+            chosen.push_back(c);
+          end
+        end
+      end
+      for (int n = 0; n < 2; n++) begin
+        context_id = $urandom_range(CONTEXTS - 1);
+        if (!bench.listed(chosen, context_id)) begin
+          chosen.push_back(context_id);
+        end
+      end
+      misses = 0;
+      foreach (chosen[i]) begin
+        read_statistic(l, chosen[i], sum, count);
+        model_sum = longint'($signed(bench.hyp_sum[literal][l][chosen[i]][31:0]));
+        model_count = bench.hyp_count[literal][l][chosen[i]];
+        if (model_count > 0) begin
+          note($sformatf("lane %0d context 0x%02h %s: STAT_COUNT %0d, STAT_SUM %0d, model %0d and %0d", l, chosen[i],
+                         when, count, sum, model_count, model_sum));
+        end
+        if (sum != model_sum || count != model_count) begin
+          misses++;
+          report_error($sformatf("lane %0d context 0x%02h %s: STAT_COUNT %0d, STAT_SUM %0d, expected %0d and %0d", l,
+                                 chosen[i], when, count, sum, model_count, model_sum));
+        end
+      end
+      note($sformatf("lane %0d %s: %0d contexts read, %0d differ from the model: %s", l, when, chosen.size(), misses,
+                     (misses == 0) ? "pass" : "FAIL"));
+    end
+  endtask
+
+  task automatic test_stat_count();
+    bank_t banks[LANES];
+    longint count;
+    start_up();
+    wait_stat_ready();
+
+    // Put entry 15 far below the constant channel, so that every error is large and the sums grow fast
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      banks[l] = nominal_bank();
+      banks[l].level[15] = 10'(-FAR_LEVEL);
+    end
+    commit_tables(banks);
+    write_reg(REG_DECIM, 32'd4);
+    write_reg(REG_CTRL, 32'(CTRL_STAT_EN));
+    bench.set_channel(bench.CHANNEL_CONSTANT, 0.0, 0.0, 0.0);
+    bench.start_statistics(4);
+    bench.keep_finished = 1'b0;
+    bench.valid_percent = 100;
+
+    // Stop once below the carry of the count's low half, and once past it
+    note($sformatf("constant context at D = 4 up to %0d statistics", CARRY_BELOW));
+    stream_statistics(CARRY_BELOW);
+    count = least_busiest(bench.literal_hypothesis());
+    if (count >= 65536) begin
+      report_error($sformatf("%0d statistics in a lane before the first read, past the carry", count));
+    end
+    check_stat_counts("below the carry");
+    note($sformatf("constant context at D = 4 up to %0d statistics", CARRY_ABOVE));
+    stream_statistics(CARRY_ABOVE);
+    count = least_busiest(bench.literal_hypothesis());
+    $display("FIGURE stat_count_least_lane %0d", count);
+    check_stat_counts("past the carry");
+    expect_reg(REG_STAT_DROPS, 32'h0, "STAT_DROPS");
+    expect_reg(REG_EPOCHS, 32'h1, "EPOCHS with ADAPT_EN at 0");
+    check_counters("after the statistics");
+    check_lockstep();
+  endtask
+
+  // Epoch clamp
+
+  // Wait quietly until shortly before an epoch end due some cycles after a start that lies between two core cycles,
+  // then poll ADAPT_BUSY. The rise lies between the issue of the last read of 0 and the end of the first read of 1,
+  // and the spec's register at each partition pin adds a few cycles on either side.
+  task automatic time_epoch_end(string what, longint start_first, longint start_last, longint expected,
+                                logic [31:0] epochs, output bit seen);
+    logic [31:0] data;
+    longint margin;
+    longint check_at;
+    longint zero_issue;
+    longint issue;
+    longint earliest;
+    longint latest;
+    margin = 2000;
+    seen = 1'b0;
+
+    // Read EPOCHS now and then during the quiet wait, to catch an epoch that ends far too early
+    check_at = bench.cycle + 65536;
+    while (bench.cycle < start_first + expected - margin) begin
+      /*verilator unroll_disable*/
+      @(negedge clk_core);
+      if (bench.cycle >= check_at) begin
+        read_reg(REG_EPOCHS, data);
+        if (data != epochs) begin
+          report_error($sformatf("%s: EPOCHS reads %0d after %0d of %0d cycles", what, data, bench.cycle - start_last,
+                                 expected));
+          return;
+        end
+        check_at = bench.cycle + 65536;
+      end
+    end
+
+    // Poll ADAPT_BUSY across the expected end
+    zero_issue = bench.cycle;
+    read_reg(REG_STATUS, data);
+    if (data[2]) begin
+      report_error($sformatf("%s: ADAPT_BUSY already 1 %0d cycles after the start, expected %0d", what,
+                             bench.cycle - start_last, expected));
+      return;
+    end
+    while (bench.cycle < start_last + expected + margin) begin
+      /*verilator unroll_disable*/
+      issue = bench.cycle;
+      read_reg(REG_STATUS, data);
+      if (data[2]) begin
+        seen = 1'b1;
+        break;
+      end
+      zero_issue = issue;
+    end
+    if (!seen) begin
+      report_error($sformatf("%s: ADAPT_BUSY still 0 %0d cycles after the start, expected to rise at %0d", what,
+                             bench.cycle - start_first, expected));
+      return;
+    end
+    earliest = zero_issue - start_last - EPOCH_REGISTER_CYCLES;
+    latest = bench.cycle - start_first + EPOCH_REGISTER_CYCLES;
+    note($sformatf("%s: ADAPT_BUSY rose %0d to %0d cycles after the start, expected %0d", what, earliest, latest,
+                   expected));
+    if (expected < earliest || expected > latest) begin
+      report_error($sformatf("%s: epoch end %0d to %0d cycles after the start, expected %0d", what, earliest, latest,
+                             expected));
+    end
+  endtask
+
+  // Poll ADAPT_BUSY until the write-out lands, keeping the cycles between which it fell
+  task automatic time_landing(string what, output longint fall_first, output longint fall_last, output bit landed);
+    logic [31:0] data;
+    longint issue;
+    landed = 1'b0;
+    fall_first = bench.cycle;
+    fall_last = bench.cycle;
+    for (int i = 0; i < 2000; i++) begin
+      /*verilator unroll_disable*/
+      issue = bench.cycle;
+      read_reg(REG_STATUS, data);
+      if (!data[2]) begin
+        fall_last = bench.cycle;
+        landed = 1'b1;
+        return;
+      end
+      fall_first = issue;
+    end
+    report_error($sformatf("%s: STATUS.ADAPT_BUSY still 1 after 2000 reads", what));
+  endtask
+
+  task automatic test_epoch_clamp();
+    int setting;
+    longint expected;
+    longint start_first;
+    longint start_last;
+    longint rise;
+    longint fall_first;
+    longint fall_last;
+    bit seen;
+    bit landed;
+    bank_t read_back[LANES];
+    if (!$value$plusargs("epoch=%d", setting)) begin
+      setting = 20;
+    end
+    start_up();
+    wait_stat_ready();
+    expected = longint'(1) << effective_epoch(setting);
+    write_reg(REG_EPOCH, 32'(setting));
+    expect_reg(REG_EPOCH, 32'(setting), "EPOCH");
+    note($sformatf("EPOCH %0d, epochs of %0d core cycles with no input", setting, expected));
+
+    // Raise ADAPT_EN, which starts the first epoch
+    start_first = bench.cycle;
+    write_reg(REG_CTRL, 32'(CTRL_ADAPT_EN));
+    start_last = bench.cycle;
+    time_epoch_end("first epoch from ADAPT_EN rising", start_first, start_last, expected, 32'h0, seen);
+    if (!seen) begin
+      return;
+    end
+    rise = bench.cycle;
+    time_landing("first commit", fall_first, fall_last, landed);
+    if (!landed) begin
+      return;
+    end
+    $display("FIGURE epoch_%0d_commit_cycles %0d", setting, fall_last - rise);
+    expect_reg(REG_EPOCHS, 32'h1, "EPOCHS after the first epoch");
+
+    // Time the second epoch from the landing of the first commit
+    time_epoch_end("second epoch from the first landing", fall_first, fall_last, expected, 32'h1, seen);
+    if (!seen) begin
+      return;
+    end
+    time_landing("second commit", fall_first, fall_last, landed);
+    write_reg(REG_CTRL, 32'h0);
+    expect_reg(REG_EPOCHS, 32'h2, "EPOCHS after the second epoch");
+
+    // Epochs with no statistics leave the tables as they were
+    read_tables(read_back);
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      if (read_back[l] != nominal_bank()) begin
+        report_error($sformatf("lane %0d tables after epochs with no statistics: %s", l, bench.bank_text(read_back[l])));
+      end
+    end
+  endtask
+
+  // Watchdog, which a long run lengthens with +watchdog_ns
   initial begin
-    #(WATCHDOG_NS);
-    $display("ERROR watchdog: %0.0f ns passed", WATCHDOG_NS);
+    real watchdog_ns;
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
+      watchdog_ns = WATCHDOG_NS;
+    end
+    #(watchdog_ns);
+    $display("ERROR watchdog: %0.0f ns passed", watchdog_ns);
     $display("BENCH FAIL");
     $finish;
   end
@@ -1877,6 +2427,10 @@ module mlsd_slice_tb;
       "statistics": test_statistics();
       "adaptation": test_adaptation();
       "edge_lanes": test_edge_lanes();
+      "sync_before_ready": test_sync_before_ready();
+      "input_stop": test_input_stop();
+      "stat_count": test_stat_count();
+      "epoch_clamp": test_epoch_clamp();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(negedge clk_core);
