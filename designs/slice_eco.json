@@ -82,7 +82,6 @@
       "+test=statistics +seed=8",
       "+test=adaptation +seed=9",
       "+test=edge_lanes +seed=10",
-      "+test=sync_before_ready +seed=11",
       "+test=input_stop +seed=12"
     ]
   },

@@ -1928,7 +1928,6 @@ module mlsd_slice_tb;
     int ready_cycles;
     int first_window;
     string when;
-    start_up();
     bench.set_channel(bench.CHANNEL_RANDOM, 12.0, 0.1, 0.08);
     bench.valid_percent = 100;
 
@@ -2420,14 +2419,20 @@ module mlsd_slice_tb;
       "signs": test_signs();
       "gaps": test_gaps();
       "sync": test_sync();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_sync_before_ready();
+      end
       "fabric_reset": test_fabric_reset();
       "both_resets": test_both_resets();
       "registers": test_registers();
       "statistics": test_statistics();
       "adaptation": test_adaptation();
       "edge_lanes": test_edge_lanes();
-      "sync_before_ready": test_sync_before_ready();
+      "sync_before_ready": begin
+        start_up();
+        test_sync_before_ready();
+      end
       "input_stop": test_input_stop();
       "stat_count": test_stat_count();
       "epoch_clamp": test_epoch_clamp();
