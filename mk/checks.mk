@@ -68,10 +68,10 @@ CI_LAST_STAGE ?= final
 $(foreach l,$(CI_LEVELS) lane_eco,check-slack-$(l)): check-slack-%:
 	@scripts/check_slack.sh $* $(CI_LAST_STAGE)
 
-# Each own check fails on its bad input. The slow cases take a flat timing run, a proof, a GDS or a testbench
-# build each, so only check-cases-all runs them.
+# Each own check fails on its bad input. The slow cases take a flat timing run, an equivalence proof, a GDS, a
+# testbench build or the long runs each, so only check-cases-all runs them.
 SLOW_CASES := flat_short_period port_budget_tightened eco_netlist_against_release_rtl top_changed \
-  bench_llr_range_release_rtl
+  bench_llr_range_release_rtl stat_count_carry_mutant epoch_clamp_off
 CASES       = $(sort $(wildcard tests/cases/*/run.sh))
 run_cases = failed=""; \
 	for script in $(1); do \
@@ -91,7 +91,7 @@ check-cases-all:
 ci-function: $(foreach l,$(CI_LEVELS) $(ECO_CONFIGS),function-$(l))
 ci-flow: all eco
 ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) check-slack-lane_eco equiv equiv-lane_eco \
-  checks check-cases bench-random-start
+  checks check-cases bench-random-start formal bench-long
 
 # The landing test in two tracks side by side: the slice's function checks, whose mutants take longest, and
 # the flow followed by the partitions' function checks and the gates on the flow's result. Each track keeps
@@ -160,7 +160,7 @@ SIGNOFF_STEPS ?= all signoff-lane+signoff-adapt signoff-slice \
   port-budgets+check-ir-split check-cases-all
 else
 SIGNOFF_STEPS ?= all eco signoff-lane_eco+signoff-adapt signoff-slice_eco \
-  check-floorplan-lane_eco+check-floorplan-adapt+check-floorplan-slice+checks+equiv-lane_eco+equiv-adapt+equiv-slice+flat-timing+bench-random-start+check-top-unchanged \
+  check-floorplan-lane_eco+check-floorplan-adapt+check-floorplan-slice+checks+equiv-lane_eco+equiv-adapt+equiv-slice+flat-timing+bench-random-start+check-top-unchanged+formal+bench-long \
   port-budgets+check-ir-split check-cases-all
 endif
 SIGNOFF_STEP_LOG ?= $(BUILD)/signoff_steps.tsv
