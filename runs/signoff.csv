@@ -1,4 +1,5 @@
 name,figure,value
+adapt,bench_input_stop_read_cycles,9204
 adapt,bench_lane_symbols_per_cycle,3.2
 adapt,bench_llr_latency_cycles,88
 adapt,bench_ready_low_cycles,0
@@ -6,7 +7,9 @@ adapt,bench_soft_llr_percent,1.6
 adapt,bench_stat_drops,616
 adapt,bench_steady_end_ns,5525.4
 adapt,bench_steady_start_ns,2060.1
+adapt,bench_sync_before_ready_cycles,5
 adapt,bench_sync_lane_symbols_per_cycle,3.2
+adapt,bench_sync_llr_latency_cycles,88
 adapt,bench_sync_ready_low_cycles,0
 adapt,cell_area_um2,2697.39
 adapt,core_area_um2,7318.69
@@ -20,6 +23,7 @@ adapt,setup_slack_ns,0.026359
 adapt,synth_cells,16583
 adapt,timed_endpoints,12958
 adapt,wire_length_um,114240
+lane,bench_input_stop_read_cycles,9204
 lane,bench_lane_symbols_per_cycle,3.2
 lane,bench_llr_latency_cycles,88
 lane,bench_ready_low_cycles,0
@@ -27,7 +31,9 @@ lane,bench_soft_llr_percent,1.6
 lane,bench_stat_drops,616
 lane,bench_steady_end_ns,5525.4
 lane,bench_steady_start_ns,2060.1
+lane,bench_sync_before_ready_cycles,5
 lane,bench_sync_lane_symbols_per_cycle,3.2
+lane,bench_sync_llr_latency_cycles,88
 lane,bench_sync_ready_low_cycles,0
 lane,cell_area_um2,5831.2
 lane,core_area_um2,12048.7
@@ -41,6 +47,7 @@ lane,setup_slack_ns,0.014912
 lane,synth_cells,32645
 lane,timed_endpoints,29684
 lane,wire_length_um,216441
+lane_eco,bench_input_stop_read_cycles,9204
 lane_eco,bench_lane_symbols_per_cycle,3.2
 lane_eco,bench_llr_latency_cycles,88
 lane_eco,bench_ready_low_cycles,0
@@ -48,7 +55,9 @@ lane_eco,bench_soft_llr_percent,1.6
 lane_eco,bench_stat_drops,616
 lane_eco,bench_steady_end_ns,5525.4
 lane_eco,bench_steady_start_ns,2060.1
+lane_eco,bench_sync_before_ready_cycles,5
 lane_eco,bench_sync_lane_symbols_per_cycle,3.2
+lane_eco,bench_sync_llr_latency_cycles,88
 lane_eco,bench_sync_ready_low_cycles,0
 lane_eco,cell_area_um2,5835.05
 lane_eco,core_area_um2,12048.7
@@ -62,6 +71,7 @@ lane_eco,setup_slack_ns,0.01395
 lane_eco,synth_cells,32129
 lane_eco,timed_endpoints,29684
 lane_eco,wire_length_um,216614
+slice,bench_input_stop_read_cycles,9204
 slice,bench_lane_symbols_per_cycle,3.2
 slice,bench_llr_latency_cycles,88
 slice,bench_ready_low_cycles,0
@@ -69,7 +79,9 @@ slice,bench_soft_llr_percent,1.6
 slice,bench_stat_drops,616
 slice,bench_steady_end_ns,5525.4
 slice,bench_steady_start_ns,2060.1
+slice,bench_sync_before_ready_cycles,5
 slice,bench_sync_lane_symbols_per_cycle,3.2
+slice,bench_sync_llr_latency_cycles,88
 slice,bench_sync_ready_low_cycles,0
 slice,cell_area_um2,713.706
 slice,core_area_um2,76338.4
@@ -84,6 +96,7 @@ slice,setup_slack_ns,0.092856
 slice,synth_cells,2377
 slice,timed_endpoints,4391
 slice,wire_length_um,86888.9
+slice_eco,bench_input_stop_read_cycles,9204
 slice_eco,bench_lane_symbols_per_cycle,3.2
 slice_eco,bench_llr_latency_cycles,88
 slice_eco,bench_ready_low_cycles,0
@@ -91,7 +104,9 @@ slice_eco,bench_soft_llr_percent,1.6
 slice_eco,bench_stat_drops,616
 slice_eco,bench_steady_end_ns,5525.4
 slice_eco,bench_steady_start_ns,2060.1
+slice_eco,bench_sync_before_ready_cycles,5
 slice_eco,bench_sync_lane_symbols_per_cycle,3.2
+slice_eco,bench_sync_llr_latency_cycles,88
 slice_eco,bench_sync_ready_low_cycles,0
 slice_eco,cell_area_um2,713.706
 slice_eco,core_area_um2,76338.4
