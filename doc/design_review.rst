@@ -72,6 +72,8 @@ Limits, errors and mode changes
        every core stage is out of reset.
      - ``test=fabric_reset`` and ``test=core_reset``: an AHB write and
        read, and a sample beat, in the first cycle after each reset ends.
+       ``test=core_reset`` also pulses ``win_sync_i`` in each cycle from
+       a core reset's release until ``smp_ready_o`` rises.
    * - L2
      - With each reset confined to its domain, a write to core state
        during a core reset stalled the bus, and a fabric reset could tear
@@ -92,7 +94,8 @@ Limits, errors and mode changes
      - The forward unit advances only when its next sample is buffered.
        After a sync the next window goes to the engine whose partial
        window was dropped.
-     - ``test=gaps`` and ``test=sync``, with the throughput after a sync.
+     - ``test=gaps`` and ``test=sync``, with the throughput after a sync;
+       ``test=input_stop``: 12,000 cycles without input in mid-window.
    * - L4
      - The statistics memory was never cleared, so the first tables came
        from arbitrary words (X in four-state simulation).

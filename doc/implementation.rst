@@ -893,6 +893,132 @@ synchronizer, whose functional constraints carry no hold check, while the
 shift constraints do. The flow times the functional mode only, so it does
 not repair that path.
 
+Long testbench runs
+-------------------
+
+Four runs of the slice testbench are too long for sign-off's bench, whose
+runs stay under 40 s together, and run in ``make bench-long`` instead, side
+by side from one build (``tb/long_runs.txt``, about 4 minutes). ``make
+signoff`` and the landing test run them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - what it checks
+   * - ``+test=stat_count``
+     - A constant channel at ``D`` = 4 with ``ADAPT_EN`` at 0 sends about
+       70,000 statistics to one context of every lane (about 280,000 core
+       cycles). ``STAT_COUNT`` and ``STAT_SUM`` of every touched context and
+       two others per lane are read at 65,000 statistics and again past the
+       16-bit carry of the count, and compared with the reference model.
+   * - ``+test=epoch_clamp +epoch=20``, ``21``, ``31``
+     - With no input, ``ADAPT_EN`` starts an epoch, and ``STATUS.ADAPT_BUSY``
+       is polled around 2\ :sup:`20` core cycles later, for the first epoch
+       and for the second one, counted from the landing of the first
+       commit. ``EPOCHS`` must step once per epoch.
+
+The epoch runs see the epoch end only through bus transfers, so each
+bounds it between the issue of the last read of ``ADAPT_BUSY`` = 0 and the
+end of the first read of 1, less and plus the transfer that started the
+epoch. Four more core cycles are allowed on each side for the registers at
+the adaptation partition's pins and at ``STATUS``. That allowance is the
+testbench's: the interface gives no cycle count for it. The runs measured
+the first epoch end at 1,048,559 to 1,048,612 cycles and the second at
+1,048,549 to 1,048,615, each commit landing 591 cycles after its epoch end.
+
+``tests/cases/stat_count_carry_mutant`` keeps the count's high half from
+stepping on the carry, the change of the two surviving mutants of the
+statistics count, and expects the statistics run to fail past the carry in
+every lane and to match below it. ``tests/cases/epoch_clamp_off`` lets
+values above 20 act as 21 and expects the runs at 21 and 31 to fail while
+the run at 20 passes.
+
+The sign-off bench itself gained two checks. ``+test=input_stop`` holds
+``smp_valid_i`` low for 12,000 cycles at beat 10 of a window while a
+``COMMIT`` needs that window's bank and an ``EPOCHS`` read waits behind the
+write-out (9,204 core cycles). The read must end only after the stalled
+window has left its bank, the window must decode with its own tables, and
+the next windows with the new ones. ``+test=core_reset`` ends with a
+``win_sync_i`` pulse in every cycle from the release of a core reset to
+the first cycle with ``smp_ready_o`` at 1 (5 cycles). Each must leave
+``DROPS`` at 0 and the first window on engine 0 with the restart mark.
+``+test=sync`` now also compares the latency of each window after a drop at
+beat 1, and of the window before it on that engine, with the fixed latency
+of uninterrupted input (88 cycles), and the statistics of every drop with
+the model. Only one of its four drops at beat 1 follows a beat 0 that the
+statistic tap takes, so the tap at such a drop is checked once per run.
+
+Proofs of the counts
+--------------------
+
+No simulation reaches a count of 2\ :sup:`32`, so the wrap of every 32-bit
+count and sum is proved with SymbiYosys, by k-induction on smtbmc with Z3
+(``make formal``, work in ``build/checks/formal/``). Each proof binds a
+property module from ``formal/`` to an unchanged RTL module and starts from
+an arbitrary value of every register and memory word, so a wrong step at
+0xFFFFFFFF is found within a few cycles. Every proof closes by induction at
+a depth of 2 to 4, and the five take about 6 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - proof
+     - module
+     - proved
+   * - ``reg_counts``
+     - core registers (top)
+     - ``WINDOWS`` and ``DROPS`` step by their strobe modulo 2\ :sup:`32`,
+       return to 0 on reset, and are read back whole.
+   * - ``adapt_counts``
+     - adaptation registers
+     - ``EPOCHS`` steps by each commit and ``STAT_DROPS`` by the number of
+       lanes that dropped a statistic two cycles earlier, modulo
+       2\ :sup:`32`. Both are 0 after reset. Reads return them, and both
+       halves of the fetched statistics word, whole.
+   * - ``stats_words``
+     - statistics memory of one lane, with its SRAM model
+     - Every SRAM write is either the write-back of an accepted statistic
+       at its context or a write of 0 by the sequencer. A write-back holds
+       the old sum plus the sign-extended error and the old count plus 1,
+       each modulo 2\ :sup:`32`. A word that is not written keeps its
+       value.
+   * - ``stats_port``
+     - update sequencer
+     - After a reset the sequencer takes the port only after a cycle in
+       which statistics were dropped, and writes only in the clear and the
+       sweep.
+   * - ``adapt_stats``
+     - adaptation partition
+     - The statistics words of all four lanes, with the partition's own
+       sequencer, drop and reset wiring. This proves the assumption of
+       ``stats_words`` about the sequencer.
+
+The proofs do not show that the strobes rise exactly for complete windows,
+landed commits or dropped statistics, which the testbench checks. The
+first cycle after an arbitrary start is not checked, because its increment
+comes from before it, and for the statistics the first two cycles are not
+checked. The proofs of the sequencer and of the whole partition hold from
+the first reset on. The capture register of the fetched word runs on a
+gated clock and is left out, so the path from the memory to ``STAT_SUM``
+and ``STAT_COUNT`` is not proved. The long run ``+test=stat_count`` reads
+it across the carry of the count. The partition proof leaves the derivation, the tables, the
+write-out and the register bus free. Read data is proved up to each
+module's output: the crossing to the fabric, the top's pass-through of the
+adaptation read data and the sweep's 36-bit sums are not covered. The
+property modules connect to internal names (``windows_q``, the SRAM
+model's array) and copy the RTL's own read decode, so a renamed signal
+makes the proof end in an error, which fails, and a decode fault that the
+property module shares would not be found.
+
+``tests/cases/formal_count_31_bits`` cuts ``WINDOWS`` to 31 bits in a copy of
+the RTL and ``tests/cases/formal_stat_count_carry_lost`` drops the carry
+into the high half of the count (the change of the two surviving mutants
+of the statistics count); each expects its proof to fail on the named
+assertion.
+
 LLR saturation ECO (release 1.1)
 --------------------------------
 

@@ -542,11 +542,11 @@ Estimates and open items
   about 4.2 W/mm2, twice the density of the plan, because it has half the
   planned cells on a correspondingly smaller area.
 * The clock skew across the levels passes at FF with 1.2 ps to spare.
-* The testbench does not reach the high half of ``STAT_COUNT`` or the wrap
-  of the 32-bit counts and sums, does not time the epoch clamp at
-  2\ :sup:`20` cycles, drives no ``win_sync_i`` before ``smp_ready_o``
-  rises after a core reset, sees the front end of a lane only at the ports
-  when it checks a sync on beat 1, and never stops the input for long.
+* The wrap of the 32-bit counts and sums is proved for the counting
+  registers and the statistics memories, not for the path from the
+  memories to ``STAT_SUM`` and ``STAT_COUNT``, which a long run reads
+  across the 16-bit carry of the count only (implementation notes,
+  sections Long testbench runs and Proofs of the counts).
 * The hand-off constraints name the register that each port budget counts
   from as it was found at SS. Sign-off finds it again at each corner and
   may take another register with nearly the same arrival.
