@@ -224,7 +224,7 @@ after the clock tree. Area is standard-cell area. Each run has its record.
    * - r12
      - dd06be0
      - all
-     - release 1.1 of record: as r11, with 15 test cases; ``make
+     - release 1.1 candidate: as r11, with 15 test cases; ``make
        handoff``
      - +13.95 (lane, sign-off)
      - 0
@@ -245,6 +245,19 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      -
      -
      - :doc:`r13_lane_input_path`
+   * - r14
+     - c57a08f
+     - all
+     - release 1.1 signed off: ``make signoff`` with the release bars,
+       every step passed, lane_eco, adapt and slice_eco PASS, 19 test
+       cases; ``make handoff``
+     - +13.95 (lane, sign-off)
+     - 0
+     - +5.7 (top, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,835 / 2,697 / 714
+     - :doc:`r14_release_1_1_signoff`
 
 Landing test time
 -----------------
