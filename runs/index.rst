@@ -308,3 +308,12 @@ beside the flow (436 s), then the ECO'd slice's function checks 611 s
 beside those of lane, adapt and the ECO'd lane (137 s) and the gates
 (460 s). A trial at commit d9b945e had passed in 2,120 s while other
 runs shared the machine.
+
+Release 1.1's sign-off adds the long testbench runs (``make bench-long``)
+and the proofs of the counts (``make formal``) to the gates. A trial at
+commit c57a08f, release 1.1's commit of record, in a fresh clone with an
+empty HOME and an environment of ``PATH``, ``HOME`` and ``CI`` only,
+passed in 1,356 s with nothing else running: slice function checks 539 s
+beside the flow (438 s), then the ECO'd slice's function checks 644 s
+beside those of lane, adapt and the ECO'd lane (173 s) and the gates
+(745 s). The commits after it change only ``README.rst`` and ``runs/``.
