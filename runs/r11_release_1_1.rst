@@ -154,6 +154,11 @@ OPEN. ``make check-top-unchanged`` stands in:
 The slow case ``top_changed`` moves one instance of the top (a via) in a
 copy of release 1.1's GDS and sees that check fail.
 
+From run r14 on, the slice's configuration has no frozen table, since the
+top's layout did not change and the lane's configuration checks the ECO,
+and ``make check-top-unchanged`` is release 1.1's own check of the top, not
+a stand-in.
+
 Own checks
 ----------
 

@@ -66,7 +66,9 @@ with the start as a copy of release 1.0's top DEF at another path::
 
 The copy gave the same error, so sign-off compares the two layouts' content,
 not their paths. The rows in ``signoff/pending`` stand, and ``make
-check-top-unchanged`` still stands in for them.
+check-top-unchanged`` still stands in for them. Run r14 removes the slice's
+frozen table and those rows, and the check is release 1.1's own from then
+on.
 
 What was not run
 ----------------

@@ -205,7 +205,23 @@ mutant check's time per run reaches, so they stay survivors of sign-off's
 mutant check. The long run ``+test=stat_count`` catches them: the case
 ``stat_count_carry_mutant`` applies that change to a copy of the module,
 which puts it in all four lanes, and the run reads a count 65,536 low past
-the carry in every lane and matches below it. The coverage holes are r12's.
+the carry in every lane and matches below it.
+
+Each mutant was also applied alone, once, after this run, to a copy of
+the patched RTL in the development build: a parameter of the statistics
+memory drops the carry in the instance of lane 2 only (slice mutant 2),
+and in a second copy in that of lane 3 only (adapt mutant 27). The copies
+and the script were not kept. The long run failed on each, in the mutated
+lane alone::
+
+   lane 2 past the carry: 3 contexts read, 1 differ from the model: FAIL
+   ERROR ... lane 2 context 0xff past the carry: STAT_COUNT 4514, STAT_SUM 34612977, expected 70050 and 34612977
+   lane 3 past the carry: 3 contexts read, 1 differ from the model: FAIL
+   ERROR ... lane 3 context 0xfe past the carry: STAT_COUNT 4514, STAT_SUM 34610978, expected 70050 and 34610978
+
+Every other lane matched the model below and past the carry in both runs.
+
+The coverage holes are r12's.
 
 What was not checked
 --------------------
