@@ -190,4 +190,5 @@ FORCE:
 include mk/checks.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/spare.mk
 include mk/formal.mk

@@ -1123,6 +1123,318 @@ its pins, and the LLR output pins are driven by the lane's own output
 registers one stage behind the changed ones, whose clock-to-output arcs the
 change does not reach. The port budgets and constraints are release 1.0's.
 
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.2 adds groups of spare cells to every level, so that a
+functional fix found later can be made in the metal layers alone. The
+stage ``flow/common/spares.tcl`` (``make spares``) starts from the routed
+database that release 1.1 signs off: the ECO'd lane in ``build/lane_eco/``,
+and adapt and the top of release 1.0, which release 1.1 keeps. It writes
+``build/lane_spare/``, ``build/adapt_spare/`` and ``build/slice_spare/``.
+The RTL, ports, constraints, budgets, clock trees and every placed cell of
+release 1.1 stay as they are. The lane gets its spares once, so all four
+instances carry them. The plan of the spares is in ``flow/spares/``:
+``mix.tsv`` gives one group and ``levels.tsv`` the groups of each level.
+
+Mix of one group
+~~~~~~~~~~~~~~~~
+
+The mix follows the fixes that this design is likely to need. Release
+1.1's saturation took three gates per LLR field (a NOR3, a NOR2 and an
+AO31). A changed compare, such as a threshold or a count limit, takes an
+XOR or XNOR per bit and a small NAND or NOR tree. An added register stage
+takes flip-flops and a 2:1 selection in front of them, which is an AO22
+with an inverter on the select, since the library has no mux cell. Every
+cell is RVT at the drive of a short net, and the weak ``xp`` cells that
+the flow bars are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - inputs tied
+     - use
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 3
+     - low
+     - polarity, a select's complement
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - low
+     - a longer detour, a hold delay
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - high, low
+     - gating terms
+   * - ``nand3``, ``nor3``
+     - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - high, low
+     - a saturation or compare term
+   * - ``aoi21``, ``aoi22``
+     - ``AOI21x1``, ``AOI22x1``
+     - 1 each
+     - high
+     - AND-OR terms, an AO31 with an inverter
+   * - ``oai21``, ``oai22``
+     - ``OAI21x1``, ``OAI22x1``
+     - 1 each
+     - low
+     - OR-AND terms
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - low
+     - a compare bit
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 2
+     - low
+     - a 2:1 selection
+   * - ``dff``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 3
+     - low
+     - a register stage, of the scan flop that every functional register
+       uses
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     -
+     - the group's own constants
+
+A group holds 24 cells on 11.8 um of row (3.2 um2). Every input of a gate
+is tied to its group's tie cell of the column above, and every output is
+left open. A spare flip-flop has ``D``, ``SI``, ``SE`` and ``CLK`` on the
+group's ``TIELO``, so it never toggles, is on no clock net and on no scan
+chain. A fix takes a tie cell's net off the pins it uses, and the tie
+cells themselves can give a fix its constants.
+
+Distance and pitch
+~~~~~~~~~~~~~~~~~~
+
+A metal fix leads a signal from a register, or the logic next to it, to a
+spare and back, a detour of about twice the distance ``L`` from the
+register to the group. The detour may take a tenth of the core period,
+95.2 ps at the slow corner, because most register paths have that much
+left: the spare stage counts the register data pins with at least 95.2 ps
+of setup slack at SS on release 1.1's layouts, and these are most of each
+level's pins (the counts are in run r15). A fix on a path with less slack
+has to be made in the logic that the path already has.
+
+With the register and the spare gate each driving one half of the detour,
+its delay at the slow corner is about
+
+``t = (R_reg + R_gate) c L + r c L^2``
+
+with ``R_reg`` = 6.61 kohm (the rising output of ``SDFHx1``, from the slope
+of its delay table between 5.8 and 11.5 fF at SS), ``R_gate`` = 6.40 kohm
+(the rising output of ``NAND2x1``), and ``c`` = 0.176 fF/um and ``r`` =
+34.3 ohm/um, the means of M2, M3 and M4 in the kit's RC table, which a fix
+uses first. The detour reaches 95.2 ps at ``L`` = 37.8 um, and the plan
+takes 37 um as the distance from every register to its nearest group.
+
+Groups stand on a grid of columns and rows over each region of a level,
+one at the centre of each cell of the grid, so the farthest point of a
+region of width ``W`` and height ``H`` lies ``W/2c + H/2r`` from its group.
+The least grid within 37 um is taken. At the top the groups stay in the
+top's own rows: the register column west of adapt, and the strips under
+and over the lanes, which hold the sample registers, the dispatcher and
+the LLR merge registers. None goes into the channels between the
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - region
+     - W x H (um)
+     - grid
+     - farthest (um)
+     - next smaller grid
+   * - lane
+     - core
+     - 81.4 x 148.0
+     - 3 x 4
+     - 32.1
+     - 3 x 3: 38.2
+   * - adapt
+     - core
+     - 49.5 x 148.0
+     - 2 x 4
+     - 30.9
+     - 2 x 3: 37.0
+   * - top
+     - register column
+     - 20.5 x 174.4
+     - 1 x 4
+     - 32.1
+     - 1 x 3: 39.3
+   * - top
+     - south strip
+     - 357.4 x 11.9
+     - 6 x 1
+     - 35.7
+     - 5 x 1: 41.7
+   * - top
+     - north strip
+     - 357.4 x 12.4
+     - 6 x 1
+     - 36.0
+     - 5 x 1: 42.0
+
+Count
+~~~~~
+
+The count is about 1% of each level's cells, in whole groups of 24, or the
+grid's count where that is larger. Groups beyond the grid go where a fix is
+most likely: one at the LLR output registers of each engine in the lane,
+one at the statistic input registers in adapt, and one each at the
+dispatcher and at the register file at the top. Each of these stands at
+the centroid of its registers. The top's registers lie along two 357 um
+strips and a 174 um column, so its grid alone takes 16 groups, 7% of its
+cells. In the whole slice the spares are 1.2% of the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells (release 1.1, routed)
+     - 1% in groups
+     - grid groups
+     - hot-spot groups
+     - groups
+     - spare cells
+     - share
+   * - lane
+     - 37,964
+     - 16
+     - 12
+     - 4
+     - 16
+     - 384
+     - 1.01%
+   * - adapt
+     - 18,597
+     - 8
+     - 8
+     - 1
+     - 9
+     - 216
+     - 1.16%
+   * - top
+     - 5,620
+     - 3
+     - 16
+     - 2
+     - 18
+     - 432
+     - 7.7%
+   * - slice
+     - 176,073
+     -
+     -
+     -
+     -
+     - 2,184
+     - 1.24%
+
+The README counts the spares apart from the function's cells.
+
+The spare stage
+~~~~~~~~~~~~~~~
+
+The stage loads the level's routed database and extracted parasitics at
+the slow and fast corners and finds the free sites by query: the rows,
+which the floorplan cut around the macros and their halos, less every
+placed cell but fill (taps and endcaps included), and less every site under
+another net's M2 wire or via. A spare on such a site would force the router
+to move that wire to reach the spare's pins, and the stage routes the tie
+nets alone. Each cell of a group, widest first, goes on the free site
+nearest the group's target inside the group's region, and the search
+widens from 4 um to 64 um until it finds one. The stage takes out only
+the fill under the new cells, names each spare ``spare_gNN_KIND_K`` (for
+example ``spare_g07_nand2_1``) and its tie nets ``spare_gNN_tie_lo`` and
+``spare_gNN_tie_hi``, places the spares ``FIRM``, and stops if any cell of
+the start moved. It routes the tie nets in an incremental global and
+detailed route with the bands kept as in the route stage, fills the gaps
+again, joins the supply pins, and marks the spares and their tie nets
+dont-touch, so that no later repair sizes, moves or buffers them. It then
+extracts the level again and stops if setup or hold went negative, since
+it repairs nothing. ``reports/spare_groups.tsv`` gives each group's target
+and centre, and ``reports/spare_timing.tsv`` the slack and leakage before
+and after.
+
+Derived figures
+~~~~~~~~~~~~~~~
+
+These are the figures of sign-off's frozen check and goals, derived from
+the plan before the stage's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - lane
+     - adapt
+     - top
+   * - cells added
+     - 24 cells, ties included, a group
+     - 384
+     - 216
+     - 432
+   * - cells removed, resized or moved
+     - the spares take sites that only fill held
+     - 0
+     - 0
+     - 0
+   * - nets routed again
+     - two tie nets a group; no other net has M2 over a spare
+     - 32
+     - 18
+     - 36
+   * - setup, hold and IR drop
+     - the spares load no net of the function and draw no switching
+       current
+     - unchanged within extraction noise
+     -
+     -
+   * - leakage added
+     - 24 cells a group, from the spare stage's report
+     - about 0.6 uW at SS
+     - about 0.3 uW at SS
+     - about 0.6 uW at SS
+
+Sign-off's frozen check keeps ports, pins, pin order, outline, clock tree
+and placement. Its clock-tree item counts every added flip-flop as a new
+sink, so the spare flip-flops are left out of it by name
+(``spare_g*_dff_*``, with the reason in each configuration). ``make
+check-spares`` checks from each level's final layout that their clock pins
+are tied low and on no clock net. The project's scan checks
+(``scripts/scan_chains.tcl``, ``scripts/check_floorplan.tcl``) leave the
+spare flip-flops out of the count of scan flops that must be on a chain,
+for the same reason. The equivalence checks need no exclusion, since the
+spares drive nothing.
+
+The spare check
+~~~~~~~~~~~~~~~
+
+``make check-spares`` (``scripts/check_spares``) reads each level's final
+DEF and checks the count and mix of every group against the plan, every
+spare input on a tie cell of its own group, every output open, no spare in
+a scan chain or on a clock net, none in a macro's halo or, at the top, in a
+channel, and every register of the level within 37 um of a group's centre.
+The cases ``spare_in_scan_chain`` and ``spare_group_in_channel`` show it
+failing. ``make handoff`` adds each level's spare map (instance, cell,
+group, x, y), written by ``scripts/spare_map.py`` from the final layout.
+
 Still open
 ----------
 

@@ -43,7 +43,7 @@ module stats_port_check (
     end
   end
 
-  // Helper: statistics stay dropped from the end of an epoch through the sweep
+  // Strengthening invariant: statistics stay dropped from the end of an epoch through the sweep
   always_comb begin
     if (started && (quiet || sweeping)) begin
       dropping_before_sweep: assert (dropping);

@@ -8,11 +8,13 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_LEVELS    := lane adapt slice
 ECO_CONFIGS  := lane_eco slice_eco
+SPARE_CONFIGS := lane_spare adapt_spare slice_spare
 CI_CHECKS    ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-random-start designs ci ci-function ci-flow ci-gates check-cases check-cases-all \
   $(foreach l,$(CI_LEVELS),signoff-$(l) function-$(l) early-$(l) check-floorplan-$(l) check-slack-$(l)) \
-  $(foreach l,$(ECO_CONFIGS),signoff-$(l) function-$(l)) check-floorplan-lane_eco check-slack-lane_eco
+  $(foreach l,$(ECO_CONFIGS) $(SPARE_CONFIGS),signoff-$(l) function-$(l)) check-floorplan-lane_eco check-slack-lane_eco \
+  $(foreach l,$(SPARE_CONFIGS),check-floorplan-$(l) check-slack-$(l))
 
 # Regenerate the design descriptions from the instance tree
 designs:
@@ -41,14 +43,18 @@ signoff-lane signoff-adapt: signoff-%: $(BUILD)/%/final.gds
 signoff-slice: $(BUILD)/slice/final.gds $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 signoff-lane_eco: $(ECO_LANE)/final.gds $(ECO_LANE)/synth.v $(ECO_COPY)/applied
 signoff-slice_eco: $(ECO_SLICE)/final.gds $(ECO_LANE)/lane.lef $(BUILD)/adapt/final.gds $(ECO_COPY)/applied
-$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS),signoff-$(l)): signoff-%:
+signoff-lane_spare: $(SPARE_LANE)/final.gds $(ECO_LANE)/synth.v $(ECO_LANE)/final.def $(ECO_COPY)/applied
+signoff-adapt_spare: $(SPARE_ADAPT)/final.gds $(BUILD)/adapt/synth.v $(BUILD)/adapt/final.def
+signoff-slice_spare: $(SPARE_SLICE)/final.gds $(SPARE_LANE)/lane.lef $(SPARE_ADAPT)/adapt.lef $(BUILD)/slice/final.def \
+  $(ECO_COPY)/applied
+$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS),signoff-$(l)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Function checks of a level in a folder of their own. Mutants are drawn over every module of the slice,
 # partitions included, so the partitions' runs leave them out.
-function-lane function-adapt function-lane_eco: CI_CHECKS = lock,design,bench,coverage
-$(foreach l,$(ECO_CONFIGS),function-$(l)): $(ECO_COPY)/applied
-$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS),function-$(l)): function-%:
+function-lane function-adapt function-lane_eco function-lane_spare function-adapt_spare: CI_CHECKS = lock,design,bench,coverage
+$(foreach l,$(ECO_CONFIGS) lane_spare slice_spare,function-$(l)): $(ECO_COPY)/applied
+$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS),function-$(l)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_$*
 
 # Constraints and taps of a placed level
@@ -63,9 +69,16 @@ $(foreach l,$(CI_LEVELS),check-floorplan-$(l)): check-floorplan-%: $(BUILD)/%/pl
 check-floorplan-lane_eco: $(ECO_LANE)/final.odb $(BUILD)/lane/scan.odb
 	@LEVEL=lane DEF=$(ECO_LANE)/final.def START_DEF=$(BUILD)/lane/scan.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
+# The spare levels on their final layouts, against the scan stage of the layout they start from
+check-floorplan-lane_spare: $(SPARE_LANE)/final.odb $(BUILD)/lane/scan.odb
+check-floorplan-adapt_spare: $(SPARE_ADAPT)/final.odb $(BUILD)/adapt/scan.odb
+check-floorplan-slice_spare: $(SPARE_SLICE)/final.odb $(BUILD)/slice/scan.odb
+$(foreach l,$(SPARE_CONFIGS),check-floorplan-$(l)): check-floorplan-%_spare:
+	@LEVEL=$* DEF=$(BUILD)/$*_spare/final.def START_DEF=$(BUILD)/$*/scan.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
 # Slack of a level's last stage against signoff/pending
 CI_LAST_STAGE ?= final
-$(foreach l,$(CI_LEVELS) lane_eco,check-slack-$(l)): check-slack-%:
+$(foreach l,$(CI_LEVELS) lane_eco $(SPARE_CONFIGS),check-slack-$(l)): check-slack-%:
 	@scripts/check_slack.sh $* $(CI_LAST_STAGE)
 
 # Each own check fails on its bad input. The slow cases take a flat timing run, an equivalence proof, a GDS, a
@@ -89,8 +102,9 @@ check-cases-all:
 	@$(call run_cases,$(CASES))
 
 ci-function: $(foreach l,$(CI_LEVELS) $(ECO_CONFIGS),function-$(l))
-ci-flow: all eco
+ci-flow: all eco spares
 ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) check-slack-lane_eco equiv equiv-lane_eco \
+  $(foreach l,$(SPARE_CONFIGS),check-slack-$(l) check-floorplan-$(l) equiv-$(l)) check-spares \
   checks check-cases bench-random-start formal bench-long
 
 # The landing test in two tracks side by side: the slice's function checks, whose mutants take longest, and
@@ -124,7 +138,7 @@ checks: $(foreach l,$(CI_LEVELS),check-scan-$(l) check-slvt-$(l)) check-reset-x 
 
 # Scan shift through every chain of a level; the top's run takes in both partitions' netlists
 check-scan-lane: $(BUILD)/$(LANE_DIR)/$(CHECK_STAGE).odb
-check-scan-adapt: $(BUILD)/adapt/$(CHECK_STAGE).odb
+check-scan-adapt: $(BUILD)/$(ADAPT_DIR)/$(CHECK_STAGE).odb
 check-scan-lane check-scan-adapt: check-scan-%:
 	@BUILD=$(BUILD) SCAN_STAGE=$(CHECK_STAGE) PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_RUN="$(OPENROAD_RUN)" \
 	  scripts/check_scan_shift $*
@@ -134,10 +148,10 @@ check-scan-slice: $(foreach l,$(CI_LEVELS),$(BUILD)/$(call level_dir,$(l))/$(CHE
 	  scripts/check_scan_shift slice
 
 # SLVT share of a level's layout
-# The ECO'd lane has only its final layout
+# A level of a later release has only its final layout
 $(foreach l,$(CI_LEVELS),$(eval check-slvt-$(l): $(BUILD)/$(call level_dir,$(l))/$(CHECK_STAGE).odb))
 $(foreach l,$(CI_LEVELS),check-slvt-$(l)): check-slvt-%:
-	@BUILD=$(BUILD) scripts/check_slvt $* $(if $(and $(filter lane,$*),$(filter-out lane,$(LANE_DIR))),$(BUILD)/$(LANE_DIR)/final.def)
+	@BUILD=$(BUILD) scripts/check_slvt $* $(if $(filter-out $*,$(call level_dir,$*)),$(BUILD)/$(call level_dir,$*)/final.def)
 
 # Four-state reset run and exchange latency of the slice RTL
 check-reset-x: $(SOURCES)
@@ -158,14 +172,18 @@ ifeq ($(RELEASE),1.0)
 SIGNOFF_STEPS ?= all signoff-lane+signoff-adapt signoff-slice \
   check-floorplan-lane+check-floorplan-adapt+check-floorplan-slice+checks+equiv+flat-timing+bench-random-start \
   port-budgets+check-ir-split check-cases-all
-else
+else ifeq ($(RELEASE),1.1)
 SIGNOFF_STEPS ?= all eco signoff-lane_eco+signoff-adapt signoff-slice_eco \
   check-floorplan-lane_eco+check-floorplan-adapt+check-floorplan-slice+checks+equiv-lane_eco+equiv-adapt+equiv-slice+flat-timing+bench-random-start+check-top-unchanged+formal+bench-long \
+  port-budgets+check-ir-split check-cases-all
+else
+SIGNOFF_STEPS ?= all eco spares signoff-lane_spare+signoff-adapt_spare signoff-slice_spare \
+  check-floorplan-lane_spare+check-floorplan-adapt_spare+check-floorplan-slice_spare+checks+equiv-lane_spare+equiv-adapt_spare+equiv-slice_spare+flat-timing+bench-random-start+check-spares+formal+bench-long \
   port-budgets+check-ir-split check-cases-all
 endif
 SIGNOFF_STEP_LOG ?= $(BUILD)/signoff_steps.tsv
 SIGNOFF_RUN      ?= $(BUILD)/signoff_run.txt
-SIGNOFF_STEP_LEVELS = $(patsubst signoff-%,%,$(filter $(addprefix signoff-,$(CI_LEVELS) $(ECO_CONFIGS)),$(subst +, ,$(SIGNOFF_STEPS))))
+SIGNOFF_STEP_LEVELS = $(patsubst signoff-%,%,$(filter $(addprefix signoff-,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS)),$(subst +, ,$(SIGNOFF_STEPS))))
 
 .PHONY: signoff
 signoff:
@@ -213,7 +231,7 @@ FLAT_INPUTS := scripts/flat_timing scripts/flat_timing.tcl scripts/check_clock_s
   constraints/slice/func.sdc constraints/slice/shift.sdc $(FLAT_LAYOUT)
 
 $(FLAT_WORK)/inputs.stamp: $(FLAT_LAYOUT) FORCE
-	@scripts/stamp $@ $(FLAT_INPUTS) -- $(FLAT_JOBS) $(FLAT_THREADS) $(LANE_DIR)
+	@scripts/stamp $@ $(FLAT_INPUTS) -- $(FLAT_JOBS) $(FLAT_THREADS) $(LANE_DIR) $(ADAPT_DIR) $(SLICE_DIR)
 
 $(FLAT_WORK)/result: $(FLAT_WORK)/inputs.stamp
 	@{ BUILD=$(BUILD) FLAT_WORK=$(FLAT_WORK) FLAT_JOBS=$(FLAT_JOBS) FLAT_THREADS=$(FLAT_THREADS) \

@@ -26,8 +26,9 @@ $(foreach l,$(LEVELS),$(eval $(call handoff_sdc_rules,$(l))))
 
 # Every delivered file as SOURCE=NAME=STAMP, NAME within the hand-off folder and STAMP the content stamp of
 # the step that made it, or 'commit' for a file taken from the repository
-# In release 1.1 the lane's files come from the ECO, and the slice's GDS holds the ECO'd lane. The hand-off
-# constraints stay those of release 1.0's layouts, whose clock trees and pins the ECO keeps.
+# In release 1.1 the lane's files come from the ECO, and the slice's GDS holds the ECO'd lane; in release 1.2
+# every level's files come from its spare stage. The hand-off constraints stay those of release 1.0's layouts,
+# whose clock trees and pins both releases keep.
 handoff_gds_dir = $(if $(filter slice,$(1)),$(SLICE_GDS_DIR),$(call level_dir,$(1)))
 handoff_level = $(BUILD)/$(call handoff_gds_dir,$(1))/final.gds=$(1)/$($(1)_TOP).gds=$(BUILD)/$(call handoff_gds_dir,$(1))/gds.stamp \
   $(BUILD)/$(call level_dir,$(1))/final.v=$(1)/$($(1)_TOP).v=$(BUILD)/$(call level_dir,$(1))/final.stamp \
@@ -42,6 +43,17 @@ HANDOFF_FILES := $(foreach l,$(LEVELS),$(call handoff_level,$(l))) \
   $(foreach p,$(PARTITIONS),$(call handoff_budgets,$(p))) doc/budgets.rst=budgets/budgets.rst=commit \
   $(foreach f,summary.tsv clock_skew.tsv port_budgets.tsv,$(FLAT_WORK)/$(f)=timing/$(f)=$(FLAT_STAMP)) \
   $(foreach s,$(HANDOFF_SESSIONS),$(foreach r,$(HANDOFF_REPORTS),$(FLAT_WORK)/$(s)/$(r)=timing/$(s)/$(r)=$(FLAT_STAMP)))
+# Release 1.2 adds the spare map of each level, from its final layout
+$(BUILD)/%_spare/spare_map.stamp: $(BUILD)/%_spare/final.odb FORCE
+	@scripts/stamp $@ scripts/spare_map.py scripts/def_reader.py scripts/spare_plan.py flow/spares/mix.tsv \
+	  flow/spares/levels.tsv $(BUILD)/$*_spare/final.def
+
+$(BUILD)/%_spare/spare_map.tsv: $(BUILD)/%_spare/spare_map.stamp
+	@python3 scripts/spare_map.py $* $(BUILD)/$*_spare/final.def $@
+
+ifeq ($(RELEASE),1.2)
+HANDOFF_FILES += $(foreach l,$(SPARE_LEVELS),$(BUILD)/$(l)_spare/spare_map.tsv=$(l)/$($(l)_TOP)_spares.tsv=$(BUILD)/$(l)_spare/spare_map.stamp)
+endif
 HANDOFF_BUILT := $(filter $(BUILD)/%,$(foreach f,$(HANDOFF_FILES),$(firstword $(subst =, ,$(f)))))
 
 .PHONY: handoff
@@ -53,7 +65,7 @@ handoff: $(filter-out $(FLAT_WORK)/%,$(HANDOFF_BUILT)) $(FLAT_WORK)/result
 	  echo $$? > $(FLAT_WORK)/port_budgets.result; tail -n 1 $(FLAT_WORK)/port_budgets.out
 	@$(file > $(BUILD)/handoff.list,$(subst $(space),$(newline),$(HANDOFF_FILES)))
 	@BUILD=$(BUILD) HANDOFF=$(HANDOFF) FLAT_WORK=$(FLAT_WORK) LEVELS="$(LEVELS)" RELEASE=$(RELEASE) \
-	  REPORTS="lane=$(LANE_CONFIG) adapt=adapt slice=$(SLICE_CONFIG)" \
+	  REPORTS="lane=$(LANE_CONFIG) adapt=$(ADAPT_CONFIG) slice=$(SLICE_CONFIG)" \
 	  FLAT_SESSIONS="$(HANDOFF_SESSIONS)" python3 scripts/handoff.py $(BUILD)/handoff.list
 
 empty :=

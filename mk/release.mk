@@ -1,16 +1,25 @@
-# Release that make signoff, the own checks and the hand-off take: 1.1, the LLR saturation ECO on
-# release 1.0's layout, unless RELEASE=1.0 is given
+# Release that make signoff, the own checks and the hand-off take: 1.2, the spare cells on release 1.1's
+# layouts, unless RELEASE=1.1 or RELEASE=1.0 is given
 
-RELEASE ?= 1.1
+RELEASE ?= 1.2
 
 # Folders of the ECO: the patched sources, and the lane and slice of release 1.1
 ECO_COPY  := $(BUILD)/eco
 ECO_LANE  := $(BUILD)/lane_eco
 ECO_SLICE := $(BUILD)/slice_eco
 
+# Levels and folders of the spare cells of release 1.2
+SPARE_LEVELS := lane adapt slice
+SPARE_LANE  := $(BUILD)/lane_spare
+SPARE_ADAPT := $(BUILD)/adapt_spare
+SPARE_SLICE := $(BUILD)/slice_spare
+
 ifeq ($(RELEASE),1.0)
 LANE_DIR     := lane
+ADAPT_DIR    := adapt
+SLICE_DIR    := slice
 LANE_CONFIG  := lane
+ADAPT_CONFIG := adapt
 SLICE_CONFIG := slice
 SLICE_GDS_DIR := slice
 SLICE_DESIGN := designs/slice.json
@@ -19,17 +28,32 @@ FLAT_WORK    ?= $(BUILD)/checks/flat
 SOURCES      :=
 else ifeq ($(RELEASE),1.1)
 LANE_DIR     := lane_eco
+ADAPT_DIR    := adapt
+SLICE_DIR    := slice
 LANE_CONFIG  := lane_eco
+ADAPT_CONFIG := adapt
 SLICE_CONFIG := slice_eco
 SLICE_GDS_DIR := slice_eco
 SLICE_DESIGN := designs/slice_eco.json
 BENCH_BUILD  := $(BUILD)/bench_eco
 FLAT_WORK    ?= $(BUILD)/checks/flat_eco
 SOURCES      := $(ECO_COPY)/applied
+else ifeq ($(RELEASE),1.2)
+LANE_DIR     := lane_spare
+ADAPT_DIR    := adapt_spare
+SLICE_DIR    := slice_spare
+LANE_CONFIG  := lane_spare
+ADAPT_CONFIG := adapt_spare
+SLICE_CONFIG := slice_spare
+SLICE_GDS_DIR := slice_spare
+SLICE_DESIGN := designs/slice_eco.json
+BENCH_BUILD  := $(BUILD)/bench_eco
+FLAT_WORK    ?= $(BUILD)/checks/flat_spare
+SOURCES      := $(ECO_COPY)/applied
 else
-$(error RELEASE is $(RELEASE), and make knows releases 1.0 and 1.1)
+$(error RELEASE is $(RELEASE), and make knows releases 1.0, 1.1 and 1.2)
 endif
-export LANE_DIR
+export LANE_DIR ADAPT_DIR SLICE_DIR
 
 # Folder of a level's layout in the release
-level_dir = $(if $(filter lane,$(1)),$(LANE_DIR),$(1))
+level_dir = $(if $(filter lane,$(1)),$(LANE_DIR),$(if $(filter adapt,$(1)),$(ADAPT_DIR),$(SLICE_DIR)))

@@ -728,7 +728,11 @@ foreach chain $scan_chains {
   }
   lappend lengths $length
 }
-set scan_flops [lmap inst $flops {if {![string match SDF* [[$inst getMaster] getName]]} continue; set inst}]
+# Spare flip-flops stay off the chains by design, with every input tied; make check-spares holds them to that
+set scan_flops [lmap inst $flops {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  set inst
+}]
 set missed [expr {[llength $scan_flops] - [dict size $on_chain]}]
 judge scan_chains [expr {[llength $scan_chains] > 0 && [llength $broken] == 0 && $missed == 0}] \
   "[llength $scan_chains] chains of [join [lsort -unique -integer $lengths] {, }] flops, [llength $broken] broken, $missed scan flops on none[expr {[llength $broken] ? ": [lindex $broken 0]" : ""}]"

@@ -28,9 +28,13 @@ foreach vt {LVT RVT SLVT} {
 foreach sram $srams {
   lappend libraries $platform/lib/NLDM/$sram.lib
 }
-set folders [dict create lane [expr {[info exists ::env(LANE_DIR)] ? $::env(LANE_DIR) : "lane"}] adapt adapt slice slice]
+set folders [dict create]
+foreach level {lane adapt slice} {
+  set variable [string toupper $level]_DIR
+  dict set folders $level [expr {[info exists ::env($variable)] ? $::env($variable) : $level}]
+}
 set netlists [lmap level {lane adapt slice} {string cat $build/[dict get $folders $level]/final.v}]
-set parasitics [list {} $build/slice/final.spef]
+set parasitics [list {} $build/[dict get $folders slice]/final.spef]
 foreach {instance level} $partitions {
   lappend parasitics $instance $build/[dict get $folders $level]/final.spef
 }

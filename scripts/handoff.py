@@ -51,7 +51,10 @@ def step_name(stamp, name):
     stage = os.path.basename(stamp)[: -len(".stamp")]
     if level.endswith("_eco") and stage == "final":
         return f"{level[:-4]} LLR saturation ECO"
-    return {"gds": f"{level} GDS", "views": f"{level} views", "handoff_sdc": f"{level} hand-off constraints"}.get(
+    if level.endswith("_spare") and stage == "final":
+        return f"{level[:-6]} spare cells"
+    return {"gds": f"{level} GDS", "views": f"{level} views", "handoff_sdc": f"{level} hand-off constraints",
+            "spare_map": f"{level[:-6]} spare map"}.get(
         stage, f"{level} {stage} stage"
     )
 

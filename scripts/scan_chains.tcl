@@ -17,8 +17,9 @@ set macros {fakeram7_128x64 fakeram_256x64}
 if {$level eq "slice"} {
   dict for {module partition} $partitions {
     set folder $partition
-    if {$partition eq "lane" && [info exists ::env(LANE_DIR)]} {
-      set folder $::env(LANE_DIR)
+    set variable [string toupper $partition]_DIR
+    if {[info exists ::env($variable)]} {
+      set folder $::env($variable)
     }
     read_lef $::env(BUILD)/$folder/$partition.lef
     read_liberty $::env(BUILD)/$folder/${partition}_TT.lib
@@ -162,9 +163,14 @@ while {[gets $table line] >= 0} {
 close $table
 set scan_flops 0
 set partition_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match SDFH* [$master getName]]} {
+  if {[string match SDFH* [$master getName]] && [string match spare_* [$inst getName]]} {
+
+    # Spare flip-flops stay off the chains by design, with every input tied; make check-spares holds them to that
+    incr spare_flops
+  } elseif {[string match SDFH* [$master getName]]} {
     incr scan_flops
   } elseif {[$master isBlock] && [dict exists $partitions [$master getName]]} {
     foreach {pin chain} [dict get $partition_chains [$master getName]] {
@@ -172,7 +178,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "scan: $scan_flops scan flops of the level and $partition_flops in partitions, $on_chains on the chains"
+puts "scan: $scan_flops scan flops of the level and $partition_flops in partitions, $on_chains on the chains, $spare_flops spare flip-flops left out"
 if {$scan_flops + $partition_flops != $on_chains} {
   error "scan: [expr {$scan_flops + $partition_flops - $on_chains}] scan flops are on no chain"
 }

@@ -1,14 +1,17 @@
 # Slice top settings
 
-# Libraries; the partitions enter as their abstract and one timing view a corner
+# Libraries; the partitions enter as their abstract and one timing view a corner, from the folder that
+# LANE_VIEW_DIR or ADAPT_VIEW_DIR names in a later release's stages
 set top mlsd_slice
 set corner SS
 set vt_list {LVT RVT SLVT}
 set macro_views {}
-foreach {module partition} {mlsd_lane lane mlsd_adapt adapt} {
-  lappend macro_views $module [dict create \
-    lef $root_dir/build/$partition/$partition.lef \
-    lib $root_dir/build/$partition/${partition}_CORNER.lib]
+foreach {module partition variable} {mlsd_lane lane LANE_VIEW_DIR mlsd_adapt adapt ADAPT_VIEW_DIR} {
+  set view_dir $root_dir/build/$partition
+  if {[info exists ::env($variable)]} {
+    set view_dir [file normalize $::env($variable)]
+  }
+  lappend macro_views $module [dict create lef $view_dir/$partition.lef lib $view_dir/${partition}_CORNER.lib]
 }
 
 # Cells kept out of repair, as in synthesis
