@@ -888,10 +888,11 @@ electrical checks, on its own extraction, give:
      - pass
 
 The lane's hold reads 11.2 ps there against 5.8 ps in the flow. The top's
-one miss is in ``shift``: ``rst_core_ni`` into the first stage of the reset
-synchronizer, whose functional constraints carry no hold check, while the
-shift constraints do. The flow times the functional mode only, so it does
-not repair that path.
+one miss in that run was in ``shift``: ``rst_core_ni`` into the first stage
+of the reset synchronizer, whose functional constraints carry no hold
+check, while the shift constraints then did. The shift constraints now drop
+that check with a written reason (section Still open), and sign-off's shift
+hold at the top passes.
 
 Long testbench runs
 -------------------
@@ -1438,9 +1439,15 @@ group, x, y), written by ``scripts/spare_map.py`` from the final layout.
 Still open
 ----------
 
-The typical corner is not repaired in the flow, and the shift mode has not
-been timed in it, which leaves the top's hold miss on ``rst_core_ni`` in
-``shift``. The top's clock tree is built by the tree builder alone;
-it balances the partitions' registers through the insertion delays of
-their routed views. Top synthesis still takes the partitions as black
-boxes without timing. Static IR drop, DRC and LVS are left to sign-off.
+This is what stays open at release 1.2, read against its sign-off run
+(r16). The flow repairs setup and hold at SS and FF in the functional mode
+only: the typical corner and the shift mode are first timed by sign-off,
+which passes both at every level. The top's hold path from ``rst_core_ni``
+into the first stage of the reset synchronizer in ``shift``, a miss of 43
+ps in run r02, is not a miss of the flow: the shift constraints drop that
+hold check with a written reason, since the first stage samples the pin
+asynchronously and scan mode bypasses it, and the pin's path through the
+bypass keeps its check. The top's clock tree is built by the tree builder
+alone and balances the partitions' registers through the insertion delays
+of their routed views. Top synthesis takes the partitions as black boxes
+without timing. Static IR drop, DRC and LVS are left to sign-off.

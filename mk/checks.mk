@@ -163,7 +163,8 @@ check-exchange: $(SOURCES)
 # Static drop of the top and the worst partition together, from the levels' sign-off reports
 .PHONY: check-ir-split
 check-ir-split:
-	@BUILD=$(BUILD) scripts/check_ir_split lane=$(BUILD)/signoff/$(LANE_CONFIG)/report.json slice=$(BUILD)/signoff/$(SLICE_CONFIG)/report.json
+	@BUILD=$(BUILD) scripts/check_ir_split lane=$(BUILD)/signoff/$(LANE_CONFIG)/report.json adapt=$(BUILD)/signoff/$(ADAPT_CONFIG)/report.json \
+	  slice=$(BUILD)/signoff/$(SLICE_CONFIG)/report.json
 
 # Every level from its sources to GDS, sign-off of every level, then the own checks. Each step runs even
 # when an earlier one failed, as far as its inputs can be built, and the failed steps are listed at the end.

@@ -175,6 +175,9 @@ with open(os.path.join(handoff, "MANIFEST.tsv"), "w") as manifest:
     if release == "1.1":
         manifest.write("# release 1.1: release 1.0 with the LLR saturation ECO (patches in eco/, stage flow/lane/eco_llr.tcl) "
                        "on the lane; the top's layout is release 1.0's\n")
+    elif release == "1.2":
+        manifest.write("# release 1.2: release 1.1 with spare cells in every level (stage flow/common/spares.tcl, "
+                       "plan flow/spares/), placed on release 1.1's routed layouts; the spare maps are <level>/*_spares.tsv\n")
     else:
         manifest.write(f"# release {release}\n")
     manifest.write(f"# sign-off run in this build: {run}\n")
