@@ -23,6 +23,30 @@ adapt,setup_slack_ns,0.026359
 adapt,synth_cells,16583
 adapt,timed_endpoints,12958
 adapt,wire_length_um,114240
+adapt_spare,bench_input_stop_read_cycles,9204
+adapt_spare,bench_lane_symbols_per_cycle,3.2
+adapt_spare,bench_llr_latency_cycles,88
+adapt_spare,bench_ready_low_cycles,0
+adapt_spare,bench_soft_llr_percent,1.6
+adapt_spare,bench_stat_drops,616
+adapt_spare,bench_steady_end_ns,5525.4
+adapt_spare,bench_steady_start_ns,2060.1
+adapt_spare,bench_sync_before_ready_cycles,5
+adapt_spare,bench_sync_lane_symbols_per_cycle,3.2
+adapt_spare,bench_sync_llr_latency_cycles,88
+adapt_spare,bench_sync_ready_low_cycles,0
+adapt_spare,cell_area_um2,2726.78
+adapt_spare,core_area_um2,7318.69
+adapt_spare,die_area_um2,7533.08
+adapt_spare,excepted_endpoints,0
+adapt_spare,exceptions,2
+adapt_spare,hold_slack_ns,0.011853
+adapt_spare,period_ns,0.952
+adapt_spare,power_mw,23.065
+adapt_spare,setup_slack_ns,0.02633
+adapt_spare,synth_cells,16583
+adapt_spare,timed_endpoints,12958
+adapt_spare,wire_length_um,114542
 lane,bench_input_stop_read_cycles,9204
 lane,bench_lane_symbols_per_cycle,3.2
 lane,bench_llr_latency_cycles,88
@@ -71,6 +95,30 @@ lane_eco,setup_slack_ns,0.01395
 lane_eco,synth_cells,32129
 lane_eco,timed_endpoints,29684
 lane_eco,wire_length_um,216614
+lane_spare,bench_input_stop_read_cycles,9204
+lane_spare,bench_lane_symbols_per_cycle,3.2
+lane_spare,bench_llr_latency_cycles,88
+lane_spare,bench_ready_low_cycles,0
+lane_spare,bench_soft_llr_percent,1.6
+lane_spare,bench_stat_drops,616
+lane_spare,bench_steady_end_ns,5525.4
+lane_spare,bench_steady_start_ns,2060.1
+lane_spare,bench_sync_before_ready_cycles,5
+lane_spare,bench_sync_lane_symbols_per_cycle,3.2
+lane_spare,bench_sync_llr_latency_cycles,88
+lane_spare,bench_sync_ready_low_cycles,0
+lane_spare,cell_area_um2,5887.3
+lane_spare,core_area_um2,12048.7
+lane_spare,die_area_um2,12297.6
+lane_spare,excepted_endpoints,0
+lane_spare,exceptions,2
+lane_spare,hold_slack_ns,0.012036
+lane_spare,period_ns,0.952
+lane_spare,power_mw,52.3946
+lane_spare,setup_slack_ns,0.014022
+lane_spare,synth_cells,32129
+lane_spare,timed_endpoints,29684
+lane_spare,wire_length_um,217171
 slice,bench_input_stop_read_cycles,9204
 slice,bench_lane_symbols_per_cycle,3.2
 slice,bench_llr_latency_cycles,88
@@ -121,3 +169,28 @@ slice_eco,setup_slack_ns,0.092856
 slice_eco,synth_cells,2377
 slice_eco,timed_endpoints,4391
 slice_eco,wire_length_um,86888.9
+slice_spare,bench_input_stop_read_cycles,9204
+slice_spare,bench_lane_symbols_per_cycle,3.2
+slice_spare,bench_llr_latency_cycles,88
+slice_spare,bench_ready_low_cycles,0
+slice_spare,bench_soft_llr_percent,1.6
+slice_spare,bench_stat_drops,616
+slice_spare,bench_steady_end_ns,5525.4
+slice_spare,bench_steady_start_ns,2060.1
+slice_spare,bench_sync_before_ready_cycles,5
+slice_spare,bench_sync_lane_symbols_per_cycle,3.2
+slice_spare,bench_sync_llr_latency_cycles,88
+slice_spare,bench_sync_ready_low_cycles,0
+slice_spare,cell_area_um2,772.492
+slice_spare,core_area_um2,76338.4
+slice_spare,die_area_um2,77000.6
+slice_spare,excepted_endpoints,529
+slice_spare,exceptions,15
+slice_spare,hold_slack_ns,0.005683
+slice_spare,max_delays_ns,1.428
+slice_spare,period_ns,0.952
+slice_spare,power_mw,234.929
+slice_spare,setup_slack_ns,0.092854
+slice_spare,synth_cells,2377
+slice_spare,timed_endpoints,4391
+slice_spare,wire_length_um,87167.4
