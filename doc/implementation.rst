@@ -1293,20 +1293,21 @@ partitions.
 Count
 ~~~~~
 
-The count is about 1% of each level's cells, in whole groups of 24, or the
-grid's count where that is larger. Groups beyond the grid go where a fix is
+The count is about 1% of each level's cells, as the final stage of
+release 1.1 counts them without fill, taps and macros, in whole groups of
+24, or the grid's count where that is larger. Groups beyond the grid go where a fix is
 most likely: one at the LLR output registers of each engine in the lane,
 one at the statistic input registers in adapt, and one each at the
 dispatcher and at the register file at the top. Each of these stands at
 the centroid of its registers. The top's registers lie along two 357 um
-strips and a 174 um column, so its grid alone takes 16 groups, 7% of its
+strips and a 174 um column, so its grid alone takes 16 groups, 6.6% of its
 cells. In the whole slice the spares are 1.2% of the cells.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cells (release 1.1, routed)
+     - cells of release 1.1 (final stage)
      - 1% in groups
      - grid groups
      - hot-spot groups
@@ -1314,37 +1315,37 @@ cells. In the whole slice the spares are 1.2% of the cells.
      - spare cells
      - share
    * - lane
-     - 37,964
+     - 38,197
      - 16
      - 12
      - 4
      - 16
      - 384
-     - 1.01%
+     - 1.0%
    * - adapt
-     - 18,597
+     - 18,236
      - 8
      - 8
      - 1
      - 9
      - 216
-     - 1.16%
+     - 1.2%
    * - top
-     - 5,620
+     - 5,861
      - 3
      - 16
      - 2
      - 18
      - 432
-     - 7.7%
+     - 7.4%
    * - slice
-     - 176,073
+     - 176,885
      -
      -
      -
      -
      - 2,184
-     - 1.24%
+     - 1.2%
 
 The README counts the spares apart from the function's cells.
 

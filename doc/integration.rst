@@ -11,12 +11,63 @@ over the die, and two asynchronous clocks, ``clk_core`` at 1.05 GHz and
 ``clk_fabric`` at 400 MHz. Every crossing between the clocks is inside the
 slice. The ports and registers are specified in the interface document.
 
-This is release 1.1 (commit dd06be0). It is release 1.0 (commit
-5f9351d) with one change at the ports, the LLR range, made as an ECO on
-release 1.0's lane (next section). Every figure below comes from release
-1.1's sign-off run r12, and ``make handoff`` in the build of r12 wrote its
-views. Where a figure differs from release 1.0's run r08, the next section
-gives both.
+This is release 1.2. It is release 1.1 (commit c57a08f) with groups of
+spare cells in every level, placed on release 1.1's routed layouts, so that
+a later functional fix can be made in the metal layers alone (next
+section). Release 1.1 is release 1.0 (commit 5f9351d) with one change at
+the ports, the LLR range, made as an ECO on release 1.0's lane (section
+Changes in release 1.1). Every figure below comes from release 1.2's
+sign-off run r16, and ``make handoff`` in the build of r16 wrote its views.
+
+Changes in release 1.2
+----------------------
+
+Nothing changes at the ports. The outline, pins, bump map, constraints,
+port budgets, clock trees and every placed cell of release 1.1 stay as they
+are, and the function is the same. Each level gains whole groups of 24
+spare cells on sites that only fill held before (implementation notes,
+section Spare cells): 16 groups in the lane, and so in each of its four
+instances, 9 in adapt and 18 in the top's own rows, 2,184 cells in the
+slice. Every spare input is tied to a tie cell of its own group, every
+output is open, and no spare is on a scan chain or a clock net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2 against release 1.1
+     - shown by
+   * - ports, pins, pin order, outline, clock tree, placement of every
+       level
+     - unchanged; 384, 216 and 432 cells added in the lane, adapt and the
+       top, none removed, resized or moved, and only the 32, 18 and 36 tie
+       nets routed
+     - sign-off's frozen check of each spare level
+   * - spare map
+     - new: ``<level>/<module>_spares.tsv`` gives every spare's instance,
+       cell, group and place in um, from the level's final layout
+     - ``make handoff``
+   * - abstracts and timing views
+     - the same pins; obstructions inside the partitions follow the tie
+       nets' wires, and none enters an M6 band
+     - the views stage's band check, the slice's DRC
+   * - setup and hold
+     - each level's worst setup and hold within 0.1 ps of release 1.1's;
+       flat timing as before, setup +29.4 ps (SS) and hold +9.1 ps (FF)
+     - sign-off and flat timing of r16
+   * - static drop
+     - unchanged at every level
+     - sign-off of r16
+   * - leakage
+     - the spares add about 0.6 uW per lane, 0.3 uW in adapt and 0.7 uW at
+       the top at SS, 3.4 uW in the slice; at the typical corner of the
+       power table they add 0.05 uW per lane
+     - the spare stage's report and sign-off of r16
+
+A fix that uses a spare takes the inputs it needs off the group's tie net
+and leaves the rest tied. The spares and their tie nets are marked
+dont-touch in each level's database, so that no repair of the flow sizes,
+moves or buffers them.
 
 Changes in release 1.1
 ----------------------
@@ -476,7 +527,7 @@ the partitions' views for a flat timing run of your own.
    * - ``slice/mlsd_slice.gds``
      - layout of the slice with the partitions merged
    * - ``lane/mlsd_lane.gds``, ``adapt/mlsd_adapt.gds``
-     - layouts of the partitions, the lane's after the ECO
+     - layouts of the partitions, with their spare cells
    * - ``<level>/<module>.lef``
      - abstract of the lane, adapt and the slice
    * - ``<level>/<module>_SS.lib``, ``_TT.lib``, ``_FF.lib``
@@ -503,6 +554,9 @@ the partitions' views for a flat timing run of your own.
      - the use of every budget, per instance and port
    * - ``timing/clock_skew.tsv``
      - clock insertion and skew across the levels
+   * - ``<level>/<module>_spares.tsv``
+     - spare map of each level: instance, cell, group, and lower-left
+       corner in um in the level's own coordinates
    * - ``supply/levels.tsv``
      - power and static drop of each level from its sign-off run, as in
        the section Supply
@@ -525,6 +579,12 @@ The top's netlist, SPEF, LEF and Liberty, and the constraints of every
 level, are made as in release 1.0 from layouts that the ECO does not
 change. ``MANIFEST.tsv`` names the release and the ECO, and gives each
 lane file's step as the ECO.
+
+In release 1.2 the GDS, LEF, Liberty, netlist and SPEF of every level come
+from its spare stage (``build/<level>_spare/``), and the constraints are
+made as before from layouts whose clock trees and pins the spares leave as
+they were. ``MANIFEST.tsv`` names the release and gives these files' step
+as the level's spare cells.
 
 ``MANIFEST.tsv`` begins with the commit at which the hand-off was written,
 the ``make signoff`` run of the build and the results of the flat timing

@@ -51,6 +51,8 @@ $(BUILD)/%_spare/spare_map.stamp: $(BUILD)/%_spare/final.odb FORCE
 $(BUILD)/%_spare/spare_map.tsv: $(BUILD)/%_spare/spare_map.stamp
 	@python3 scripts/spare_map.py $* $(BUILD)/$*_spare/final.def $@
 
+.SECONDARY: $(foreach l,$(SPARE_LEVELS),$(BUILD)/$(l)_spare/spare_map.stamp)
+
 ifeq ($(RELEASE),1.2)
 HANDOFF_FILES += $(foreach l,$(SPARE_LEVELS),$(BUILD)/$(l)_spare/spare_map.tsv=$(l)/$($(l)_TOP)_spares.tsv=$(BUILD)/$(l)_spare/spare_map.stamp)
 endif

@@ -258,6 +258,18 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0 (sign-off)
      - 5,835 / 2,697 / 714
      - :doc:`r14_release_1_1_signoff`
+   * - r15
+     - 4f05eb8
+     - all (spares)
+     - spare cells on r14's routed levels, sign-off of ``lane_spare``,
+       ``adapt_spare`` and ``slice_spare`` with ``--record``: PASS
+     - +14.02 (lane, sign-off)
+     - 0
+     - +5.7 (top, sign-off)
+     - 0 new
+     - 0
+     - 5,887 / 2,727 / 772
+     - :doc:`r15_spare_cells`
 
 Landing test time
 -----------------
