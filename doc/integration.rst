@@ -17,7 +17,7 @@ a later functional fix can be made in the metal layers alone (next
 section). Release 1.1 is release 1.0 (commit 5f9351d) with one change at
 the ports, the LLR range, made as an ECO on release 1.0's lane (section
 Changes in release 1.1). Every figure below comes from release 1.2's
-sign-off run r16, and ``make handoff`` in the build of r16 wrote its views.
+run r15 on the development build, where ``make handoff`` wrote its views.
 
 Changes in release 1.2
 ----------------------
@@ -54,15 +54,15 @@ output is open, and no spare is on a scan chain or a clock net.
    * - setup and hold
      - each level's worst setup and hold within 0.1 ps of release 1.1's;
        flat timing as before, setup +29.4 ps (SS) and hold +9.1 ps (FF)
-     - sign-off and flat timing of r16
+     - sign-off and flat timing of r15
    * - static drop
      - unchanged at every level
-     - sign-off of r16
+     - sign-off of r15
    * - leakage
      - the spares add about 0.6 uW per lane, 0.3 uW in adapt and 0.7 uW at
        the top at SS, 3.4 uW in the slice; at the typical corner of the
        power table they add 0.05 uW per lane
-     - the spare stage's report and sign-off of r16
+     - the spare stage's report and sign-off of r15
 
 A fix that uses a spare takes the inputs it needs off the group's tie net
 and leaves the rest tied. The spares and their tie nets are marked
