@@ -1422,8 +1422,12 @@ check-spares`` checks from each level's final layout that their clock pins
 are tied low and on no clock net. The project's scan checks
 (``scripts/scan_chains.tcl``, ``scripts/check_floorplan.tcl``) leave the
 spare flip-flops out of the count of scan flops that must be on a chain,
-for the same reason. The equivalence checks need no exclusion, since the
-spares drive nothing.
+for the same reason. Flat timing now fails on any register clock pin that
+no clock reaches, and it leaves out the spare flip-flops by name
+(``spare_gNN_dff_K/CLK``), which the timer lists as unclocked, 273 pins in
+the slice. The case ``flat_unclocked_register`` ties one lane register's
+clock pin low and sees the check fail. The equivalence checks need no
+exclusion, since the spares drive nothing.
 
 The spare check
 ~~~~~~~~~~~~~~~

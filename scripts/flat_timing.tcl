@@ -147,6 +147,26 @@ foreach line [split $text \n] {
 }
 progress "[llength $unconstrained] unconstrained endpoints besides the reset synchronizer"
 
+# Count register clock pins that no clock reaches, leaving out the spare flip-flops, whose clock pins are tied low
+# by design so that they never toggle; make check-spares holds every spare to that
+with_output_to_variable text {check_setup -verbose -no_clock}
+set unclocked {}
+set spare_clocks 0
+foreach line [split $text \n] {
+  if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line] || [string trim $line] eq ""} {
+    continue
+  } elseif {[regexp {^  (\S+)$} $line -> name]} {
+    if {[regexp {(^|/)spare_g\d+_dff_\d+/CLK$} $name]} {
+      incr spare_clocks
+    } else {
+      lappend unclocked $name
+    }
+  } else {
+    error "flat: unparsed line of the unclocked register pins: $line"
+  }
+}
+progress "[llength $unclocked] unclocked register pins besides $spare_clocks of spare flip-flops"
+
 # Write one slack line for each scope, check and side
 set results [open $out/slack.tsv w]
 puts $results "scope\tcheck\tside\tslack_ps\tstartpoint\tendpoint"
@@ -182,6 +202,7 @@ foreach {instance level} $partitions {
 puts $results [format "annotation\tdrivers\t-\t%d\t-\t-" $drivers]
 puts $results [format "annotation\tunannotated\t-\t%d\t%s\t-" [llength $unannotated] [join [lrange $unannotated 0 4] ,]]
 puts $results [format "annotation\tunconstrained\t-\t%d\t%s\t-" [llength $unconstrained] [join [lrange $unconstrained 0 4] ,]]
+puts $results [format "annotation\tunclocked\t-\t%d\t%s\t-" [llength $unclocked] [join [lrange $unclocked 0 4] ,]]
 puts $results [format "total\tsetup_tns\t-\t%.1f\t-\t-" $total_setup]
 close $results
 
