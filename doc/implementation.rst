@@ -1445,7 +1445,7 @@ Still open
 ----------
 
 This is what stays open at release 1.2, read against its sign-off run
-(r15). The flow repairs setup and hold at SS and FF in the functional mode
+(r16). The flow repairs setup and hold at SS and FF in the functional mode
 only: the typical corner and the shift mode are first timed by sign-off,
 which passes both at every level. The top's hold path from ``rst_core_ni``
 into the first stage of the reset synchronizer in ``shift``, a miss of 43

@@ -11,13 +11,13 @@ over the die, and two asynchronous clocks, ``clk_core`` at 1.05 GHz and
 ``clk_fabric`` at 400 MHz. Every crossing between the clocks is inside the
 slice. The ports and registers are specified in the interface document.
 
-This is release 1.2. It is release 1.1 (commit c57a08f) with groups of
+This is release 1.2 (commit b919c5a). It is release 1.1 (commit c57a08f) with groups of
 spare cells in every level, placed on release 1.1's routed layouts, so that
 a later functional fix can be made in the metal layers alone (next
 section). Release 1.1 is release 1.0 (commit 5f9351d) with one change at
 the ports, the LLR range, made as an ECO on release 1.0's lane (section
 Changes in release 1.1). Every figure below comes from release 1.2's
-run r15 on the development build, where ``make handoff`` wrote its views.
+sign-off run r16, and ``make handoff`` in the build of r16 wrote its views.
 
 Changes in release 1.2
 ----------------------
@@ -54,15 +54,15 @@ output is open, and no spare is on a scan chain or a clock net.
    * - setup and hold
      - each level's worst setup and hold within 0.1 ps of release 1.1's;
        flat timing as before, setup +29.4 ps (SS) and hold +9.1 ps (FF)
-     - sign-off and flat timing of r15
+     - sign-off and flat timing of r16
    * - static drop
      - unchanged at every level
-     - sign-off of r15
+     - sign-off of r16
    * - leakage
      - the spares add about 0.6 uW per lane, 0.3 uW in adapt and 0.7 uW at
        the top at SS, 3.4 uW in the slice; at the typical corner of the
        power table they add 0.05 uW per lane
-     - the spare stage's report and sign-off of r15
+     - the spare stage's report and sign-off of r16
 
 A fix that uses a spare takes the inputs it needs off the group's tie net
 and leaves the rest tied. The spares and their tie nets are marked
@@ -583,7 +583,9 @@ lane file's step as the ECO.
 In release 1.2 the GDS, LEF, Liberty, netlist and SPEF of every level come
 from its spare stage (``build/<level>_spare/``), and the constraints are
 made as before from layouts whose clock trees and pins the spares leave as
-they were. ``MANIFEST.tsv`` names the release and gives these files' step
+they were. Each session's ``check_setup.rpt`` lists the clock pins of the
+273 spare flip-flops of the slice as unclocked, because they are tied low,
+and no other pin. ``MANIFEST.tsv`` names the release and gives these files' step
 as the level's spare cells.
 
 ``MANIFEST.tsv`` begins with the commit at which the hand-off was written,

@@ -270,6 +270,19 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0
      - 5,887 / 2,727 / 772
      - :doc:`r15_spare_cells`
+   * - r16
+     - b919c5a
+     - all
+     - release 1.2 signed off: ``make signoff`` with the release bars,
+       every step passed, lane_spare, adapt_spare and slice_spare PASS, 22
+       test cases; ``make handoff``
+     - +14.02 (lane, sign-off)
+     - 0
+     - +5.7 (top, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,887 / 2,727 / 772
+     - :doc:`r16_release_1_2_signoff`
 
 Landing test time
 -----------------
@@ -329,3 +342,12 @@ passed in 1,356 s with nothing else running: slice function checks 539 s
 beside the flow (438 s), then the ECO'd slice's function checks 644 s
 beside those of lane, adapt and the ECO'd lane (173 s) and the gates
 (745 s). The commits after it change only ``README.rst`` and ``runs/``.
+
+Release 1.2 adds the spare stages, their views and GDS to the flow, and
+the spare levels' slack, floorplan and equivalence checks, ``make
+check-spares`` and the two spare cases to the gates. A trial at commit
+b919c5a, release 1.2's commit of record, in a fresh clone with an empty
+HOME and an environment of ``PATH``, ``HOME`` and ``CI`` only, passed in
+1,041 s with nothing else running: slice function checks 503 s beside the
+flow (419 s), then the ECO'd slice's function checks 538 s beside those of
+lane, adapt and the ECO'd lane (105 s) and the gates (511 s).
