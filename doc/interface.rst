@@ -247,6 +247,21 @@ The top compares the strobes (valid, first, last and restart) of the four
 lanes in every cycle. A difference sets ``STATUS.LOCKSTEP_ERR``; the
 output strobes are those of lane 0.
 
+From release 1.3, ``STATUS.LOCKSTEP_LANE`` also tells which lanes differed.
+Each of lanes 1 to 3 is compared with lane 0, and the comparison that finds
+lane ``l`` different sets bit ``3 + l`` in the same core cycle as it sets
+``LOCKSTEP_ERR``. A fault in lane 0 alone makes all three lanes differ from
+it, and so sets all three bits. A bit stays set until it is cleared:
+
+* Writing 1 to ``STATUS[0]`` clears ``LOCKSTEP_ERR`` and the three bits
+  together. A difference found in the same cycle as the clear sets its bits
+  and ``LOCKSTEP_ERR`` again, so the set wins.
+* Writes to bits 6:4 are ignored.
+* A core reset clears the bits, and a fabric reset leaves them.
+
+In every read of ``STATUS``, ``LOCKSTEP_ERR`` is 1 exactly when at least one
+bit of ``LOCKSTEP_LANE`` is 1. Releases 1.0 to 1.2 read bits 6:4 as 0.
+
 AHB-Lite slave
 --------------
 
@@ -341,7 +356,10 @@ Offsets are byte addresses. Unlisted bits read 0 and ignore writes.
      - 0x0
      - [0] ``LOCKSTEP_ERR`` (write 1 to clear). [1] ``STAT_READY``: the
        statistics memories are cleared. [2] ``ADAPT_BUSY``: an update is
-       in progress (sweep, derivation or write-out).
+       in progress (sweep, derivation or write-out). [6:4]
+       ``LOCKSTEP_LANE``, release 1.3: bit ``3 + l`` is set when lane
+       ``l`` differed from lane 0, and is cleared with ``LOCKSTEP_ERR``
+       (read-only).
    * - 0x024
      - ``WINDOWS``
      - RO

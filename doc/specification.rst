@@ -417,9 +417,9 @@ macro models under ``sim/``, the reference model and the testbench are not
 part of the freeze and may be strengthened, as they were for the mutant
 checks. A later change of the RTL needs a reason from a report, a review
 or a failing test, and is listed here with that reason and its commit.
-The files under ``rtl/`` have not changed since the freeze. The one change
-of function since, release 1.1's LLR range, stands as an ECO beside them
-(next section).
+The files under ``rtl/`` have not changed since the freeze. The two changes
+of function since, release 1.1's LLR range and release 1.3's lockstep lane,
+stand as ECOs beside them (next sections).
 
 Release 1.1: LLR range
 ----------------------
@@ -448,3 +448,33 @@ signed off from the same checkout:
 
 The implementation notes (section LLR saturation ECO) derive the gates and
 what the change costs, and the run records compare that with the run.
+
+Release 1.3: lockstep lane
+--------------------------
+
+Release 1.2 added spare cells to every level and changed no function.
+Release 1.3 makes the first change with them. ``STATUS.LOCKSTEP_ERR`` says
+that some lane's strobes differed from lane 0's, but not which, so software
+cannot tell a fault in one lane's control from a fault in lane 0. Release 1.3
+adds the read-only field ``STATUS[6:4]`` (``LOCKSTEP_LANE``), whose
+behaviour *Interface* gives in section LLR output. The merge already
+compares each of lanes 1 to 3 with lane 0 in a register of its own, one cycle
+before it forms ``LOCKSTEP_ERR``, so each lane's result is delayed by one
+register to line up with ``LOCKSTEP_ERR`` and held in a bit of its own in
+the core registers. Nothing else changes: the ports, the other registers
+and every datapath are those of release 1.2.
+
+The change is made as a metal-only ECO on release 1.2's routed top:
+
+* ``rtl/``, the reference model and the testbench stay as they are. The
+  patches in ``eco/lockstep/`` change ``mlsd_llr_merge``, ``mlsd_reg``,
+  ``mlsd_slice`` and the testbench, and ``make`` applies them after
+  release 1.1's patches to a copy of its own.
+* The top of release 1.3 is release 1.2's routed top in which spare cells
+  of the top are connected to the function and only their nets are routed.
+  No cell is added, removed, resized or moved, so the base layers stay as
+  they are and only metal and via layers change. The lanes and adapt are
+  release 1.2's.
+
+The implementation notes (section Lockstep lane ECO) derive the gates and
+the spares that supply them.
