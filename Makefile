@@ -191,4 +191,5 @@ include mk/checks.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/spare.mk
+include mk/metal.mk
 include mk/formal.mk

@@ -5,18 +5,22 @@ ECO_TREES   := rtl model tb
 
 .PHONY: eco-sources
 
-# Patched copy of the RTL, the reference model and the testbench
-$(ECO_COPY)/sources.stamp: FORCE
-	@scripts/stamp $@ $(ECO_PATCHES) $(sort $(foreach t,$(ECO_TREES),$(wildcard $(t)/*)))
+# Patched copy of the RTL, the reference model and the testbench, in a folder and from a list of patches
+define patched_copy_rules
+$(1)/sources.stamp: FORCE
+	@scripts/stamp $$@ $(2) $$(sort $$(foreach t,$(ECO_TREES),$$(wildcard $$(t)/*)))
 
-$(ECO_COPY)/applied: $(ECO_COPY)/sources.stamp
-	@rm -rf $(addprefix $(ECO_COPY)/,$(ECO_TREES)) $@
-	@cp -r $(ECO_TREES) $(ECO_COPY)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch to $(ECO_COPY)"; \
-	  patch -p1 -s -F0 --no-backup-if-mismatch -d $(ECO_COPY) < $$patch || exit 1; \
+$(1)/applied: $(1)/sources.stamp
+	@rm -rf $$(addprefix $(1)/,$(ECO_TREES)) $$@
+	@cp -r $(ECO_TREES) $(1)/
+	@for patch in $(2); do \
+	  echo "eco: applying $$$$patch to $(1)"; \
+	  patch -p1 -s -F0 --no-backup-if-mismatch -d $(1) < $$$$patch || exit 1; \
 	done
-	@touch $@
+	@touch $$@
+endef
+
+$(eval $(call patched_copy_rules,$(ECO_COPY),$(ECO_PATCHES)))
 
 eco-sources: $(ECO_COPY)/applied
 

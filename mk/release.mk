@@ -8,6 +8,10 @@ ECO_COPY  := $(BUILD)/eco
 ECO_LANE  := $(BUILD)/lane_eco
 ECO_SLICE := $(BUILD)/slice_eco
 
+# Folders of release 1.3: the copy with both releases' patches, and the ECO'd top
+METAL_COPY  := $(BUILD)/eco_metal
+METAL_SLICE := $(BUILD)/slice_metal
+
 # Levels and folders of the spare cells of release 1.2
 SPARE_LEVELS := lane adapt slice
 SPARE_LANE  := $(BUILD)/lane_spare

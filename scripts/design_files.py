@@ -11,6 +11,7 @@ LEVELS = {"lane": "mlsd_lane", "adapt": "mlsd_adapt", "slice": "mlsd_slice"}
 MODEL = "model/mlsd_model_pkg.sv"
 ECO_LEVELS = ("lane", "slice")
 ECO_COPY = "build/eco/"
+METAL_COPY = "build/eco_metal/"
 
 
 def code_of(path):
@@ -71,3 +72,13 @@ for level, top in LEVELS.items():
         eco["bench"]["plusargs"] = json.loads(eco_path.read_text())["bench"]["plusargs"]
     eco_path.write_text(json.dumps(eco, indent=2) + "\n")
     print(f"design_files: {level}_eco: the same lists in {ECO_COPY}")
+
+    # Release 1.3 changes the top alone, from the copy with both releases' patches
+    if level != "slice":
+        continue
+    metal_path = ROOT / "designs" / "slice_metal.json"
+    metal = json.loads(json.dumps(eco).replace(ECO_COPY, METAL_COPY))
+    if metal_path.exists():
+        metal["bench"]["plusargs"] = json.loads(metal_path.read_text())["bench"]["plusargs"]
+    metal_path.write_text(json.dumps(metal, indent=2) + "\n")
+    print(f"design_files: slice_metal: the same lists in {METAL_COPY}")
