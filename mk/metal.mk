@@ -8,3 +8,93 @@ METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/lockstep/*.patch))
 $(eval $(call patched_copy_rules,$(METAL_COPY),$(METAL_PATCHES)))
 
 metal-sources: $(METAL_COPY)/applied
+
+# Sources of the ECO'd top, for synthesis and the equivalence checks
+slice_metal_TOP        := $(slice_TOP)
+slice_metal_MACROS     := $(slice_MACROS)
+slice_metal_BLACKBOXES := $(slice_BLACKBOXES)
+slice_metal_FILES      := $(METAL_COPY)/slice.f
+slice_metal_SDC        := $(slice_SDC)
+slice_metal_EQUIV_CLOCKS    := $(slice_EQUIV_CLOCKS)
+slice_metal_EQUIV_CONSTANTS := $(slice_EQUIV_CONSTANTS)
+
+.PHONY: metal-eco slice_metal-synth slice_metal-final slice_metal-views slice_metal-gds metal-nets
+
+$(METAL_COPY)/slice.f: $(METAL_COPY)/applied flow/slice/rtl.f
+	@sed -e 's|^rtl/|$(METAL_COPY)/rtl/|' flow/slice/rtl.f > $@
+
+$(eval $(call synth_rules,slice_metal))
+$(METAL_SLICE)/synth.stamp: $(METAL_COPY)/slice.f
+
+# The ECO stage, on release 1.2's routed top, its parasitics and its spare map, timed with the spare partitions
+METAL_PLAN    := flow/slice/lockstep_eco.tsv
+METAL_SCRIPTS := flow/slice/eco_lockstep.tcl $(METAL_PLAN) flow/common/bands.tcl
+
+$(METAL_SLICE)/final.stamp: $(SPARE_SLICE)/final.odb $(SPARE_SLICE)/spare_map.tsv $(SPARE_PARTITION_VIEWS) FORCE
+	@scripts/stamp $@ $(TOOL_FILES) $(COMMON_SCRIPTS) flow/slice/setup.tcl $(METAL_SCRIPTS) $(slice_SDC) \
+	  $(SPARE_SLICE)/final.odb $(SPARE_SLICE)/final.spef $(SPARE_SLICE)/spare_map.tsv $(SPARE_PARTITION_VIEWS)
+
+$(METAL_SLICE)/final.odb $(METAL_SLICE)/final.def $(METAL_SLICE)/final.v $(METAL_SLICE)/final.spef &: $(METAL_SLICE)/final.stamp
+	@mkdir -p $(METAL_SLICE)/logs
+	@echo "eco slice: lockstep lane on $(SPARE_SLICE)/final.odb"
+	@start=$$(date +%s); \
+	LEVEL=slice BUILD_DIR=$(METAL_SLICE) ECO_START_DIR=$(SPARE_SLICE) ECO_PLAN=$(METAL_PLAN) SPARE_MAP=$(SPARE_SLICE)/spare_map.tsv \
+	  SDC=$(slice_SDC) PLATFORM_DIR=$(PLATFORM_DIR) LANE_VIEW_DIR=$(SPARE_LANE) ADAPT_VIEW_DIR=$(SPARE_ADAPT) PNR_HOOK=$(PNR_HOOK) \
+	  $(PNR_RUN) flow/slice/eco_lockstep.tcl > $(METAL_SLICE)/logs/eco.log 2>&1 \
+	  || { tail -40 $(METAL_SLICE)/logs/eco.log; rm -f $(METAL_SLICE)/final.odb; exit 1; }; \
+	grep -E '^(flow|eco):' $(METAL_SLICE)/logs/eco.log | sed 's/^/eco slice: /'; \
+	echo "eco slice: done in $$(( $$(date +%s) - start )) s"
+
+slice_metal-final: $(METAL_SLICE)/final.odb
+
+# Length and slack of every new net, at both corners, in each mode
+$(METAL_SLICE)/reports/eco_nets_func.tsv $(METAL_SLICE)/reports/eco_nets_shift.tsv: $(METAL_SLICE)/reports/eco_nets_%.tsv: \
+  $(METAL_SLICE)/final.odb flow/slice/eco_lockstep_nets.tcl constraints/slice/%.sdc
+	@echo "eco slice: new nets in $* mode"
+	@LEVEL=slice BUILD_DIR=$(METAL_SLICE) MODE=$* SDC=constraints/slice/$*.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LANE_VIEW_DIR=$(SPARE_LANE) ADAPT_VIEW_DIR=$(SPARE_ADAPT) PNR_HOOK=$(PNR_HOOK) \
+	  $(PNR_RUN) flow/slice/eco_lockstep_nets.tcl > $(METAL_SLICE)/logs/nets_$*.log 2>&1 \
+	  || { tail -20 $(METAL_SLICE)/logs/nets_$*.log; rm -f $@; exit 1; }
+
+metal-nets: $(METAL_SLICE)/reports/eco_nets_func.tsv $(METAL_SLICE)/reports/eco_nets_shift.tsv
+
+# Views of the ECO'd top for the hand-off, one session per corner, as for the releases before
+$(METAL_SLICE)/views.stamp: $(METAL_SLICE)/final.odb $(SPARE_PARTITION_VIEWS) FORCE
+	@scripts/stamp $@ $(TOOL_FILES) $(COMMON_SCRIPTS) flow/slice/setup.tcl flow/common/abstract.tcl \
+	  $(slice_SDC) $(METAL_SLICE)/final.odb $(SPARE_PARTITION_VIEWS)
+
+$(METAL_SLICE)/slice.lef $(foreach c,$(VIEW_CORNERS),$(METAL_SLICE)/slice_$(c).lib) &: $(METAL_SLICE)/views.stamp
+	@grep -v -e '^\s*set_driving_cell' $(slice_SDC) > $(METAL_SLICE)/abstract.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views slice_metal: $$corner view from final.odb"; \
+	  LEVEL=slice BUILD_DIR=$(METAL_SLICE) SDC=$(METAL_SLICE)/abstract.sdc PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner \
+	  VIEW_STAGE=final LANE_VIEW_DIR=$(SPARE_LANE) ADAPT_VIEW_DIR=$(SPARE_ADAPT) PNR_HOOK=$(PNR_HOOK) \
+	    $(PNR_RUN) flow/common/abstract.tcl > $(METAL_SLICE)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -40 $(METAL_SLICE)/logs/abstract_$$corner.log; exit 1; }; \
+	  grep -E '^flow:' $(METAL_SLICE)/logs/abstract_$$corner.log | sed 's/^/views slice_metal: /'; \
+	done
+
+slice_metal-views: $(METAL_SLICE)/slice.lef $(foreach c,$(VIEW_CORNERS),$(METAL_SLICE)/slice_$(c).lib)
+
+# GDS of the ECO'd top with release 1.2's spare partitions merged in
+$(METAL_SLICE)/gds.stamp: $(METAL_SLICE)/final.odb $(slice_SPARE_BLOCKS) $(slice_SPARE_LEFS) FORCE
+	@scripts/stamp $@ $(TOOL_FILES) scripts/merge_gds.py $(METAL_SLICE)/final.def $(slice_SPARE_BLOCKS) $(slice_SPARE_LEFS) -- \
+	  "$(slice_MACROS)"
+
+$(METAL_SLICE)/final.gds: $(METAL_SLICE)/gds.stamp
+	@echo "gds slice_metal: from final.def"
+	@start=$$(date +%s); \
+	DEF=$(METAL_SLICE)/final.def GDS=$@ TOP=$(slice_TOP) LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  LEFS="$(ECO_LEFS) $(slice_SPARE_LEFS)" CELL_GDS="$(GDS_CELLS) $(slice_SPARE_BLOCKS)" \
+	  EMPTY_CELLS="$(lane_MACROS) $(adapt_MACROS)" \
+	  $(KLAYOUT_RUN) scripts/merge_gds.py > $(METAL_SLICE)/logs/gds.log 2>&1 \
+	  || { tail -20 $(METAL_SLICE)/logs/gds.log; rm -f $@; exit 1; }; \
+	grep -E '^gds:' $(METAL_SLICE)/logs/gds.log | sed 's/^gds:/gds slice_metal:/'; \
+	echo "gds slice_metal: done in $$(( $$(date +%s) - start )) s"
+
+slice_metal-gds: $(METAL_SLICE)/final.gds
+
+$(eval $(call equiv_rules,slice_metal))
+
+# Everything that release 1.3 adds to release 1.2's build
+metal-eco: slice_metal-synth slice_metal-gds slice_metal-views metal-nets
