@@ -9,12 +9,13 @@ SIGNOFF_JOBS ?= 8
 CI_LEVELS    := lane adapt slice
 ECO_CONFIGS  := lane_eco slice_eco
 SPARE_CONFIGS := lane_spare adapt_spare slice_spare
+METAL_CONFIGS := slice_metal
 CI_CHECKS    ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-random-start designs ci ci-function ci-flow ci-gates check-cases check-cases-all \
   $(foreach l,$(CI_LEVELS),signoff-$(l) function-$(l) early-$(l) check-floorplan-$(l) check-slack-$(l)) \
   $(foreach l,$(ECO_CONFIGS) $(SPARE_CONFIGS),signoff-$(l) function-$(l)) check-floorplan-lane_eco check-slack-lane_eco \
-  $(foreach l,$(SPARE_CONFIGS),check-floorplan-$(l) check-slack-$(l))
+  $(foreach l,$(SPARE_CONFIGS) $(METAL_CONFIGS),check-floorplan-$(l) check-slack-$(l))
 
 # Regenerate the design descriptions from the instance tree
 designs:
@@ -47,14 +48,17 @@ signoff-lane_spare: $(SPARE_LANE)/final.gds $(ECO_LANE)/synth.v $(ECO_LANE)/fina
 signoff-adapt_spare: $(SPARE_ADAPT)/final.gds $(BUILD)/adapt/synth.v $(BUILD)/adapt/final.def
 signoff-slice_spare: $(SPARE_SLICE)/final.gds $(SPARE_LANE)/lane.lef $(SPARE_ADAPT)/adapt.lef $(BUILD)/slice/final.def \
   $(ECO_COPY)/applied
-$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS),signoff-$(l)): signoff-%:
+signoff-slice_metal: $(METAL_SLICE)/final.gds $(METAL_SLICE)/synth.v $(SPARE_LANE)/lane.lef $(SPARE_ADAPT)/adapt.lef \
+  $(SPARE_SLICE)/final.def $(METAL_COPY)/applied
+$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS),signoff-$(l)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Function checks of a level in a folder of their own. Mutants are drawn over every module of the slice,
 # partitions included, so the partitions' runs leave them out.
 function-lane function-adapt function-lane_eco function-lane_spare function-adapt_spare: CI_CHECKS = lock,design,bench,coverage
 $(foreach l,$(ECO_CONFIGS) lane_spare slice_spare,function-$(l)): $(ECO_COPY)/applied
-$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS),function-$(l)): function-%:
+function-slice_metal: $(METAL_COPY)/applied
+$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS),function-$(l)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_$*
 
 # Constraints and taps of a placed level
@@ -76,15 +80,19 @@ check-floorplan-slice_spare: $(SPARE_SLICE)/final.odb $(BUILD)/slice/scan.odb
 $(foreach l,$(SPARE_CONFIGS),check-floorplan-$(l)): check-floorplan-%_spare:
 	@LEVEL=$* DEF=$(BUILD)/$*_spare/final.def START_DEF=$(BUILD)/$*/scan.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
+# The ECO'd top of release 1.3, which holds release 1.2's placement
+check-floorplan-slice_metal: $(METAL_SLICE)/final.odb $(BUILD)/slice/scan.odb
+	@LEVEL=slice DEF=$(METAL_SLICE)/final.def START_DEF=$(BUILD)/slice/scan.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
 # Slack of a level's last stage against signoff/pending
 CI_LAST_STAGE ?= final
-$(foreach l,$(CI_LEVELS) lane_eco $(SPARE_CONFIGS),check-slack-$(l)): check-slack-%:
+$(foreach l,$(CI_LEVELS) lane_eco $(SPARE_CONFIGS) $(METAL_CONFIGS),check-slack-$(l)): check-slack-%:
 	@scripts/check_slack.sh $* $(CI_LAST_STAGE)
 
 # Each own check fails on its bad input. The slow cases take a flat timing run, an equivalence proof, a GDS, a
 # testbench build or the long runs each, so only check-cases-all runs them.
 SLOW_CASES := flat_short_period flat_unclocked_register port_budget_tightened eco_netlist_against_release_rtl top_changed \
-  bench_llr_range_release_rtl stat_count_carry_mutant epoch_clamp_off
+  bench_llr_range_release_rtl stat_count_carry_mutant epoch_clamp_off metal_netlist_against_release_rtl
 CASES       = $(sort $(wildcard tests/cases/*/run.sh))
 run_cases = failed=""; \
 	for script in $(1); do \
@@ -102,9 +110,9 @@ check-cases-all:
 	@$(call run_cases,$(CASES))
 
 ci-function: $(foreach l,$(CI_LEVELS) $(ECO_CONFIGS),function-$(l))
-ci-flow: all eco spares
+ci-flow: all eco spares metal-eco
 ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) check-slack-lane_eco equiv equiv-lane_eco \
-  $(foreach l,$(SPARE_CONFIGS),check-slack-$(l) check-floorplan-$(l) equiv-$(l)) check-spares \
+  $(foreach l,$(SPARE_CONFIGS) $(METAL_CONFIGS),check-slack-$(l) check-floorplan-$(l) equiv-$(l)) check-spares \
   checks check-cases bench-random-start formal bench-long
 
 # The landing test in two tracks side by side: the slice's function checks, whose mutants take longest, and
@@ -122,7 +130,7 @@ ci:
 
 ci-track-function:
 	@$(call ci_timed,function checks of slice,$(MAKE) function-slice)
-	@$(call ci_timed,function checks of the ECO'd slice,$(MAKE) function-slice_eco)
+	@$(call ci_timed,function checks of release 1.3's slice,$(MAKE) function-slice_metal)
 
 ci-track-flow:
 	@$(call ci_timed,flow,$(MAKE) ci-flow)
@@ -177,14 +185,18 @@ else ifeq ($(RELEASE),1.1)
 SIGNOFF_STEPS ?= all eco signoff-lane_eco+signoff-adapt signoff-slice_eco \
   check-floorplan-lane_eco+check-floorplan-adapt+check-floorplan-slice+checks+equiv-lane_eco+equiv-adapt+equiv-slice+flat-timing+bench-random-start+check-top-unchanged+formal+bench-long \
   port-budgets+check-ir-split check-cases-all
-else
+else ifeq ($(RELEASE),1.2)
 SIGNOFF_STEPS ?= all eco spares signoff-lane_spare+signoff-adapt_spare signoff-slice_spare \
   check-floorplan-lane_spare+check-floorplan-adapt_spare+check-floorplan-slice_spare+checks+equiv-lane_spare+equiv-adapt_spare+equiv-slice_spare+flat-timing+bench-random-start+check-spares+formal+bench-long \
+  port-budgets+check-ir-split check-cases-all
+else
+SIGNOFF_STEPS ?= all eco spares metal-eco signoff-lane_spare+signoff-adapt_spare signoff-slice_metal \
+  check-floorplan-lane_spare+check-floorplan-adapt_spare+check-floorplan-slice_metal+checks+equiv-lane_spare+equiv-adapt_spare+equiv-slice_metal+flat-timing+bench-random-start+check-spares+check-gds-layers+formal+bench-long \
   port-budgets+check-ir-split check-cases-all
 endif
 SIGNOFF_STEP_LOG ?= $(BUILD)/signoff_steps.tsv
 SIGNOFF_RUN      ?= $(BUILD)/signoff_run.txt
-SIGNOFF_STEP_LEVELS = $(patsubst signoff-%,%,$(filter $(addprefix signoff-,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS)),$(subst +, ,$(SIGNOFF_STEPS))))
+SIGNOFF_STEP_LEVELS = $(patsubst signoff-%,%,$(filter $(addprefix signoff-,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS)),$(subst +, ,$(SIGNOFF_STEPS))))
 
 .PHONY: signoff
 signoff:

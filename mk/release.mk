@@ -1,7 +1,7 @@
-# Release that make signoff, the own checks and the hand-off take: 1.2, the spare cells on release 1.1's
-# layouts, unless RELEASE=1.1 or RELEASE=1.0 is given
+# Release that make signoff, the own checks and the hand-off take: 1.3, the lockstep lane ECO on the spares of
+# release 1.2's top, unless RELEASE=1.2, RELEASE=1.1 or RELEASE=1.0 is given
 
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 
 # Folders of the ECO: the patched sources, and the lane and slice of release 1.1
 ECO_COPY  := $(BUILD)/eco
@@ -54,8 +54,20 @@ SLICE_DESIGN := designs/slice_eco.json
 BENCH_BUILD  := $(BUILD)/bench_eco
 FLAT_WORK    ?= $(BUILD)/checks/flat_spare
 SOURCES      := $(ECO_COPY)/applied
+else ifeq ($(RELEASE),1.3)
+LANE_DIR     := lane_spare
+ADAPT_DIR    := adapt_spare
+SLICE_DIR    := slice_metal
+LANE_CONFIG  := lane_spare
+ADAPT_CONFIG := adapt_spare
+SLICE_CONFIG := slice_metal
+SLICE_GDS_DIR := slice_metal
+SLICE_DESIGN := designs/slice_metal.json
+BENCH_BUILD  := $(BUILD)/bench_metal
+FLAT_WORK    ?= $(BUILD)/checks/flat_metal
+SOURCES      := $(METAL_COPY)/applied
 else
-$(error RELEASE is $(RELEASE), and make knows releases 1.0, 1.1 and 1.2)
+$(error RELEASE is $(RELEASE), and make knows releases 1.0, 1.1, 1.2 and 1.3)
 endif
 export LANE_DIR ADAPT_DIR SLICE_DIR
 

@@ -111,8 +111,15 @@ SPARE_CHECK_LEFS_lane  := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 SPARE_CHECK_LEFS_adapt := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SPARE_CHECK_LEFS_slice := $(SPARE_LANE)/lane.lef $(SPARE_ADAPT)/adapt.lef
 
+# From release 1.3 the top's spares are checked on the ECO'd top, against the ECO's plan of the spares it uses
+SPARE_CHECK_DIR_lane  := $(SPARE_LANE)
+SPARE_CHECK_DIR_adapt := $(SPARE_ADAPT)
+SPARE_CHECK_DIR_slice = $(if $(filter 1.3,$(RELEASE)),$(METAL_SLICE),$(SPARE_SLICE))
+SPARE_CHECK_USED_slice = $(if $(filter 1.3,$(RELEASE)),--used $(METAL_PLAN))
+
 .PHONY: check-spares $(foreach l,$(SPARE_LEVELS),check-spares-$(l))
 check-spares: $(foreach l,$(SPARE_LEVELS),check-spares-$(l))
-$(foreach l,$(SPARE_LEVELS),check-spares-$(l)): check-spares-%: $(BUILD)/%_spare/final.odb
-	@PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_spares $* $(BUILD)/$*_spare/final.def $(SPARE_CHECK_LEFS_$*)
+$(foreach l,$(SPARE_LEVELS),$(eval check-spares-$(l): $(SPARE_CHECK_DIR_$(l))/final.odb))
+$(foreach l,$(SPARE_LEVELS),check-spares-$(l)): check-spares-%:
+	@PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_spares $* $(SPARE_CHECK_USED_$*) $(SPARE_CHECK_DIR_$*)/final.def $(SPARE_CHECK_LEFS_$*)
 check-spares-slice: $(SPARE_LANE)/lane.lef $(SPARE_ADAPT)/adapt.lef

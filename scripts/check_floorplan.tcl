@@ -728,9 +728,12 @@ foreach chain $scan_chains {
   }
   lappend lengths $length
 }
-# Spare flip-flops stay off the chains by design, with every input tied; make check-spares holds them to that
+# Unused spare flip-flops stay off the chains by design, with every input tied; make check-spares holds them to
+# that. A spare that an ECO clocks is a scan flop like any other.
 set scan_flops [lmap inst $flops {
-  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[string match spare_* [$inst getName]] && $clock_net ne "NULL" && [string match spare_g*_tie_* [$clock_net getName]]} continue
   set inst
 }]
 set missed [expr {[llength $scan_flops] - [dict size $on_chain]}]

@@ -166,9 +166,11 @@ set partition_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match SDFH* [$master getName]] && [string match spare_* [$inst getName]]} {
+  set clock_net [expr {[string match SDFH* [$master getName]] ? [[$inst findITerm CLK] getNet] : "NULL"}]
+  if {[string match spare_* [$inst getName]] && $clock_net ne "NULL" && [string match spare_g*_tie_* [$clock_net getName]]} {
 
-    # Spare flip-flops stay off the chains by design, with every input tied; make check-spares holds them to that
+    # Unused spare flip-flops stay off the chains by design, with every input tied; make check-spares holds them
+    # to that. A spare that an ECO clocks is a scan flop like any other.
     incr spare_flops
   } elseif {[string match SDFH* [$master getName]]} {
     incr scan_flops
@@ -178,7 +180,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "scan: $scan_flops scan flops of the level and $partition_flops in partitions, $on_chains on the chains, $spare_flops spare flip-flops left out"
+puts "scan: $scan_flops scan flops of the level and $partition_flops in partitions, $on_chains on the chains, $spare_flops unused spare flip-flops left out"
 if {$scan_flops + $partition_flops != $on_chains} {
   error "scan: [expr {$scan_flops + $partition_flops - $on_chains}] scan flops are on no chain"
 }
