@@ -1441,6 +1441,220 @@ The cases ``spare_in_scan_chain`` and ``spare_group_in_channel`` show it
 failing. ``make handoff`` adds each level's spare map (instance, cell,
 group, x, y), written by ``scripts/spare_map.py`` from the final layout.
 
+Lockstep lane ECO (release 1.3)
+--------------------------------
+
+Release 1.3 adds ``STATUS[6:4]`` (``LOCKSTEP_LANE``, specification,
+section Release 1.3: lockstep lane) as a metal-only change of release
+1.2's routed top. The stage ``flow/slice/eco_lockstep.tcl`` (``make
+metal-eco``) starts from ``build/slice_spare/``, connects spare cells of
+the top to the function as the plan ``flow/slice/lockstep_eco.tsv`` lists
+them, routes only the nets that it touches, and writes
+``build/slice_metal/``. No cell is added, removed, resized or moved, fill
+included, so the base layers stay as release 1.2 has them. The lanes and
+adapt are release 1.2's.
+
+Logic
+~~~~~
+
+The merge compares each of lanes 1 to 3 with lane 0 in ``mismatch_q[l]``,
+and ``lockstep_error_q`` is their OR one cycle later, which sets
+``LOCKSTEP_ERR`` one cycle after that. Each lane's bit therefore takes two
+registers: ``lane_error_q[l]``, a copy of ``mismatch_q[l]`` beside
+``lockstep_error_q``, and the bit itself beside ``lockstep_q``:
+
+* ``error[l] <= !reset & mismatch[l]``
+* ``lane[l] <= !reset & (error[l] | lane[l] & !clear)``
+* ``rdata[3 + l] <= rdata_old[3 + l] | status_read & lane[l]``
+
+where ``clear`` is the write of 1 to ``STATUS[0]`` and ``status_read`` a
+local read of ``STATUS``. The flip-flop ``SDFHx1`` has only ``QN``, so the
+gates take the complements that the registers give:
+
+* ``error[l]``: ``NOR2(reset, QN(mismatch_q[l]))``, whose ``QN`` is
+  ``!error[l]``
+* ``lane[l]``: ``AOI21(!error[l], NAND2(lane[l], !clear), reset)``, with
+  ``lane[l]`` from an inverter on its own ``QN``
+* ``!clear``: ``NAND3(local_write, is_status, wdata0)``
+* ``status_read``: an ``AO22`` with one pair tied low, an AND of
+  ``local_access`` and ``is_status``
+* ``rdata``: an ``AO22`` whose second input of the first pair is the
+  group's tie-high net
+
+Each read-data register's old input feeds the ``AO22``, and the register
+takes the ``AO22``'s output. A core read of ``STATUS`` already gives 0 in
+bits 6:4 of the old input, so the OR changes nothing else.
+
+Nets of the start
+~~~~~~~~~~~~~~~~~
+
+The stage finds every net that it taps by function, from registers named
+as in the RTL, and stops where the structure differs from the one below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - found at
+     - in release 1.2
+   * - ``QN(mismatch_q[l])``
+     - ``u_llr_merge.mismatch_q[l]``
+     - ``_0619_``, ``_0620_``, ``_0621_``
+   * - ``reset``
+     - the buffer tree from ``QN(u_reset.retime_n_q)``, the net whose
+       driver is nearest the spare
+     - ``net402`` at the merge, ``net3672`` at the registers
+   * - ``local_write``, ``is_status``, ``wdata0``
+     - the inputs of the ``AO32`` in the data cone of
+       ``u_reg.lockstep_q``, told apart by the registers behind them
+     - ``_1801_``, ``_1647_``, ``net3090``
+   * - ``local_access``
+     - the other input of the ``AND2`` that forms ``local_write`` from
+       ``u_ahb.write_q``
+     - ``_1638_``
+   * - ``rdata_old[4]`` to ``[6]``
+     - the data pins of ``u_reg.rdata_q[4]`` to ``[6]``
+     - ``_1686_``, ``_1693_``, ``_1699_``
+
+Spares
+~~~~~~
+
+The lane errors are formed at group 13, 20 um from ``mismatch_q`` in the
+north strip, and the bits at groups 18 and 1, 10 to 20 um from
+``lockstep_q`` and the read-data registers in the register column. The
+two ends are 360 um apart, so each lane's error crosses the north strip
+and runs down the register column through one repeater in each group on
+the way: groups 13, 12, 11, 4, 3 and 2. A group has two buffers, so lanes
+1 and 2 take buffers and lane 3 an inverter in each of the six groups,
+which leaves its polarity as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spares
+     - count
+   * - lane errors
+     - ``g13``: ``nor2_1``, ``nor2_2``, ``nor3_1`` (``C`` stays tied low),
+       ``dff_1`` to ``dff_3``
+     - 6
+   * - repeaters
+     - ``buf_1``, ``buf_2`` and ``inv_1`` of ``g13``, ``g12``, ``g11``,
+       ``g04``, ``g03`` and ``g02``
+     - 18
+   * - clear and read select
+     - ``g18_nand3_1``, ``g01_ao22_2``
+     - 2
+   * - lane bits
+     - ``g18``: ``dff_1`` to ``dff_3``, ``inv_1`` to ``inv_3``,
+       ``nand2_1``, ``nand2_2``, ``aoi21_1``, ``aoi22_1`` (``B2`` stays
+       tied high); ``g01``: ``nand2_1``, ``aoi21_1``
+     - 12
+   * - read data
+     - ``g18_ao22_1``, ``g18_ao22_2``, ``g01_ao22_1``
+     - 3
+   * - total
+     - 8 of the top's 18 groups
+     - 41
+
+Each used flip-flop takes the core clock from the leaf net of the register
+nearest its group (``clknet_leaf_28_clk_core`` at group 13,
+``clknet_leaf_21_clk_core`` at group 18), and goes into the scan chain
+behind the nearest chain flop on that leaf net, the group's three flops one
+after another: behind ``u_llr_merge.strobe_q[15]`` and
+``u_reg.drops_q[4]``. Its ``SE`` takes that flop's scan enable. The two
+chains grow by three flops each. Every other pin of the 432 spares stays
+on its tie net, and the 391 unused spares stay tied, off the chains and
+off the clock.
+
+Nets broken and added
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO adds 41 nets: 13 a lane (the error's input, seven error nets
+through the repeaters, the bit's output and its complement, the keep term,
+the bit's input and the read-data input) and two shared (``!clear`` and
+``status_read``). It breaks three: each read-data register's input net
+loses the register and gains the ``AO22``. It adds pins to 25 more: the
+three mismatch nets, two reset nets, the four STATUS terms, two clock leaf
+nets, two scan enable nets, the two chain nets at which the groups enter,
+and ten tie nets (the tie-low nets of the eight groups, and the tie-high
+nets of groups 18 and 1). Only these 69 nets should be routed again.
+
+Timing
+~~~~~~
+
+Each new path is estimated with the spare plan's wire
+model and the slow corner's rising delay of each cell at 20 ps of input
+slew (``R`` from the slope of its delay table, ``t0`` its delay at no
+load: ``BUFx2`` 3.24 kohm and 25 ps, ``INVx1`` 6.38 kohm and 11 ps). A
+hop of length ``L`` takes ``t0 + R (c L + 0.6 fF) + r c L^2 / 2``. The
+hops along the north strip and down the column are 60, 60, 115, 44, 44
+and 30 um, which gives 440 ps through the buffers and 558 ps through the
+inverters. With 83 ps from the clock to ``QN`` and 25 ps in the ``AOI21``,
+the core period less 30 ps of uncertainty and 32 ps of setup leaves the
+slack in the table. The other paths are set by the paths that the tapped
+nets carry already.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup at SS, estimate
+     - hold at FF, estimate
+   * - ``mismatch_q`` to ``error[l]``
+     - about 370 ps, the reset's path into ``lockstep_error_q``
+     - about 30 ps, clock to ``QN`` and one gate
+   * - ``error[l]`` to ``lane[l]``, lanes 1 and 2
+     - 337 ps
+     - over 100 ps
+   * - ``error[l]`` to ``lane[l]``, lane 3
+     - 218 ps
+     - over 100 ps
+   * - clear to ``lane[l]``
+     - about 300 ps, the clear's path into ``lockstep_q`` with two more
+       gates
+     - over 50 ps
+   * - ``lane[l]`` to ``rdata``
+     - about 220 ps, the read data's worst path (276 ps) less an ``AO22``
+     - about 60 ps
+   * - scan shift into and out of the group
+     - not binding at 200 MHz
+     - about 20 ps
+
+Derived figures
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - top
+   * - cells added, removed, resized or moved
+     - the ECO connects spares in place
+     - 0
+   * - nets routed again
+     - 41 new nets and 28 nets of the start
+     - 69
+   * - spares used
+     - the table above
+     - 41 of 432
+   * - clock tree
+     - six new sinks, the used flip-flops
+     - six
+
+The configuration ``signoff/slice_metal.toml`` keeps ports, pins, pin
+order, outline, base layers and clock tree against release 1.2's top, and
+leaves the six used flip-flops out of the clock tree's item by name, since
+they are its only new sinks. ``make check-spares`` checks the ECO'd top
+against the plan with ``--used``: the spares in use are exactly the plan's,
+each planned pin is on a net that is not a tie net (or on the group's tie
+net where the plan says so), and every other spare pin is still tied. The
+case ``spare_used_off_plan`` leaves one spare out of a copy of the plan and
+sees the check fail. The scan checks count a spare flip-flop whose clock
+pin is on a tie net as unused and leave it out, and count the used ones as
+the scan flops that they are.
+
 Still open
 ----------
 
