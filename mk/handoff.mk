@@ -56,6 +56,22 @@ $(BUILD)/%_spare/spare_map.tsv: $(BUILD)/%_spare/spare_map.stamp
 ifeq ($(RELEASE),1.2)
 HANDOFF_FILES += $(foreach l,$(SPARE_LEVELS),$(BUILD)/$(l)_spare/spare_map.tsv=$(l)/$($(l)_TOP)_spares.tsv=$(BUILD)/$(l)_spare/spare_map.stamp)
 endif
+
+# Release 1.3 marks in the top's spare map the spares that the ECO uses, and lists the layers that changed
+$(METAL_SLICE)/spare_map.stamp: $(METAL_SLICE)/final.odb FORCE
+	@scripts/stamp $@ scripts/spare_map.py scripts/def_reader.py scripts/spare_plan.py flow/spares/mix.tsv \
+	  flow/spares/levels.tsv $(METAL_PLAN) $(METAL_SLICE)/final.def
+
+$(METAL_SLICE)/spare_map.tsv: $(METAL_SLICE)/spare_map.stamp
+	@python3 scripts/spare_map.py slice --used $(METAL_PLAN) $(METAL_SLICE)/final.def $@
+
+.SECONDARY: $(METAL_SLICE)/spare_map.stamp
+
+ifeq ($(RELEASE),1.3)
+HANDOFF_FILES += $(foreach l,lane adapt,$(BUILD)/$(l)_spare/spare_map.tsv=$(l)/$($(l)_TOP)_spares.tsv=$(BUILD)/$(l)_spare/spare_map.stamp) \
+  $(METAL_SLICE)/spare_map.tsv=slice/$(slice_TOP)_spares.tsv=$(METAL_SLICE)/spare_map.stamp \
+  $(METAL_SLICE)/changed_layers.tsv=slice/$(slice_TOP)_changed_layers.tsv=$(METAL_SLICE)/changed_layers.stamp
+endif
 HANDOFF_BUILT := $(filter $(BUILD)/%,$(foreach f,$(HANDOFF_FILES),$(firstword $(subst =, ,$(f)))))
 
 .PHONY: handoff

@@ -178,6 +178,10 @@ with open(os.path.join(handoff, "MANIFEST.tsv"), "w") as manifest:
     elif release == "1.2":
         manifest.write("# release 1.2: release 1.1 with spare cells in every level (stage flow/common/spares.tcl, "
                        "plan flow/spares/), placed on release 1.1's routed layouts; the spare maps are <level>/*_spares.tsv\n")
+    elif release == "1.3":
+        manifest.write("# release 1.3: release 1.2 with the lockstep lane ECO (patches in eco/lockstep/, stage "
+                       "flow/slice/eco_lockstep.tcl, plan flow/slice/lockstep_eco.tsv) on spares of the top, in metal alone; "
+                       "slice/*_spares.tsv marks the spares it uses, slice/*_changed_layers.tsv lists the layers that changed\n")
     else:
         manifest.write(f"# release {release}\n")
     manifest.write(f"# sign-off run in this build: {run}\n")
