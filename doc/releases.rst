@@ -1,0 +1,248 @@
+Releases
+========
+
+The slice is released as a series of changes on one layout. Release 1.0 is
+built from the RTL frozen at commit 0816ade, and every release after it is
+made on the routed layout of the one before, with as little changed as its
+purpose allows. You can therefore build and sign off each release from the
+same checkout. ``make signoff`` signs off release 1.2 unless you give
+``RELEASE=1.1`` or ``RELEASE=1.0``, which select an earlier release for
+``make signoff``, ``make handoff`` and the own checks, each as it was.
+
+Every figure here names the run that made it. The `run index
+<../runs/index.rst>`__ lists every run that decided something, with its
+record, and the `integration notes <integration.rst>`__ say what each
+release changes for integration.
+
+Release 1.3
+-----------
+
+Release 1.3 tells you which lane's strobes differed from lane 0's. In the
+earlier releases ``STATUS.LOCKSTEP_ERR`` says that some lane differed, but
+not which, so software cannot tell a fault in one lane's control from a
+fault in lane 0. Release 1.3 adds the read-only field ``STATUS[6:4]``
+(``LOCKSTEP_LANE``), in which bit ``3 + l`` is set when lane ``l`` differed
+from lane 0. The `interface <interface.rst>`__ (section LLR output) gives
+how the bits are set and cleared. The merge already compares each of lanes
+1 to 3 with lane 0 in a register of its own, one cycle before it forms
+``LOCKSTEP_ERR``, so each lane's result is delayed by one register to line
+up with ``LOCKSTEP_ERR`` and held in a bit of its own in the core
+registers. Nothing else changes. The ports, the other registers and every
+datapath are those of release 1.2.
+
+Release 1.3 is the first change made with release 1.2's spare cells. It is
+a metal-only ECO on release 1.2's routed top:
+
+* ``rtl/``, the reference model and the testbench stay as they are. The
+  patches in ``eco/lockstep/`` change ``mlsd_llr_merge``, ``mlsd_reg``,
+  ``mlsd_slice`` and the testbench. ``make metal-sources`` applies release
+  1.1's patches and then these to a copy of its own in
+  ``build/eco_metal/``.
+* Spare cells of release 1.2's routed top are connected to the function,
+  and only their nets are routed. No cell is added, removed, resized or
+  moved, so the base layers stay as they are and only the metal and via
+  layers change. The lanes and adapt are release 1.2's.
+
+The `specification <specification.rst>`__ (section Release 1.3: lockstep
+lane) gives the reason for the change and how it is made.
+
+**Release 1.3 has no commit of record, and its sign-off run is still to be
+made.** So far it has its specification, its patches and the patched copy.
+The derivation of its gates and spares in the implementation notes
+(section Lockstep lane ECO), the ECO stage on the top and the sign-off
+configurations are still to come, so no figure of release 1.3 exists yet.
+Until then ``make signoff`` signs off release 1.2.
+
+Release 1.2
+-----------
+
+Release 1.2 adds groups of spare cells to every level, so that a later
+functional fix can be made in the metal layers alone. Nothing else
+changes. The RTL, ports, constraints, budgets, clock trees and every
+placed cell of release 1.1 stay as they are.
+
+It is made on release 1.1's routed layouts:
+
+* The `implementation notes <implementation.rst>`__ (section Spare cells)
+  derive the plan in ``flow/spares/``. A group holds 24 RVT cells
+  (inverters, buffers, NAND, NOR, AOI, OAI, XOR and XNOR gates, AO22s for
+  a 2:1 selection, three scan flip-flops and a tie-low and a tie-high
+  cell). Each level has a grid of groups such that every register lies
+  within 37 um of one, the distance at which a fix's detour takes a tenth
+  of the core period at SS, and further groups at the engines' LLR output
+  registers, the dispatcher, the register file and adapt's statistic
+  inputs.
+* ``make spares`` (``flow/common/spares.tcl``) places the groups on
+  release 1.1's routed lane, adapt and top. They go on free sites found by
+  query, clear of cells, halos, the top's channels and other nets' M2, and
+  fill is taken out only under the spares. The stage ties every input to
+  its group's tie cells, leaves the outputs open, routes only the tie
+  nets, refills, extracts, and writes ``build/<level>_spare/``. No net of
+  release 1.1 is routed again, and nothing is repaired.
+* ``signoff/lane_spare.toml``, ``adapt_spare.toml`` and
+  ``slice_spare.toml`` include the levels' locked limits, with a
+  ``[frozen]`` table on release 1.1's routed layout of each level and
+  goals at the derived figures.
+* ``make check-spares`` checks the groups from each final layout. It is
+  seen to fail on a spare in a scan chain and on a group in a channel.
+  ``make handoff`` adds a spare map of each level.
+
+**Release 1.2 is commit b919c5a, and it is signed off.** `Run r16
+<../runs/r16_release_1_2_signoff.rst>`__, one ``make -j2 signoff
+SIGNOFF_ARGS=--release`` in a fresh clone of that commit with an empty
+HOME, gave SIGNOFF PASS with the release bars at the spare lane, adapt and
+slice, their frozen checks and goals included, and every own check and all
+22 test cases passed in the same run. The spare levels proved equal to
+their RTL. ``signoff/pending`` is empty. ``make handoff`` then built
+release 1.2's views with the spare maps, and ``MANIFEST.tsv`` names the
+commit and the verdict of that run. The `README <../README.rst>`__ gives
+the figures of r16 in its table of targets and results.
+
+The spare stage's own record is `run r15 <../runs/r15_spare_cells.rst>`__,
+which compares the derived figures with the stage, finds them met, and
+gives the timing, drop and power of every level before and after. A trial
+of the landing test (``.ci/run``) passed at the same commit in 17 minutes,
+and the commits after it change only documents and ``runs/`` until the
+work on release 1.3 begins. The integration notes (section Changes in
+release 1.2) say what changed for integration.
+
+Release 1.2 leaves two items open, which the README lists under Open
+items. The top's spares are 7.4% of its cells, not about 1%, and the
+distance of 37 um has not been checked against a routed detour, because
+no fix has been made with a spare.
+
+Release 1.1
+-----------
+
+Release 1.1 saturates both LLRs of every symbol to -31 to +31, in place of
+release 1.0's -32 to +31, so that an LLR has a sign and a 5-bit magnitude
+(specification, section Release 1.1: LLR range). Nothing else changes at
+the ports. It is made as an ECO on release 1.0's layout:
+
+* ``rtl/``, ``model/`` and the flow of release 1.0 are unchanged, and
+  ``make`` still builds release 1.0's databases from them. The RTL, model
+  and testbench changes of the ECO stand as patches in ``eco/``, which
+  ``make eco-sources`` applies to a copy in ``build/eco/``. The testbench
+  in ``tb/`` has since gained the runs that close its listed misses, and
+  the ECO's patch applies on top of it.
+* ``flow/lane/eco_llr.tcl`` (``make eco``) finds each engine's LLR output
+  registers by name on release 1.0's routed lane, adds three cells in
+  front of bit 0 of each LLR in free sites with every other cell locked,
+  routes the touched nets again, refills, extracts and writes
+  ``build/lane_eco/``. The top keeps release 1.0's layout, and
+  ``build/slice_eco/final.gds`` merges the ECO'd lane into it.
+* ``signoff/lane_eco.toml`` includes the lane's locked limits, with a
+  ``[frozen]`` table on release 1.0's routed lane and goals at the figures
+  derived in the implementation notes (section LLR saturation ECO).
+  ``signoff/slice_eco.toml`` includes the slice's and freezes nothing,
+  since the top's layout is release 1.0's.
+* ``make check-top-unchanged`` checks that the top's own shapes on all 16
+  layers and its 708,421 instances are the same in both releases' GDS, and
+  that only ``mlsd_lane`` and the two cells that the ECO brings in differ
+  below it.
+
+Release 1.1 also closes the testbench misses listed in run r06, each with
+a run or proof that was seen to fail on a bad input (implementation notes,
+sections Long testbench runs and Proofs of the counts):
+
+* ``STAT_COUNT``'s high half and the epoch clamp at 2\ :sup:`20`, by four
+  long testbench runs beside the twelve (``make bench-long``)
+* the wrap modulo 2\ :sup:`32` of every 32-bit count and sum of the
+  registers, by proofs (``make formal``)
+* a sync before ``smp_ready_o`` rises, an input stop of 12,000 cycles and
+  the beat-1 sync, by two new checks in the sign-off bench
+
+**Release 1.1 is commit c57a08f, and it is signed off.** `Run r14
+<../runs/r14_release_1_1_signoff.rst>`__, one ``make -j2 signoff
+SIGNOFF_ARGS=--release`` in a fresh clone of that commit with an empty
+HOME, gave SIGNOFF PASS with the release bars at the ECO'd lane (its
+frozen check and goals included), adapt and the ECO'd slice (its levels
+check and outline goals included), and every own check and all 19 test
+cases passed in the same run. The ECO'd lane proved equal to the patched
+RTL and was shown unequal to release 1.0's RTL. ``signoff/pending`` is
+empty. ``make handoff`` then built release 1.1's views, and
+``MANIFEST.tsv`` names the commit and the verdict of that run.
+
+The ECO's own record is `run r09 <../runs/r09_llr_saturation_eco.rst>`__,
+which compares the derived cost with the run and finds it met. The lane's
+worst setup path, the sample input's, reads 0.95 ps less than in release
+1.0 without any change on it, because sign-off took another register as
+the reference of the port budgets (`run r13
+<../runs/r13_lane_input_path.rst>`__). A trial of the landing test
+(``.ci/run``) passed at commit 2574a01 with release 1.1's checks in 19
+minutes, and at the same commit as r14 with the long runs and the proofs
+in 23 minutes. The commits after c57a08f change only ``README.rst`` and
+``runs/`` until the work on release 1.2 begins. The integration notes
+(section Changes in release 1.1) say what changed for integration.
+
+Commit dd06be0 (`run r12 <../runs/r12_release_1_1.rst>`__) was the
+previous candidate. Every step passed there, but its slice configuration
+held a frozen table on the top, whose DEF is release 1.0's, and sign-off
+refused to compare a layout with itself, so the slice was left OPEN.
+Release 1.1 removes that table, because the top did not change and the
+lane's configuration checks the change.
+
+Release 1.1 leaves open what its runs and proofs do not reach, and the
+README lists each item under Open items. Two mutants of ``STAT_COUNT``'s
+carry survive sign-off's mutant check and are caught only by a long run.
+The proofs leave out the path from the statistics memories to the
+registers, the crossing to the fabric and the strobes that step each
+count. Run r14 (section What was not checked) names a fault near a core
+reset that was not caught.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first release of the slice. It contains:
+
+* the specification, the interface and the design review table, with the
+  run named for each reset requirement
+* the RTL of all three levels, frozen at commit 0816ade (specification,
+  section RTL freeze), and a bit-exact reference model with a
+  self-checking testbench of twelve runs, also run from a random start
+  state
+* constraints by mode and level, with partition budgets derived from the
+  floorplan, rebudgeted once after the first flat run (run r04) and frozen
+  (`port budgets <budgets.rst>`__)
+* the flow at full size through routing, fill and GDS at every level, with
+  no router or antenna violation
+* the power grids of the partitions and the top, within their static drop
+  shares
+* flat timing across the levels, the per-port budget report and the clock
+  skew across the levels
+* own checks of scan shift through every chain of every level, a
+  four-state run from X, the exchange latency, the SLVT share, the IR
+  split, the floorplan targets and the equivalence of each level's routed
+  netlist, each seen to fail on its bad input under ``tests/cases/``
+* the hand-off views (``make handoff``), which the integration notes
+  describe for the chip integrator
+
+**Release 1.0 is commit 5f9351d, and it is signed off.** `Run r08
+<../runs/r08_release.rst>`__, one ``make -j2 signoff
+SIGNOFF_ARGS=--release`` in a fresh clone of that commit with an empty
+HOME, gave SIGNOFF PASS at lane, adapt and slice with the release bars and
+the outline goals. Every own check passed in the same run, namely flat
+timing in every lane position and both modes, the clock skew across the
+levels, the port budgets, the IR split, scan shift, reset from X, exchange
+latency, SLVT share, equivalence, the floorplan targets, the random-start
+bench and all twelve test cases. ``make handoff`` then built the hand-off
+views from that build in 27 s. ``signoff/pending`` was empty at that
+commit. Runs r01 to r07 led up to it, and the layout of r08 is the same
+as that of runs r04 to r07.
+
+A trial of the landing test (``.ci/run``) passed at the same commit, in 26
+minutes beside a ``make signoff``. The landing test took 23 minutes with
+nothing else running at commit 8ecf124, before the release, and 27 minutes
+at commit 72d0e52, which records the release. The commits after 5f9351d
+change only documents and ``runs/``, until the ECO of release 1.1, which
+leaves release 1.0's RTL and flow as they were. The testbench runs added
+with release 1.1 are in release 1.0's sign-off bench too, and ``make
+bench-long RELEASE=1.0`` and ``make formal`` run on its RTL.
+
+Release 1.0 leaves open the items of the README's Open items that concern
+its layout and estimates. The clock skew across the levels passes at FF
+with 1.2 ps to spare, the lane draws about 4.2 W/mm2, and the design has
+about 177,000 placed cells against the plan's 300,000. Every power
+figure, and every timing figure through an SRAM, is an estimate, since the
+SRAMs have a typical-only timing view and each partition's power comes
+from its own workload.
