@@ -98,3 +98,21 @@ $(eval $(call equiv_rules,slice_metal))
 
 # Everything that release 1.3 adds to release 1.2's build
 metal-eco: slice_metal-synth slice_metal-gds slice_metal-views metal-nets
+
+# Pictures of the ECO's wires, drawn from the difference of the two releases' GDS of the top: the whole top, and
+# the register column where the lane bits are formed; kept in runs/ once they have been looked at
+METAL_PICTURES := $(METAL_SLICE)/eco_top.png $(METAL_SLICE)/eco_registers.png
+
+$(METAL_PICTURES) &: $(METAL_SLICE)/final.gds $(SPARE_SLICE)/final.gds scripts/eco_picture.py
+	@echo "eco picture: the ECO's wires from $(SPARE_SLICE)/final.gds and $(METAL_SLICE)/final.gds"
+	@BEFORE_GDS=$(SPARE_SLICE)/final.gds AFTER_GDS=$(METAL_SLICE)/final.gds TOP=$(slice_TOP) \
+	  LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt IMAGES="$(METAL_PICTURES)" BOXES="0,0,438.75,175.5 0,15,45,50" IMAGE_WIDTH=1400 \
+	  $(KLAYOUT_RUN) scripts/eco_picture.py > $(METAL_SLICE)/logs/eco_picture.log 2>&1 \
+	  || { tail -20 $(METAL_SLICE)/logs/eco_picture.log; rm -f $(METAL_PICTURES); exit 1; }
+	@grep -E '^eco picture:' $(METAL_SLICE)/logs/eco_picture.log | grep -v ' 0 added, 0 removed'
+
+.PHONY: metal-pictures
+metal-pictures: $(METAL_PICTURES)
+	@cp $(METAL_SLICE)/eco_top.png runs/r17_eco_top.png
+	@cp $(METAL_SLICE)/eco_registers.png runs/r17_eco_registers.png
+	@echo "eco picture: copied to runs/r17_eco_top.png and runs/r17_eco_registers.png"
