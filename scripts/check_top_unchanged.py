@@ -5,6 +5,9 @@ import sys
 
 import klayout.db as db
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gds_cells import instances, own_shapes
+
 
 def fail(message):
     print(f"top unchanged: {message}", flush=True)
@@ -20,24 +23,6 @@ def read(name):
     layout.read(path)
     print(f"top unchanged: read {path}, {layout.cells()} cells", flush=True)
     return layout
-
-
-def own_shapes(layout, cell):
-    """Shapes drawn in the cell itself, by layer and datatype"""
-    shapes = {}
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        region = db.Region(cell.shapes(index))
-        texts = sorted(str(text) for text in cell.shapes(index).each() if text.is_text())
-        if not region.is_empty() or texts:
-            shapes[(info.layer, info.datatype)] = (region, texts)
-    return shapes
-
-
-def instances(layout, cell):
-    """Instances of the cell as sorted text: child name, transformation and array"""
-    return sorted(f"{layout.cell(instance.cell_index).name} {instance.cplx_trans} "
-                  f"{instance.a} {instance.b} {instance.na} {instance.nb}" for instance in cell.each_inst())
 
 
 top_name = os.environ.get("TOP", "")
