@@ -192,4 +192,5 @@ include mk/handoff.mk
 include mk/eco.mk
 include mk/spare.mk
 include mk/metal.mk
+include mk/gds_compare.mk
 include mk/formal.mk
