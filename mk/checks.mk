@@ -84,7 +84,7 @@ $(foreach l,$(CI_LEVELS) lane_eco $(SPARE_CONFIGS),check-slack-$(l)): check-slac
 # Each own check fails on its bad input. The slow cases take a flat timing run, an equivalence proof, a GDS, a
 # testbench build or the long runs each, so only check-cases-all runs them.
 SLOW_CASES := flat_short_period flat_unclocked_register port_budget_tightened eco_netlist_against_release_rtl top_changed \
-  bench_llr_range_release_rtl stat_count_carry_mutant epoch_clamp_off
+  gds_cell_moved bench_llr_range_release_rtl stat_count_carry_mutant epoch_clamp_off
 CASES       = $(sort $(wildcard tests/cases/*/run.sh))
 run_cases = failed=""; \
 	for script in $(1); do \
