@@ -72,6 +72,9 @@ for name, layer in ROUTING_LAYERS:
 
 FIRST_DIFFERENCES = 12
 
+# Cells that the GDS writer makes of the DEF's vias; a via of V1 carries a pad on M1
+VIA_CELL_PREFIX = "VIA_"
+
 
 def progress(message):
     print(f"gds layers: {message}", flush=True)
@@ -256,6 +259,7 @@ def compare_cell(side_before, side_after, name, memo, leave_out=()):
         first = next(iter(sorted(extra[0]) or sorted(extra[1])))
         progress(f"{name}: {sum(extra[0].values())} instances of {side_before.name} and {sum(extra[1].values())} "
                  f"of {side_after.name} without a match, first {first}")
+        unmatched_children[name] = {key.split()[0] for side_extra in extra for key in side_extra}
         unmatched = []
         for side, cell, entries, remaining in zip((side_before, side_after), cells, listed, extra):
             remaining = collections.Counter(remaining)
@@ -315,9 +319,13 @@ unknown = sorted((before.drawn() | after.drawn()) - set(LAYERS))
 if unknown:
     fail(f"layers neither base nor routing: {', '.join(f'{key[0]}/{key[1]}' for key in unknown)}")
 
-# Compare the partitions with everything below them, then the top without them
+# Compare the partitions with everything below them, then the top without them. A base layer of the top whose
+# drawn shapes differ passes only where the merged layer, the mask, is the same and every instance found in one
+# release only is a via: a new V1 via's M1 pad lies inside M1 that was there, which leaves the M1 mask as it was.
 memo = {}
+unmatched_children = {}
 faults = []
+notes = []
 rows = []
 changed_routing = []
 for level in partitions + [top_name]:
@@ -329,16 +337,25 @@ for level in partitions + [top_name]:
     for key in sorted(set(counts[0]) | set(counts[1]) | set(differences)):
         name, base = LAYERS[key]
         changed = key in differences
-        rows.append((level, name, f"{key[0]}/{key[1]}", counts[0][key], counts[1][key], changed, base))
-        progress(f"{level} {name:<16} {key[0]:>3}/{key[1]:<3} {counts[0][key]:>10} {counts[1][key]:>10}  "
-                 f"{'changed' if changed else 'same'}{'' if base else ', routing'}")
+        mask = changed
         if changed and level != top_name:
             faults.append((f"{level} {layer_text(key)}", differences[key][0]))
         elif changed and base:
             merged = merged_difference(before, after, level, key, differences[key][1], leave_out)
-            faults.append((f"{level} {layer_text(key)}", f"{differences[key][0]}, {merged}"))
+            others = sorted(child for child in unmatched_children.get(level, ()) if not child.startswith(VIA_CELL_PREFIX))
+            if merged == "the merged layer is the same" and not others:
+                mask = False
+                notes.append((f"{level} {layer_text(key)}", f"{differences[key][0]}, {merged}, and every instance "
+                               f"found in one release only is a via"))
+            else:
+                faults.append((f"{level} {layer_text(key)}", f"{differences[key][0]}, {merged}"
+                               + (f", instances of {', '.join(others[:3])} found in one release only" if others else "")))
         elif changed:
             changed_routing.append(name)
+        rows.append((level, name, f"{key[0]}/{key[1]}", counts[0][key], counts[1][key], changed, mask, base))
+        progress(f"{level} {name:<16} {key[0]:>3}/{key[1]:<3} {counts[0][key]:>10} {counts[1][key]:>10}  "
+                 f"{'changed' if changed else 'same'}{'' if changed == mask else ', mask the same'}"
+                 f"{'' if base else ', routing'}")
     listed = len(set(counts[0]) | set(counts[1]) | set(differences))
     progress(f"{level}: {len(differences)} of {listed} layers changed, in {time.time() - start:.1f} s")
 
@@ -358,13 +375,15 @@ progress(f"{top_name}: {sum(placements[0].values())} partition placements compar
 # Write every layer of every level
 os.makedirs(os.path.dirname(os.path.abspath(report)), exist_ok=True)
 with open(report, "w") as output:
-    output.write("level\tlayer\tgds_layer\tshapes_before\tshapes_after\tchanged\tbase\n")
-    for level, name, number, count_before, count_after, changed, base in rows:
+    output.write("level\tlayer\tgds_layer\tshapes_before\tshapes_after\tshapes_changed\tmask_changed\tbase\n")
+    for level, name, number, count_before, count_after, changed, mask, base in rows:
         output.write(f"{level}\t{name}\t{number}\t{count_before}\t{count_after}\t"
-                     f"{'yes' if changed else 'no'}\t{'yes' if base else 'no'}\n")
+                     f"{'yes' if changed else 'no'}\t{'yes' if mask else 'no'}\t{'yes' if base else 'no'}\n")
 progress(f"wrote {report}, {len(rows)} layers")
 
-# Print the first differences and the verdict
+# Print the notes, the first differences and the verdict
+for where, text in notes:
+    progress(f"{where}: {text}")
 for where, text in faults[:FIRST_DIFFERENCES]:
     progress(f"{where}: {text}")
 if len(faults) > FIRST_DIFFERENCES:
@@ -375,5 +394,6 @@ if faults:
           f"{', '.join(named[:8])}{', ...' if len(named) > 8 else ''}", flush=True)
     sys.exit(1)
 print(f"CHECK GDS LAYERS PASS: {before.name} against {after.name}, {' and '.join(partitions)} unchanged, "
-      f"{top_name}'s base layers and partition placements unchanged, routing layers changed: "
-      f"{', '.join(changed_routing) or 'none'}", flush=True)
+      f"{top_name}'s base layers and partition placements unchanged"
+      + (f" as masks ({', '.join(where.split()[1] for where, _ in notes)} only in via pads)" if notes else "")
+      + f", routing layers changed: {', '.join(changed_routing) or 'none'}", flush=True)
