@@ -82,8 +82,7 @@
       "+test=statistics +seed=8",
       "+test=adaptation +seed=9",
       "+test=edge_lanes +seed=10",
-      "+test=input_stop +seed=12",
-      "+test=lockstep +seed=14"
+      "+test=input_stop +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -92,7 +92,8 @@ $(foreach l,$(CI_LEVELS) lane_eco $(SPARE_CONFIGS) $(METAL_CONFIGS),check-slack-
 # Each own check fails on its bad input. The slow cases take a flat timing run, an equivalence proof, a GDS, a
 # testbench build or the long runs each, so only check-cases-all runs them.
 SLOW_CASES := flat_short_period flat_unclocked_register port_budget_tightened eco_netlist_against_release_rtl top_changed \
-  bench_llr_range_release_rtl stat_count_carry_mutant epoch_clamp_off metal_netlist_against_release_rtl bench_lockstep_release_rtl
+  bench_llr_range_release_rtl stat_count_carry_mutant epoch_clamp_off metal_netlist_against_release_rtl bench_lockstep_release_rtl \
+  bench_lockstep_release_netlist
 CASES       = $(sort $(wildcard tests/cases/*/run.sh))
 run_cases = failed=""; \
 	for script in $(1); do \
@@ -113,7 +114,7 @@ ci-function: $(foreach l,$(CI_LEVELS) $(ECO_CONFIGS),function-$(l))
 ci-flow: all eco spares metal-eco
 ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) check-slack-lane_eco equiv equiv-lane_eco \
   $(foreach l,$(SPARE_CONFIGS) $(METAL_CONFIGS),check-slack-$(l) check-floorplan-$(l) equiv-$(l)) check-spares \
-  checks check-cases bench-random-start formal bench-long
+  checks check-cases bench-random-start formal bench-long bench-lockstep
 
 # The landing test in two tracks side by side: the slice's function checks, whose mutants take longest, and
 # the flow followed by the partitions' function checks and the gates on the flow's result. Each track keeps
@@ -191,7 +192,7 @@ SIGNOFF_STEPS ?= all eco spares signoff-lane_spare+signoff-adapt_spare signoff-s
   port-budgets+check-ir-split check-cases-all
 else
 SIGNOFF_STEPS ?= all eco spares metal-eco signoff-lane_spare+signoff-adapt_spare signoff-slice_metal \
-  check-floorplan-lane_spare+check-floorplan-adapt_spare+check-floorplan-slice_metal+checks+equiv-lane_spare+equiv-adapt_spare+equiv-slice_metal+flat-timing+bench-random-start+check-spares+check-gds-layers+formal+bench-long \
+  check-floorplan-lane_spare+check-floorplan-adapt_spare+check-floorplan-slice_metal+checks+equiv-lane_spare+equiv-adapt_spare+equiv-slice_metal+flat-timing+bench-random-start+check-spares+check-gds-layers+formal+bench-long+bench-lockstep \
   port-budgets+check-ir-split check-cases-all
 endif
 SIGNOFF_STEP_LOG ?= $(BUILD)/signoff_steps.tsv

@@ -116,3 +116,22 @@ metal-pictures: $(METAL_PICTURES)
 	@cp $(METAL_SLICE)/eco_top.png runs/r17_eco_top.png
 	@cp $(METAL_SLICE)/eco_registers.png runs/r17_eco_registers.png
 	@echo "eco picture: copied to runs/r17_eco_top.png and runs/r17_eco_registers.png"
+
+# Lockstep test with the lane port fault injector bound in, on release 1.3's RTL and on the ECO'd top's routed
+# netlist with the partitions' RTL. The netlist is not built from here, so that a missing one fails the run.
+LOCKSTEP_NETLIST ?= $(METAL_SLICE)/final.v
+lockstep_bench = BUILD=$(BUILD) METAL_COPY=$(METAL_COPY) LOCKSTEP_NETLIST=$(LOCKSTEP_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) \
+  scripts/bench_lockstep $(1)
+
+.PHONY: bench-lockstep bench-lockstep-rtl bench-lockstep-netlist
+
+bench-lockstep-rtl bench-lockstep-netlist: bench-lockstep-%: $(METAL_COPY)/applied
+	@$(call lockstep_bench,$*)
+
+bench-lockstep: $(METAL_COPY)/applied
+	@failed=""; \
+	for target in rtl netlist; do \
+	  $(call lockstep_bench,$$target) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "BENCH LOCKSTEP FAIL:$$failed"; exit 1; fi; \
+	echo "BENCH LOCKSTEP PASS: release 1.3's RTL and the ECO'd top's routed netlist"

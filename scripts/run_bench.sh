@@ -17,6 +17,8 @@ if [ -f "$design" ] && python3 -c 'import json, sys; sys.exit(0 if len(json.load
 fi
 rtl_files="$rtl_files sim/fakeram7_128x64.sv sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_R.sv sim/AO22x1_ASAP7_75t_R.sv"
 bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+# Add files that only some runs compile, such as a bound-in fault injector
+bench_files="$bench_files ${BENCH_EXTRA_FILES:-}"
 # Take the runs from the design description, or one run a line from BENCH_RUNS_FILE
 runs_from="$design"
 if [ -n "${BENCH_RUNS_FILE:-}" ]; then

@@ -111,82 +111,23 @@
            end
            ahb_ops[data_op].waits = waits;
            waits = 0;
-@@ -2386,6 +2419,295 @@
+@@ -2386,6 +2419,253 @@
      end
    endtask
  
 +  // Lockstep faults
 +
-+  // Value that the forced lane ports take, one engine's bit
++  // The bench never reaches into the slice. The lockstep runs bind in a fault injector at the lanes' LLR ports,
++  // which forces the requested strobe while fault_hold is 1 and counts every request it takes in faults_taken.
++  logic [LANES-1:0] fault_lanes_request = '0;
++  int fault_strobe_request = 0;
 +  logic [ENGINES-1:0] fault_bits = '0;
++  logic fault_hold = 1'b0;
++  wire [31:0] faults_taken;
++  wire lane_strobes_quiet;
++  int fault_requests = 0;
 +  int faults_injected = 0;
 +  int strobe_turn = 0;
-+
-+  task automatic force_strobe(int lane, int strobe);
-+    case (lane)
-+      0: case (strobe)
-+        STROBE_VALID: force dut.u_lane0.llr_valid_o = fault_bits;
-+        STROBE_FIRST: force dut.u_lane0.llr_first_o = fault_bits;
-+        STROBE_LAST: force dut.u_lane0.llr_last_o = fault_bits;
-+        default: force dut.u_lane0.llr_restart_o = fault_bits;
-+      endcase
-+      1: case (strobe)
-+        STROBE_VALID: force dut.u_lane1.llr_valid_o = fault_bits;
-+        STROBE_FIRST: force dut.u_lane1.llr_first_o = fault_bits;
-+        STROBE_LAST: force dut.u_lane1.llr_last_o = fault_bits;
-+        default: force dut.u_lane1.llr_restart_o = fault_bits;
-+      endcase
-+      2: case (strobe)
-+        STROBE_VALID: force dut.u_lane2.llr_valid_o = fault_bits;
-+        STROBE_FIRST: force dut.u_lane2.llr_first_o = fault_bits;
-+        STROBE_LAST: force dut.u_lane2.llr_last_o = fault_bits;
-+        default: force dut.u_lane2.llr_restart_o = fault_bits;
-+      endcase
-+      default: case (strobe)
-+        STROBE_VALID: force dut.u_lane3.llr_valid_o = fault_bits;
-+        STROBE_FIRST: force dut.u_lane3.llr_first_o = fault_bits;
-+        STROBE_LAST: force dut.u_lane3.llr_last_o = fault_bits;
-+        default: force dut.u_lane3.llr_restart_o = fault_bits;
-+      endcase
-+    endcase
-+  endtask
-+
-+  task automatic release_strobe(int lane, int strobe);
-+    case (lane)
-+      0: case (strobe)
-+        STROBE_VALID: release dut.u_lane0.llr_valid_o;
-+        STROBE_FIRST: release dut.u_lane0.llr_first_o;
-+        STROBE_LAST: release dut.u_lane0.llr_last_o;
-+        default: release dut.u_lane0.llr_restart_o;
-+      endcase
-+      1: case (strobe)
-+        STROBE_VALID: release dut.u_lane1.llr_valid_o;
-+        STROBE_FIRST: release dut.u_lane1.llr_first_o;
-+        STROBE_LAST: release dut.u_lane1.llr_last_o;
-+        default: release dut.u_lane1.llr_restart_o;
-+      endcase
-+      2: case (strobe)
-+        STROBE_VALID: release dut.u_lane2.llr_valid_o;
-+        STROBE_FIRST: release dut.u_lane2.llr_first_o;
-+        STROBE_LAST: release dut.u_lane2.llr_last_o;
-+        default: release dut.u_lane2.llr_restart_o;
-+      endcase
-+      default: case (strobe)
-+        STROBE_VALID: release dut.u_lane3.llr_valid_o;
-+        STROBE_FIRST: release dut.u_lane3.llr_first_o;
-+        STROBE_LAST: release dut.u_lane3.llr_last_o;
-+        default: release dut.u_lane3.llr_restart_o;
-+      endcase
-+    endcase
-+  endtask
-+
-+  function automatic bit lane_strobes_idle();
-+    return {dut.u_lane0.llr_valid_o, dut.u_lane0.llr_first_o, dut.u_lane0.llr_last_o, dut.u_lane0.llr_restart_o,
-+            dut.u_lane1.llr_valid_o, dut.u_lane1.llr_first_o, dut.u_lane1.llr_last_o, dut.u_lane1.llr_restart_o,
-+            dut.u_lane2.llr_valid_o, dut.u_lane2.llr_first_o, dut.u_lane2.llr_last_o, dut.u_lane2.llr_restart_o,
-+            dut.u_lane3.llr_valid_o, dut.u_lane3.llr_first_o, dut.u_lane3.llr_last_o, dut.u_lane3.llr_restart_o}
-+           === '0;
-+  endfunction
 +
 +  function automatic string strobe_name(int strobe);
 +    case (strobe)
@@ -213,34 +154,46 @@
 +    return lanes[0] ? STROBE_FIRST + strobe_turn % 3 : strobe_turn % 4;
 +  endfunction
 +
++  // Hold one request for one core period, and tell whether the injector took it
++  task automatic hold_fault(logic [LANES-1:0] lanes, int strobe, int engine, output bit taken);
++    fault_lanes_request = lanes;
++    fault_strobe_request = strobe;
++    fault_bits = '0;
++    fault_bits[engine] = 1'b1;
++    fault_requests++;
++    fault_hold = 1'b1;
++    #(period_ns);
++    taken = faults_taken === fault_requests;
++    fault_hold = 1'b0;
++  endtask
++
++  // Ask for a fault in no lane, which only the bound injector answers
++  task automatic check_injector(output bit bound);
++    @(negedge clk_core);
++    hold_fault('0, STROBE_VALID, 0, bound);
++    if (!bound) begin
++      report_error("no fault injector answers at the lanes' LLR ports, so the lockstep test cannot force a fault");
++    end
++  endtask
++
 +  // Force one strobe of one engine to 1 in the lanes of a mask for one core cycle, with every lane's strobes at 0.
 +  // The force starts a quarter period after a falling edge so that the checker's sampling never races it. A port
 +  // that the RTL drives from a register keeps the forced value after the release until the next rising edge, so the
 +  // top can see the fault for one or two cycles.
 +  task automatic inject_fault(logic [LANES-1:0] lanes, int strobe, int engine);
++    bit taken;
 +    @(negedge clk_core);
-+    if (!lane_strobes_idle()) begin
++    if (lane_strobes_quiet !== 1'b1) begin
 +      report_error("lane strobes not all 0 where a fault is to be forced");
 +    end
 +    #(period_ns / 4.0);
-+    fault_bits = '0;
-+    fault_bits[engine] = 1'b1;
 +    if (lanes[0]) begin
 +      bench.strobe_fault_engine = engine;
 +      bench.strobe_fault_cycles = STROBE_FAULT_CYCLES;
 +    end
-+    for (int l = 0; l < LANES; l++) begin
-+      /*verilator unroll_disable*/
-+      if (lanes[l]) begin
-+        force_strobe(l, strobe);
-+      end
-+    end
-+    #(period_ns);
-+    for (int l = 0; l < LANES; l++) begin
-+      /*verilator unroll_disable*/
-+      if (lanes[l]) begin
-+        release_strobe(l, strobe);
-+      end
++    hold_fault(lanes, strobe, engine, taken);
++    if (!taken) begin
++      report_error($sformatf("fault request %0d not taken by the injector", fault_requests));
 +    end
 +    faults_injected++;
 +  endtask
@@ -331,9 +284,14 @@
 +    logic [2:0] gathered;
 +    logic [LANES-1:0] pairs[$];
 +    int transfer_cycles;
++    bit injector_bound;
 +    start_up();
 +    wait_stat_ready();
 +    expect_lockstep(3'b000, "after reset");
++    check_injector(injector_bound);
++    if (!injector_bound) begin
++      return;
++    end
 +
 +    // Each lane alone
 +    for (int l = 1; l < LANES; l++) begin
@@ -407,7 +365,7 @@
    // Watchdog, which a long run lengthens with +watchdog_ns
    initial begin
      real watchdog_ns;
-@@ -2448,10 +2770,12 @@
+@@ -2448,10 +2728,12 @@
        "input_stop": test_input_stop();
        "stat_count": test_stat_count();
        "epoch_clamp": test_epoch_clamp();
@@ -420,3 +378,121 @@
      note($sformatf("%0d windows checked, %0d errors", bench.windows_checked, bench.error_count));
      if (bench.error_count == 0) begin
        $display("BENCH PASS");
+--- /dev/null
++++ b/tb/mlsd_lockstep_faults.sv
+@@ -0,0 +1,115 @@
++// Lane port fault injector
++
++module mlsd_lockstep_faults (
++  input  logic [mlsd_pkg::LANES-1:0]   lanes_i,
++  input  int                           strobe_i,
++  input  logic [mlsd_pkg::ENGINES-1:0] bits_i,
++  input  logic                         hold_i,
++  output int                           taken_o,
++  output logic                         quiet_o
++);
++
++  localparam int LANES = mlsd_pkg::LANES;
++  localparam int STROBE_VALID = 0;
++  localparam int STROBE_FIRST = 1;
++  localparam int STROBE_LAST = 2;
++
++  logic [LANES-1:0] held_lanes;
++  int held_strobe;
++
++  initial taken_o = 0;
++
++  assign quiet_o = {dut.u_lane0.llr_valid_o, dut.u_lane0.llr_first_o, dut.u_lane0.llr_last_o, dut.u_lane0.llr_restart_o,
++                    dut.u_lane1.llr_valid_o, dut.u_lane1.llr_first_o, dut.u_lane1.llr_last_o, dut.u_lane1.llr_restart_o,
++                    dut.u_lane2.llr_valid_o, dut.u_lane2.llr_first_o, dut.u_lane2.llr_last_o, dut.u_lane2.llr_restart_o,
++                    dut.u_lane3.llr_valid_o, dut.u_lane3.llr_first_o, dut.u_lane3.llr_last_o, dut.u_lane3.llr_restart_o}
++                   === '0;
++
++  task automatic force_strobe(int lane, int strobe);
++    case (lane)
++      0: case (strobe)
++        STROBE_VALID: force dut.u_lane0.llr_valid_o = bits_i;
++        STROBE_FIRST: force dut.u_lane0.llr_first_o = bits_i;
++        STROBE_LAST: force dut.u_lane0.llr_last_o = bits_i;
++        default: force dut.u_lane0.llr_restart_o = bits_i;
++      endcase
++      1: case (strobe)
++        STROBE_VALID: force dut.u_lane1.llr_valid_o = bits_i;
++        STROBE_FIRST: force dut.u_lane1.llr_first_o = bits_i;
++        STROBE_LAST: force dut.u_lane1.llr_last_o = bits_i;
++        default: force dut.u_lane1.llr_restart_o = bits_i;
++      endcase
++      2: case (strobe)
++        STROBE_VALID: force dut.u_lane2.llr_valid_o = bits_i;
++        STROBE_FIRST: force dut.u_lane2.llr_first_o = bits_i;
++        STROBE_LAST: force dut.u_lane2.llr_last_o = bits_i;
++        default: force dut.u_lane2.llr_restart_o = bits_i;
++      endcase
++      default: case (strobe)
++        STROBE_VALID: force dut.u_lane3.llr_valid_o = bits_i;
++        STROBE_FIRST: force dut.u_lane3.llr_first_o = bits_i;
++        STROBE_LAST: force dut.u_lane3.llr_last_o = bits_i;
++        default: force dut.u_lane3.llr_restart_o = bits_i;
++      endcase
++    endcase
++  endtask
++
++  task automatic release_strobe(int lane, int strobe);
++    case (lane)
++      0: case (strobe)
++        STROBE_VALID: release dut.u_lane0.llr_valid_o;
++        STROBE_FIRST: release dut.u_lane0.llr_first_o;
++        STROBE_LAST: release dut.u_lane0.llr_last_o;
++        default: release dut.u_lane0.llr_restart_o;
++      endcase
++      1: case (strobe)
++        STROBE_VALID: release dut.u_lane1.llr_valid_o;
++        STROBE_FIRST: release dut.u_lane1.llr_first_o;
++        STROBE_LAST: release dut.u_lane1.llr_last_o;
++        default: release dut.u_lane1.llr_restart_o;
++      endcase
++      2: case (strobe)
++        STROBE_VALID: release dut.u_lane2.llr_valid_o;
++        STROBE_FIRST: release dut.u_lane2.llr_first_o;
++        STROBE_LAST: release dut.u_lane2.llr_last_o;
++        default: release dut.u_lane2.llr_restart_o;
++      endcase
++      default: case (strobe)
++        STROBE_VALID: release dut.u_lane3.llr_valid_o;
++        STROBE_FIRST: release dut.u_lane3.llr_first_o;
++        STROBE_LAST: release dut.u_lane3.llr_last_o;
++        default: release dut.u_lane3.llr_restart_o;
++      endcase
++    endcase
++  endtask
++
++  // Force the requested strobe in the requested lanes while the bench holds the request
++  always @(posedge hold_i) begin
++    held_lanes = lanes_i;
++    held_strobe = strobe_i;
++    for (int l = 0; l < LANES; l++) begin
++      if (held_lanes[l]) begin
++        force_strobe(l, held_strobe);
++      end
++    end
++    taken_o = taken_o + 1;
++  end
++
++  always @(negedge hold_i) begin
++    for (int l = 0; l < LANES; l++) begin
++      if (held_lanes[l]) begin
++        release_strobe(l, held_strobe);
++      end
++    end
++  end
++
++endmodule
++
++bind mlsd_slice_tb mlsd_lockstep_faults lane_faults (
++  .lanes_i  (fault_lanes_request),
++  .strobe_i (fault_strobe_request),
++  .bits_i   (fault_bits),
++  .hold_i   (fault_hold),
++  .taken_o  (faults_taken),
++  .quiet_o  (lane_strobes_quiet)
++);
