@@ -110,11 +110,17 @@ check-cases:
 check-cases-all:
 	@$(call run_cases,$(CASES))
 
+# Release 1.3's slow cases, which the landing test runs beside the fast ones
+METAL_CASES := metal_netlist_against_release_rtl gds_cell_moved bench_lockstep_release_rtl bench_lockstep_release_netlist
+.PHONY: check-cases-metal
+check-cases-metal:
+	@$(call run_cases,$(foreach c,$(METAL_CASES),tests/cases/$(c)/run.sh))
+
 ci-function: $(foreach l,$(CI_LEVELS) $(ECO_CONFIGS),function-$(l))
 ci-flow: all eco spares metal-eco
 ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) check-slack-lane_eco equiv equiv-lane_eco \
   $(foreach l,$(SPARE_CONFIGS) $(METAL_CONFIGS),check-slack-$(l) check-floorplan-$(l) equiv-$(l)) check-spares \
-  checks check-cases bench-random-start formal bench-long bench-lockstep
+  checks check-cases check-cases-metal bench-random-start formal bench-long bench-lockstep check-gds-layers
 
 # The landing test in two tracks side by side: the slice's function checks, whose mutants take longest, and
 # the flow followed by the partitions' function checks and the gates on the flow's result. Each track keeps
