@@ -11,16 +11,61 @@ over the die, and two asynchronous clocks, ``clk_core`` at 1.05 GHz and
 ``clk_fabric`` at 400 MHz. Every crossing between the clocks is inside the
 slice. The ports and registers are specified in the interface document.
 
-This is release 1.2 (commit b919c5a). It is release 1.1 (commit c57a08f) with groups of
-spare cells in every level, placed on release 1.1's routed layouts, so that
-a later functional fix can be made in the metal layers alone (next
-section). Release 1.1 is release 1.0 (commit 5f9351d) with one change at
+This is release 1.3. It is release 1.2 (commit b919c5a) with one change
+of function, ``STATUS.LOCKSTEP_LANE``, made with spare cells of the top in
+the metal layers alone (next section). Release 1.2 is release 1.1 (commit
+c57a08f) with groups of spare cells in every level, placed on release 1.1's
+routed layouts, so that a later functional fix can be made in the metal
+layers alone (section Changes in release 1.2). Release 1.1 is release 1.0 (commit 5f9351d) with one change at
 the ports, the LLR range, made as an ECO on release 1.0's lane (section
 Changes in release 1.1). Every figure below comes from release 1.2's
 sign-off run r16, and ``make handoff`` in the build of r16 wrote its views.
 
-Changes in release 1.2
+Changes in release 1.3
 ----------------------
+
+Nothing changes at the ports, the pins, the outline, the bump map, the
+constraints, the port budgets or the lanes and adapt. ``STATUS`` gains the
+read-only field ``LOCKSTEP_LANE`` in bits 6:4 (interface document, section
+LLR output): bit ``3 + l`` tells that lane ``l`` differed from lane 0, and
+it is set and cleared with ``LOCKSTEP_ERR``. Software that reads
+``STATUS`` and tests bit 0 alone sees no difference, and software that
+compared the whole word with a fixed value must now mask bits 6:4.
+
+The field is made in the top's metal alone, with 41 of the top's 432 spare
+cells (implementation notes, section Lockstep lane ECO). Every cell stays
+where release 1.2 placed it, and the base layers are release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3 against release 1.2
+     - shown by
+   * - ports, pins, pin order, outline, base layers, clock tree of the top
+     - unchanged; no cell added, removed, resized or moved, 69 nets routed
+       again, six spare flip-flops new sinks of the core clock
+     - sign-off's frozen check of ``slice_metal``
+   * - layers that change
+     - only the top's routing: M2 to M7 and the vias V1 to V6, listed with
+       their shape counts in ``slice/mlsd_slice_changed_layers.tsv``. The
+       lanes and adapt are the same on every layer, and the top's layers up
+       to M1 are the same masks: the M1 pads of the new V1 vias lie inside
+       M1 that was there
+     - ``make check-gds-layers``
+   * - spare map
+     - ``slice/mlsd_slice_spares.tsv`` gains the column ``used_by_eco``,
+       which gives each used spare's pins and nets; 391 spares of the top
+       and every spare of the lanes and adapt stay free
+     - ``make handoff``
+   * - scan chains
+     - the chains through ``scan_in_i[36]`` and ``[37]`` each take three
+       more flip-flops (the used spares), 195 and 192 long
+     - the scan shift check
+   * - timing views, netlist, SPEF of the top
+     - written again from the ECO'd top
+     - ``make handoff``
+
 
 Nothing changes at the ports. The outline, pins, bump map, constraints,
 port budgets, clock trees and every placed cell of release 1.1 stay as they
