@@ -169,6 +169,31 @@ slice_eco,setup_slack_ns,0.092856
 slice_eco,synth_cells,2377
 slice_eco,timed_endpoints,4391
 slice_eco,wire_length_um,86888.9
+slice_metal,bench_input_stop_read_cycles,9204
+slice_metal,bench_lane_symbols_per_cycle,3.2
+slice_metal,bench_llr_latency_cycles,88
+slice_metal,bench_ready_low_cycles,0
+slice_metal,bench_soft_llr_percent,1.6
+slice_metal,bench_stat_drops,616
+slice_metal,bench_steady_end_ns,5525.4
+slice_metal,bench_steady_start_ns,2060.1
+slice_metal,bench_sync_before_ready_cycles,5
+slice_metal,bench_sync_lane_symbols_per_cycle,3.2
+slice_metal,bench_sync_llr_latency_cycles,88
+slice_metal,bench_sync_ready_low_cycles,0
+slice_metal,cell_area_um2,772.492
+slice_metal,core_area_um2,76338.4
+slice_metal,die_area_um2,77000.6
+slice_metal,excepted_endpoints,541
+slice_metal,exceptions,15
+slice_metal,hold_slack_ns,0.00582
+slice_metal,max_delays_ns,1.428
+slice_metal,period_ns,0.952
+slice_metal,power_mw,234.938
+slice_metal,setup_slack_ns,0.092708
+slice_metal,synth_cells,2384
+slice_metal,timed_endpoints,4415
+slice_metal,wire_length_um,88608.9
 slice_spare,bench_input_stop_read_cycles,9204
 slice_spare,bench_lane_symbols_per_cycle,3.2
 slice_spare,bench_llr_latency_cycles,88
