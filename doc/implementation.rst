@@ -1658,8 +1658,8 @@ the scan flops that they are.
 Still open
 ----------
 
-This is what stays open at release 1.2, read against its sign-off run
-(r16). The flow repairs setup and hold at SS and FF in the functional mode
+This is what stays open at release 1.3, read against its sign-off run
+(r18). The flow repairs setup and hold at SS and FF in the functional mode
 only: the typical corner and the shift mode are first timed by sign-off,
 which passes both at every level. The top's hold path from ``rst_core_ni``
 into the first stage of the reset synchronizer in ``shift``, a miss of 43
@@ -1670,3 +1670,12 @@ bypass keeps its check. The top's clock tree is built by the tree builder
 alone and balances the partitions' registers through the insertion delays
 of their routed views. Top synthesis takes the partitions as black boxes
 without timing. Static IR drop, DRC and LVS are left to sign-off.
+
+Release 1.3's lockstep logic is set only by the project's lockstep runs
+(``make bench-lockstep``), which force the lanes' output ports from a file
+bound into the testbench. Sign-off's bench may not reach inside the slice,
+and no port makes the lanes differ, so sign-off's coverage and mutants do
+not reach the two set branches in ``mlsd_reg``. The ECO repairs nothing,
+so a later ECO on this top that misses timing has to take more spares, as
+the plan says, and lane 3's error path, at 125.5 ps of setup slack at SS,
+has the least room of the new paths.

@@ -18,8 +18,9 @@ c57a08f) with groups of spare cells in every level, placed on release 1.1's
 routed layouts, so that a later functional fix can be made in the metal
 layers alone (section Changes in release 1.2). Release 1.1 is release 1.0 (commit 5f9351d) with one change at
 the ports, the LLR range, made as an ECO on release 1.0's lane (section
-Changes in release 1.1). Every figure below comes from release 1.2's
-sign-off run r16, and ``make handoff`` in the build of r16 wrote its views.
+Changes in release 1.1). Every figure below comes from release 1.3's
+sign-off run r18, and ``make handoff`` in the build of r18 wrote its views.
+The figures of release 1.2 in its own section come from its run r16.
 
 Changes in release 1.3
 ----------------------
@@ -59,8 +60,10 @@ where release 1.2 placed it, and the base layers are release 1.2's.
        and every spare of the lanes and adapt stay free
      - ``make handoff``
    * - scan chains
-     - the chains through ``scan_in_i[36]`` and ``[37]`` each take three
-       more flip-flops (the used spares), 195 and 192 long
+     - the chains through ``scan_in_i[36]`` and ``[38]`` each take three
+       more flip-flops (the used spares), and are 195 and 194 long in
+       place of 192 and 191. Each spare flip-flop gives ``QN``, so both
+       chains change their polarity: 36 now inverts, and 38 no longer does
      - the scan shift check
    * - timing views, netlist, SPEF of the top
      - written again from the ECO'd top
@@ -522,15 +525,17 @@ west edge. The first stages of the synchronizers are off the chains.
    * - ``[38:36]``
      - top
      - ``clk_core``
-     - 191 to 192
+     - 192 to 195
    * - ``[39]``
      - top
      - ``clk_fabric``
      - 84
 
 The scan flops have only an inverting output, so data passes inverted from
-flop to flop. Chain 38 delivers its data inverted at ``scan_out_o[38]``, and
-every other chain delivers it true.
+flop to flop. Chain 36 delivers its data inverted at ``scan_out_o[36]``, and
+every other chain delivers it true. In releases 1.0 to 1.2, which lack the
+three spare flip-flops that release 1.3 adds to each of chains 36 and 38,
+chain 38 inverts and chain 36 does not.
 
 .. list-table::
    :header-rows: 1

@@ -5,9 +5,10 @@ The slice is released as a series of changes on one layout. Release 1.0 is
 built from the RTL frozen at commit 0816ade, and every release after it is
 made on the routed layout of the one before, with as little changed as its
 purpose allows. You can therefore build and sign off each release from the
-same checkout. ``make signoff`` signs off release 1.2 unless you give
-``RELEASE=1.1`` or ``RELEASE=1.0``, which select an earlier release for
-``make signoff``, ``make handoff`` and the own checks, each as it was.
+same checkout. ``make signoff`` signs off release 1.3 unless you give
+``RELEASE=1.2``, ``RELEASE=1.1`` or ``RELEASE=1.0``, which select an
+earlier release for ``make signoff``, ``make handoff`` and the own checks,
+each as it was.
 
 Every figure here names the run that made it. The `run index
 <../runs/index.rst>`__ lists every run that decided something, with its
@@ -46,12 +47,45 @@ a metal-only ECO on release 1.2's routed top:
 The `specification <specification.rst>`__ (section Release 1.3: lockstep
 lane) gives the reason for the change and how it is made.
 
-**Release 1.3 has no commit of record, and its sign-off run is still to be
-made.** So far it has its specification, its patches and the patched copy.
-The derivation of its gates and spares in the implementation notes
-(section Lockstep lane ECO), the ECO stage on the top and the sign-off
-configurations are still to come, so no figure of release 1.3 exists yet.
-Until then ``make signoff`` signs off release 1.2.
+The stage ``flow/slice/eco_lockstep.tcl`` (``make metal-eco``) connects 41
+of the top's 432 spares as ``flow/slice/lockstep_eco.tsv`` lists them: the
+lane errors at group 13 beside the merge, a repeater for each lane in each
+of six groups along the north strip and down the register column, and the
+lane bits, the clear and the read select at groups 18 and 1 beside the
+register file. The implementation notes (section Lockstep lane ECO) derive
+the gates, the spares, the nets and the slack of each new path. Run r17
+(``runs/r17_lockstep_lane_eco.rst``) compares them with the stage and
+sign-off: no cell added, removed, resized or moved, 69 nets routed again
+as derived, the worst new path (lane 3's error through six inverters) with
+125.5 ps of setup slack at SS, and every new net with at least 21.2 ps of
+hold at FF.
+
+You check release 1.3 with these, besides the checks of release 1.2:
+
+* ``signoff/slice_metal.toml``, with a frozen table on release 1.2's top
+  that keeps ports, pins, pin order, outline, base layers and clock tree,
+  and goals of 0 cells added, removed, resized or moved and at most 69
+  nets routed.
+* ``make equiv-slice_metal``, which proves the ECO'd top equal to the
+  patched RTL, and the case ``metal_netlist_against_release_rtl``, which
+  shows it unequal to release 1.2's RTL.
+* ``make check-spares``, which holds the top's used spares to the plan and
+  every other spare to its ties, and ``make check-gds-layers``, which shows
+  that only the top's metal and vias above M1 change and writes the list of
+  changed layers for the hand-off.
+* ``make bench-lockstep``, the lockstep test on the RTL and on the ECO'd
+  top's netlist, with the cases ``bench_lockstep_release_rtl`` and
+  ``bench_lockstep_release_netlist``, and the check on every ``STATUS``
+  read in every sign-off bench run.
+
+Run r18 (``runs/r18_release_1_3_signoff.rst``) is release 1.3's sign-off:
+one ``make -j2 signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit
+a812e8b, with an empty HOME, that ended with ``MAKE SIGNOFF PASS``, and
+``make handoff`` in the same build. Release 1.3 leaves open that no
+sign-off bench run sets ``LOCKSTEP_LANE``, since sign-off's bench may not
+reach inside the slice, so the lockstep logic is covered by the project's
+lockstep runs alone, and that the top's M1 keeps its mask while 40 more M1
+pads of V1 vias make its shapes differ one for one.
 
 Release 1.2
 -----------

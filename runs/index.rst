@@ -283,6 +283,31 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0 (sign-off)
      - 5,887 / 2,727 / 772
      - :doc:`r16_release_1_2_signoff`
+   * - r17
+     - a955169
+     - slice (metal ECO)
+     - lockstep lane ECO on r16's top with 41 spares, sign-off of
+       ``slice_metal`` with ``--record``: PASS
+     - +92.7 (top, sign-off)
+     - 0
+     - +5.8 (top, sign-off)
+     - 0
+     - 0
+     - 772 (top, unchanged)
+     - :doc:`r17_lockstep_lane_eco`
+   * - r18
+     - a812e8b
+     - all
+     - release 1.3 signed off: ``make signoff`` with the release bars,
+       every step passed, lane_spare, adapt_spare and slice_metal PASS, 27
+       test cases; ``make handoff``
+     - +14.02 (lane, sign-off)
+     - 0
+     - +5.8 (top, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,887 / 2,727 / 772
+     - :doc:`r18_release_1_3_signoff`
 
 Landing test time
 -----------------
