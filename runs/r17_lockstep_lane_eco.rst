@@ -10,7 +10,11 @@ a955169, whose stage and configuration later commits leave as they are.
 Release 1.2's figures are those of run r16. Run r18 measured release 1.3
 again from an empty checkout.
 
-The stage took about 4 minutes. It found every tapped net by function,
+The plan (``flow/slice/lockstep_eco.tsv``), its spares and its count of
+nets were written before the stage. The slack estimates of the
+implementation notes were written after the stage's first trial and before
+its sign-off runs, from the cells' Liberty and the spare plan's wire model
+alone. The stage ran in 4 s by the build's timer (the GDS merge after it took 59 s). It found every tapped net by function,
 connected 41 spares as the plan lists them, routed the touched nets alone
 and repaired nothing:
 
@@ -175,6 +179,55 @@ functional mode, and at least 213.3 ps and 21.2 ps in the shift mode.
      - 14.8 to 24.6
      - 143.7 to 185.2
      - 61.8 to 72.8
+
+Every new net, from the stage's two reports (slack of the worst path
+through the net, in ps):
+
+.. code-block:: text
+
+   net                  length  func setup   func hold    shift setup  shift hold
+                         (um)   SS     FF    SS     FF    SS     FF    SS     FF
+   ls_clear_n             23.7   302.9  622.0 315.3  145.2   373.5  673.8 315.3  145.2
+   ls_lane1                4.0   683.8  811.7 136.7   58.7  4731.8 4859.7 136.7   58.7
+   ls_lane1_d              3.1   309.0  626.4 136.7   58.7   379.6  678.1 136.7   58.7
+   ls_lane1_error_d        0.5   405.0  653.4  96.1   36.6  4453.0 4701.4  96.1   36.6
+   ls_lane1_error_n0       1.5   361.4  649.9  62.0   22.1  4409.4 4697.9  62.0   22.1
+   ls_lane1_error_n1      59.9   361.4  649.9 380.5  165.1  4409.4 4697.9 380.5  165.1
+   ls_lane1_error_n2      59.9   361.4  649.9 380.5  165.1  4409.4 4697.9 380.5  165.1
+   ls_lane1_error_n3     116.6   361.4  649.9 380.5  165.1  4409.4 4697.9 380.5  165.1
+   ls_lane1_error_n4      43.9   361.4  649.9 380.5  165.1  4409.4 4697.9 380.5  165.1
+   ls_lane1_error_n5      43.6   361.4  649.9 380.5  165.1  4409.4 4697.9 380.5  165.1
+   ls_lane1_error_n6      29.4   361.4  649.9 380.5  165.1  4409.4 4697.9 380.5  165.1
+   ls_lane1_keep_n         2.8   309.0  626.4 136.7   58.7   379.6  678.1 136.7   58.7
+   ls_lane1_n              4.4   683.8  811.7  70.2   25.1  4731.8 4859.7  70.2   25.1
+   ls_lane2                4.1   684.4  812.0 139.9   60.3  4732.4 4860.0 139.9   60.3
+   ls_lane2_d              2.8   302.9  623.1 139.9   60.3   373.5  674.8 139.9   60.3
+   ls_lane2_error_d        0.5   405.0  653.4 100.2   38.3  4453.0 4701.4 100.2   38.3
+   ls_lane2_error_n0       1.4   343.5  640.5  62.0   22.1  4391.5 4688.5  62.0   22.1
+   ls_lane2_error_n1      59.9   343.5  640.5 393.3  170.5  4391.5 4688.5 393.3  170.5
+   ls_lane2_error_n2      59.8   343.5  640.5 393.3  170.5  4391.5 4688.5 393.3  170.5
+   ls_lane2_error_n3     114.8   343.5  640.5 393.3  170.5  4391.5 4688.5 393.3  170.5
+   ls_lane2_error_n4      43.6   343.5  640.5 393.3  170.5  4391.5 4688.5 393.3  170.5
+   ls_lane2_error_n5      43.9   343.5  640.5 393.3  170.5  4391.5 4688.5 393.3  170.5
+   ls_lane2_error_n6      31.1   343.5  640.5 393.3  170.5  4391.5 4688.5 393.3  170.5
+   ls_lane2_keep_n         2.8   302.9  623.1 139.9   60.3   373.5  674.8 139.9   60.3
+   ls_lane2_n              5.6   684.4  812.0  72.9   26.5  4732.4 4860.0  72.9   26.5
+   ls_lane3               22.6   654.5  799.9 159.1   71.9  4702.5 4847.9 159.1   71.9
+   ls_lane3_d             17.5   125.5  567.0 159.1   71.9   373.9  673.8 159.1   71.9
+   ls_lane3_error_d        1.0   404.8  652.9 107.6   43.5  4452.8 4700.9 107.6   43.5
+   ls_lane3_error_n0      11.8   125.5  567.0  75.6   28.8  4173.5 4615.0  75.6   28.8
+   ls_lane3_error_n2      60.0   125.5  567.0 555.1  239.4  4173.5 4615.0 555.1  239.4
+   ls_lane3_error_n4      43.8   125.5  567.0 555.1  239.4  4173.5 4615.0 555.1  239.4
+   ls_lane3_error_n6      42.5   125.5  567.0 555.1  239.4  4173.5 4615.0 555.1  239.4
+   ls_lane3_error_p1      60.0   125.5  567.0 555.1  239.4  4173.5 4615.0 555.1  239.4
+   ls_lane3_error_p3     114.5   125.5  567.0 555.1  239.4  4173.5 4615.0 555.1  239.4
+   ls_lane3_error_p5      43.5   125.5  567.0 555.1  239.4  4173.5 4615.0 555.1  239.4
+   ls_lane3_keep_n         0.7   303.1  622.0 159.1   71.9   373.9  673.8 159.1   71.9
+   ls_lane3_n              4.4   654.5  799.9  63.1   21.2  4702.5 4847.9  63.1   21.2
+   ls_rdata4_d            15.0   185.2  564.9 142.2   62.5   255.1  615.3 142.2   62.5
+   ls_rdata5_d            14.8   183.8  569.7 142.4   61.8   253.5  619.7 142.4   61.8
+   ls_rdata6_d            24.6   143.7  549.4 163.0   72.8   213.3  599.3 163.0   72.8
+   ls_status_read         22.7   321.0  636.6 271.9  128.3   390.5  686.5 271.9  128.3
 
 Before and after
 ----------------
