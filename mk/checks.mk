@@ -94,7 +94,16 @@ $(foreach l,$(CI_LEVELS) lane_eco $(SPARE_CONFIGS) $(METAL_CONFIGS),check-slack-
 SLOW_CASES := flat_short_period flat_unclocked_register port_budget_tightened eco_netlist_against_release_rtl top_changed \
   bench_llr_range_release_rtl stat_count_carry_mutant epoch_clamp_off metal_netlist_against_release_rtl bench_lockstep_release_rtl \
   gds_cell_moved bench_lockstep_release_netlist
-CASES       = $(sort $(wildcard tests/cases/*/run.sh))
+# Cases that each release added; an earlier release runs the cases that it had, since the later ones read
+# files that only a later release's steps build
+CASES_1_1 := eco_netlist_against_release_rtl top_changed bench_llr_range_release_rtl stat_count_carry_mutant \
+  epoch_clamp_off formal_count_31_bits formal_stat_count_carry_lost
+CASES_1_2 := spare_in_scan_chain spare_group_in_channel flat_unclocked_register
+CASES_1_3 := spare_used_off_plan metal_netlist_against_release_rtl gds_cell_moved bench_lockstep_release_rtl \
+  bench_lockstep_release_netlist
+CASES_LATER := $(if $(filter 1.0,$(RELEASE)),$(CASES_1_1) $(CASES_1_2) $(CASES_1_3),$(if $(filter 1.1,$(RELEASE)),$(CASES_1_2) \
+  $(CASES_1_3),$(if $(filter 1.2,$(RELEASE)),$(CASES_1_3))))
+CASES       = $(filter-out $(foreach c,$(CASES_LATER),tests/cases/$(c)/run.sh),$(sort $(wildcard tests/cases/*/run.sh)))
 run_cases = failed=""; \
 	for script in $(1); do \
 	  echo "case $$script"; \
