@@ -81,7 +81,12 @@ You check release 1.3 with these, besides the checks of release 1.2:
 Run r18 (``runs/r18_release_1_3_signoff.rst``) is release 1.3's sign-off:
 one ``make -j2 signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit
 a812e8b, with an empty HOME, that ended with ``MAKE SIGNOFF PASS``, and
-``make handoff`` in the same build. Release 1.3 leaves open that no
+``make handoff`` in the same build. A trial of the landing test
+(``.ci/run``) passed in 25 minutes at commit 044f188, whose code is
+a812e8b's. The commits after a812e8b change documents, ``runs/``,
+``tools/README.rst`` and, in ``mk/checks.mk``, the test cases that
+``RELEASE=1.0``, ``1.1`` and ``1.2`` run, which leaves release 1.3's steps
+as they were. Release 1.3 leaves open that no
 sign-off bench run sets ``LOCKSTEP_LANE``, since sign-off's bench may not
 reach inside the slice, so the lockstep logic is covered by the project's
 lockstep runs alone, and that the top's M1 keeps its mask while 40 more M1

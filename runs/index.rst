@@ -376,3 +376,19 @@ HOME and an environment of ``PATH``, ``HOME`` and ``CI`` only, passed in
 1,041 s with nothing else running: slice function checks 503 s beside the
 flow (419 s), then the ECO'd slice's function checks 538 s beside those of
 lane, adapt and the ECO'd lane (105 s) and the gates (511 s).
+
+Release 1.3 adds its ECO stage to the flow, and its equivalence, the GDS
+comparison, the lockstep runs (``make bench-lockstep``) and its five test
+cases to the gates. The function checks of the landing test are now those
+of release 1.0's slice, lane and adapt, release 1.1's ECO'd lane, and
+release 1.3's slice, in place of release 1.1's ECO'd slice, whose RTL and
+testbench release 1.3's copy holds with its own patches on top. The slice
+checks are sign-off's lock, design, bench, coverage and mutants, and the
+partitions' lock, design, bench and coverage. Release 1.1's and 1.2's
+slice function checks run in ``make signoff RELEASE=1.1`` and
+``RELEASE=1.2``. A trial at commit 044f188, release 1.3's records, in a
+fresh clone with an empty HOME and an environment of ``PATH``, ``HOME``
+and ``CI`` only, passed in 1,493 s with nothing else running: slice
+function checks 503 s beside the flow (507 s), then release 1.3's slice
+function checks 564 s beside those of lane, adapt and the ECO'd lane (115
+s) and the gates (871 s). Its code is release 1.3's commit a812e8b.
