@@ -58,8 +58,9 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 }
 read_rtl {*}$rtl_options {*}$sources
 
-# Constrain; the port budgets source the sign-off procedures from their own folder
-read_sdc -read_dir /opt/signoff $sdc_file
+# Constrain; the port budgets source the sign-off procedures from their own folder, and the core period
+# of the speed grade from the constraints' folder, read from the project's root
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc_file
 
 # Build and write
 synthesize -effort $::env(SYNTH_EFFORT)

@@ -10,6 +10,8 @@ SYNTH_THREADS = 8
 SYNTH_EFFORT  = medium
 SYNTH_VT      = LVT RVT SLVT
 SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
+# Synthesis only warns on a constraint line that it can't run; the flow stops on that message
+SYNTH_SDC_FAULT = [SDC-002]
 
 # Place and route, one session per stage
 PNR         = laypnr
