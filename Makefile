@@ -29,9 +29,13 @@ slice_MACROS     :=
 slice_BLACKBOXES := mlsd_lane mlsd_adapt
 PARTITIONS       := lane adapt
 
-# Sources and constraints of each level
+# Sources and constraints of each level; the constraints take the core period of the speed grade from GRADE_FILE
 $(foreach l,$(LEVELS),$(eval $(l)_FILES ?= flow/$(l)/rtl.f))
 $(foreach l,$(LEVELS),$(eval $(l)_SDC ?= constraints/$(l)/func.sdc))
+GRADE_FILE := constraints/grades.tcl
+
+# Level of a build folder (lane_g110 builds a lane)
+level_of = $(firstword $(subst _, ,$(1)))
 rtl_files = $(shell grep -v -e '^\s*\#' -e '^\s*$$' $($(1)_FILES) 2> /dev/null)
 
 # Scripts read by each stage
@@ -62,18 +66,22 @@ slice_final_VIEWS     := $(slice_floorplan_VIEWS)
 # Synthesis of a level
 define synth_rules
 $(BUILD)/$(1)/synth.stamp: FORCE
-	@scripts/stamp $$@ $(TOOL_FILES) $($(1)_FILES) $$(call rtl_files,$(1)) $($(1)_SDC) -- \
-	  $($(1)_TOP) "$(SYNTH_VT)" "$($(1)_MACROS)" "$($(1)_BLACKBOXES)" $(SYNTH_EFFORT)
+	@scripts/stamp $$@ $(TOOL_FILES) $($(1)_FILES) $$(call rtl_files,$(1)) $($(1)_SDC) $(GRADE_FILE) -- \
+	  $($(1)_TOP) "$(SYNTH_VT)" "$($(1)_MACROS)" "$($(1)_BLACKBOXES)" $(SYNTH_EFFORT) $($(1)_SYNTH_GRADE)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "synth $(1): $($(1)_TOP) from $($(1)_FILES)"
 	@start=$$$$(date +%s); \
-	SYNTH_TOP=$($(1)_TOP) SYNTH_FILE_LIST=$($(1)_FILES) SYNTH_SDC=$($(1)_SDC) \
+	GRADE=$($(1)_SYNTH_GRADE) SYNTH_TOP=$($(1)_TOP) SYNTH_FILE_LIST=$($(1)_FILES) SYNTH_SDC=$($(1)_SDC) \
 	  SYNTH_NETLIST=$$@ SYNTH_REPORTS=$(BUILD)/$(1)/reports/synth \
 	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_VT="$(SYNTH_VT)" \
 	  SYNTH_MACROS="$($(1)_MACROS)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(SYNTH_RUN) > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }; \
+	if grep -F -q '$(SYNTH_SDC_FAULT)' $(BUILD)/$(1)/logs/synth.log; then \
+	  grep -F '$(SYNTH_SDC_FAULT)' $(BUILD)/$(1)/logs/synth.log | head -5; \
+	  echo "synth $(1): FAIL, constraint lines that synthesis could not run"; rm -f $$@; exit 1; \
+	fi; \
 	grep -E '^synth:' $(BUILD)/$(1)/logs/synth.log | sed 's/^synth:/synth $(1):/'; \
 	echo "synth $(1): done in $$$$(( $$$$(date +%s) - start )) s"
 
@@ -83,15 +91,15 @@ endef
 # One place-and-route stage of a level
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$($(2)_FROM) $($(1)_$(2)_VIEWS) FORCE
-	@scripts/stamp $$@ $(TOOL_FILES) $(COMMON_SCRIPTS) flow/$(1)/setup.tcl $(call $(2)_SCRIPTS,$(1)) \
-	  $($(1)_SDC) $(BUILD)/$(1)/$($(2)_FROM) $($(1)_$(2)_VIEWS)
+	@scripts/stamp $$@ $(TOOL_FILES) $(COMMON_SCRIPTS) flow/$(call level_of,$(1))/setup.tcl $(call $(2)_SCRIPTS,$(call level_of,$(1))) \
+	  $($(1)_SDC) $(GRADE_FILE) $(BUILD)/$(1)/$($(2)_FROM) $($(1)_$(2)_VIEWS) -- $($(1)_GRADE)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(2) $(1): from $($(2)_FROM)"
 	@start=$$$$(date +%s); \
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  PNR_HOOK=$(PNR_HOOK) $(PNR_RUN) flow/common/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	LEVEL=$(call level_of,$(1)) GRADE=$($(1)_GRADE) $($(1)_VIEW_ENV) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v \
+	  SDC=$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOK=$(PNR_HOOK) $(PNR_RUN) flow/common/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
 	grep -E '^(flow|scan):' $(BUILD)/$(1)/logs/$(2).log | sed 's/^/$(2) $(1): /'; \
 	echo "$(2) $(1): done in $$$$(( $$$$(date +%s) - start )) s"
 
@@ -192,5 +200,6 @@ include mk/handoff.mk
 include mk/eco.mk
 include mk/spare.mk
 include mk/metal.mk
+include mk/grade.mk
 include mk/gds_compare.mk
 include mk/formal.mk

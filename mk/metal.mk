@@ -77,15 +77,15 @@ $(METAL_SLICE)/slice.lef $(foreach c,$(VIEW_CORNERS),$(METAL_SLICE)/slice_$(c).l
 slice_metal-views: $(METAL_SLICE)/slice.lef $(foreach c,$(VIEW_CORNERS),$(METAL_SLICE)/slice_$(c).lib)
 
 # GDS of the ECO'd top with release 1.2's spare partitions merged in
-$(METAL_SLICE)/gds.stamp: $(METAL_SLICE)/final.odb $(slice_SPARE_BLOCKS) $(slice_SPARE_LEFS) FORCE
-	@scripts/stamp $@ $(TOOL_FILES) scripts/merge_gds.py $(METAL_SLICE)/final.def $(slice_SPARE_BLOCKS) $(slice_SPARE_LEFS) -- \
+$(METAL_SLICE)/gds.stamp: $(METAL_SLICE)/final.odb $(slice_spare_BLOCKS) $(slice_spare_LEFS) FORCE
+	@scripts/stamp $@ $(TOOL_FILES) scripts/merge_gds.py $(METAL_SLICE)/final.def $(slice_spare_BLOCKS) $(slice_spare_LEFS) -- \
 	  "$(slice_MACROS)"
 
 $(METAL_SLICE)/final.gds: $(METAL_SLICE)/gds.stamp
 	@echo "gds slice_metal: from final.def"
 	@start=$$(date +%s); \
 	DEF=$(METAL_SLICE)/final.def GDS=$@ TOP=$(slice_TOP) LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  LEFS="$(ECO_LEFS) $(slice_SPARE_LEFS)" CELL_GDS="$(GDS_CELLS) $(slice_SPARE_BLOCKS)" \
+	  LEFS="$(ECO_LEFS) $(slice_spare_LEFS)" CELL_GDS="$(GDS_CELLS) $(slice_spare_BLOCKS)" \
 	  EMPTY_CELLS="$(lane_MACROS) $(adapt_MACROS)" \
 	  $(KLAYOUT_RUN) scripts/merge_gds.py > $(METAL_SLICE)/logs/gds.log 2>&1 \
 	  || { tail -20 $(METAL_SLICE)/logs/gds.log; rm -f $@; exit 1; }; \

@@ -1,7 +1,8 @@
 # Adaptation partition, functional mode
 
-# Core clock
-create_clock -name clk_core -period 952 [get_ports clk_core]
+# Core clock of the speed grade
+source constraints/grades.tcl
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -24,29 +25,31 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 # Port budgets
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
+# Three quarters of the period outside, one register and its wire inside
+set outside [expr {0.75 * $core_period}]
 
 # Reset from the top
-set_input_delay {*}$core -max 714 [get_ports rst_core_ni]
+set_input_delay {*}$core -max $outside [get_ports rst_core_ni]
 set_input_delay {*}$core -min 0 [get_ports rst_core_ni]
 
 # Statistics from the lanes
-set_input_delay {*}$core -max 714 [get_ports st_*]
+set_input_delay {*}$core -max $outside [get_ports st_*]
 set_input_delay {*}$core -min 20 [get_ports st_*]
 
 # Table bus to the lanes
-set_output_delay {*}$core -max 714 [get_ports tbl_*_o*]
+set_output_delay {*}$core -max $outside [get_ports tbl_*_o*]
 set_output_delay {*}$core -min 0 [get_ports tbl_*_o*]
-set_input_delay {*}$core -max 714 [get_ports tbl_busy_i*]
+set_input_delay {*}$core -max $outside [get_ports tbl_busy_i*]
 set_input_delay {*}$core -min 20 [get_ports tbl_busy_i*]
 
 # Settings and register bus
-set_input_delay {*}$core -max 714 [get_ports {cfg_* reg_*_i*}]
+set_input_delay {*}$core -max $outside [get_ports {cfg_* reg_*_i*}]
 set_input_delay {*}$core -min 0 [get_ports {cfg_* reg_*_i*}]
-set_output_delay {*}$core -max 714 [get_ports {reg_*_o* stat_ready_o adapt_busy_o}]
+set_output_delay {*}$core -max $outside [get_ports {reg_*_o* stat_ready_o adapt_busy_o}]
 set_output_delay {*}$core -min 0 [get_ports {reg_*_o* stat_ready_o adapt_busy_o}]
 
 # Scan chains
-set_input_delay {*}$core -max 714 [get_ports scan_in_i*]
+set_input_delay {*}$core -max $outside [get_ports scan_in_i*]
 set_input_delay {*}$core -min 0 [get_ports scan_in_i*]
-set_output_delay {*}$core -max 714 [get_ports scan_out_o*]
+set_output_delay {*}$core -max $outside [get_ports scan_out_o*]
 set_output_delay {*}$core -min 0 [get_ports scan_out_o*]

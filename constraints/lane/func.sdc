@@ -1,7 +1,8 @@
 # Lane partition, functional mode
 
-# Core clock
-create_clock -name clk_core -period 952 [get_ports clk_core]
+# Core clock of the speed grade
+source constraints/grades.tcl
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -25,39 +26,41 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
 # Port budgets
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
+# Three quarters of the period outside, one register and its wire inside
+set outside [expr {0.75 * $core_period}]
 
 # Reset from the top
-set_input_delay {*}$core -max 714 [get_ports rst_core_ni]
+set_input_delay {*}$core -max $outside [get_ports rst_core_ni]
 set_input_delay {*}$core -min 20 [get_ports rst_core_ni]
 
 # Dispatcher
-set_input_delay {*}$core -max 714 [get_ports smp_*]
+set_input_delay {*}$core -max $outside [get_ports smp_*]
 set_input_delay {*}$core -min 0 [get_ports smp_*]
-set_output_delay {*}$core -max 714 [get_ports eng_free_o*]
+set_output_delay {*}$core -max $outside [get_ports eng_free_o*]
 set_output_delay {*}$core -min 0 [get_ports eng_free_o*]
 
 # Crosstalk exchange
-set_input_delay {*}$core -max 714 [get_ports {xt_west_i* xt_east_i*}]
+set_input_delay {*}$core -max $outside [get_ports {xt_west_i* xt_east_i*}]
 set_input_delay {*}$core -min 15 [get_ports {xt_west_i* xt_east_i*}]
-set_output_delay {*}$core -max 714 [get_ports {xt_west_o* xt_east_o*}]
+set_output_delay {*}$core -max $outside [get_ports {xt_west_o* xt_east_o*}]
 set_output_delay {*}$core -min 0 [get_ports {xt_west_o* xt_east_o*}]
 
 # LLR merge
-set_output_delay {*}$core -max 714 [get_ports llr_*]
+set_output_delay {*}$core -max $outside [get_ports llr_*]
 set_output_delay {*}$core -min 0 [get_ports llr_*]
 
 # Statistics and table bus
-set_output_delay {*}$core -max 714 [get_ports {st_* tbl_busy_o}]
+set_output_delay {*}$core -max $outside [get_ports {st_* tbl_busy_o}]
 set_output_delay {*}$core -min 0 [get_ports {st_* tbl_busy_o}]
-set_input_delay {*}$core -max 714 [get_ports {tbl_valid_i tbl_addr_i* tbl_data_i* tbl_commit_i}]
+set_input_delay {*}$core -max $outside [get_ports {tbl_valid_i tbl_addr_i* tbl_data_i* tbl_commit_i}]
 set_input_delay {*}$core -min 15 [get_ports {tbl_valid_i tbl_addr_i* tbl_data_i* tbl_commit_i}]
 
 # Settings
-set_input_delay {*}$core -max 714 [get_ports cfg_*]
+set_input_delay {*}$core -max $outside [get_ports cfg_*]
 set_input_delay {*}$core -min 20 [get_ports cfg_*]
 
 # Scan chains
-set_input_delay {*}$core -max 714 [get_ports scan_in_i*]
+set_input_delay {*}$core -max $outside [get_ports scan_in_i*]
 set_input_delay {*}$core -min 0 [get_ports scan_in_i*]
-set_output_delay {*}$core -max 714 [get_ports scan_out_o*]
+set_output_delay {*}$core -max $outside [get_ports scan_out_o*]
 set_output_delay {*}$core -min 0 [get_ports scan_out_o*]

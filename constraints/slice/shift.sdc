@@ -62,12 +62,13 @@ set_input_delay {*}$fabric -min 0 [get_ports {ahb_*_i* rst_fabric_ni}]
 set_output_delay {*}$fabric -max 2000 [get_ports ahb_*_o*]
 set_output_delay {*}$fabric -min 0 [get_ports ahb_*_o*]
 
-# Clock-domain crossings
+# Clock-domain crossings, bounded by the functional core period of the speed grade
+source constraints/grades.tcl
 # The two trees are not balanced against each other, and the crossing data pins are deselected while shifting. Keep the functional bound from fabric to core.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # Hold across the crossing is left to the synchronizers, as in the functional mode.
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # Keep the functional bound from core to fabric too.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # Hold across the crossing is left to the synchronizers, as in the functional mode.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
