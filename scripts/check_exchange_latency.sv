@@ -26,8 +26,8 @@
 module exchange_latency_tb;
 
   import mlsd_pkg::*;
+  import check_clock_pkg::*;
 
-  localparam real CORE_PERIOD_NS = 0.952;
   localparam real FABRIC_PERIOD_NS = 2.5;
   localparam int LIMIT = 6;
   localparam int STAGES = 9;

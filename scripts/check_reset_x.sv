@@ -5,8 +5,8 @@
 module reset_x_tb;
 
   import mlsd_pkg::*;
+  import check_clock_pkg::*;
 
-  localparam real CORE_PERIOD_NS = 0.952;
   localparam real FABRIC_PERIOD_NS = 2.5;
   localparam real CORE_RESET_NS = 32.0;
   localparam int FABRIC_RESET_CYCLES = 8;

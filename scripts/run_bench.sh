@@ -7,8 +7,13 @@ cd "$(dirname "$0")/.."
 design=${BENCH_DESIGN:-designs/slice.json}
 build=${BENCH_BUILD:-build/bench}
 filter="${1:-}"
-period_ns=0.952
 mkdir -p "$build"
+
+# Take the core period from the design description, as sign-off does
+period_ns=$(python3 -c 'import json, sys
+clocks = [clock for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"]
+print(clocks[0]["period_ns"])' "$design") || { echo "no core period in $design"; echo "0 passed, 1 failed"; exit 1; }
+echo "core period $period_ns ns from $design"
 
 # Take the RTL list from the design description once it lists more than the package
 rtl_files="$(ls rtl/*_pkg.sv) $(ls rtl/*.sv | grep -v '_pkg\.sv$')"
