@@ -5,8 +5,8 @@ cd "$(dirname "$0")/../../.."
 work=build/checks/cases/flat_short_period
 mkdir -p $work
 
-# Copy the slice's functional constraints with the core clock at 880 ps in place of 952 ps
-sed 's/^create_clock -name clk_core -period 952 /create_clock -name clk_core -period 880 /' constraints/slice/func.sdc > $work/func.sdc
+# Copy the slice's functional constraints with the core clock at 880 ps in place of the grade's period
+sed 's/^create_clock -name clk_core -period \$core_period /create_clock -name clk_core -period 880 /' constraints/slice/func.sdc > $work/func.sdc
 grep -q -- '-period 880 ' $work/func.sdc || { echo "flat_short_period: FAIL, the period was not changed"; exit 1; }
 echo "flat_short_period: core period 880 ps in $work/func.sdc"
 

@@ -6,15 +6,16 @@ work=build/checks/cases/port_budget_tightened
 flat=${FLAT_WORK:-build/checks/flat}
 mkdir -p $work
 
-# Copy the lane's functional constraints with 850 ps outside the exchange outputs, which leaves 102 ps inside
-sed '/^set_output_delay .* -max 714 \[get_ports {xt_west_o\* xt_east_o\*}\]$/ s/-max 714/-max 850/' constraints/lane/func.sdc > $work/func.sdc
+# Copy the lane's functional constraints with 850 ps outside the exchange outputs, which leaves 102 ps inside at
+# 952 ps and 59 ps at 909 ps
+sed '/^set_output_delay .* -max \$outside \[get_ports {xt_west_o\* xt_east_o\*}\]$/ s/-max \$outside/-max 850/' constraints/lane/func.sdc > $work/func.sdc
 grep -q -- '-max 850 \[get_ports {xt_west_o' $work/func.sdc || { echo "port_budget_tightened: FAIL, the budget was not changed"; exit 1; }
 for session in func_SS func_FF; do
   [ -f $flat/$session/pins.tsv ] || { echo "port_budget_tightened: FAIL, no flat timing in $flat/$session: run make flat-timing"; exit 1; }
   mkdir -p $work/$session
   cp $flat/$session/pins.tsv $work/$session/
 done
-echo "port_budget_tightened: exchange outputs budgeted at 102 ps inside, in $work/func.sdc"
+echo "port_budget_tightened: exchange outputs budgeted at 850 ps outside, in $work/func.sdc"
 
 # Expect the report to fail on the exchange outputs
 status=0
