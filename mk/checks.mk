@@ -10,12 +10,14 @@ CI_LEVELS    := lane adapt slice
 ECO_CONFIGS  := lane_eco slice_eco
 SPARE_CONFIGS := lane_spare adapt_spare slice_spare
 METAL_CONFIGS := slice_metal
+GRADE_CONFIGS := lane_g110 adapt_g110 slice_g110
 CI_CHECKS    ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-random-start designs ci ci-function ci-flow ci-gates check-cases check-cases-all \
   $(foreach l,$(CI_LEVELS),signoff-$(l) function-$(l) early-$(l) check-floorplan-$(l) check-slack-$(l)) \
   $(foreach l,$(ECO_CONFIGS) $(SPARE_CONFIGS),signoff-$(l) function-$(l)) check-floorplan-lane_eco check-slack-lane_eco \
-  $(foreach l,$(SPARE_CONFIGS) $(METAL_CONFIGS),check-floorplan-$(l) check-slack-$(l))
+  $(foreach l,$(SPARE_CONFIGS) $(METAL_CONFIGS) $(GRADE_CONFIGS),check-floorplan-$(l) check-slack-$(l)) \
+  $(foreach l,$(GRADE_CONFIGS),signoff-$(l) function-$(l))
 
 # Regenerate the design descriptions from the instance tree
 designs:
@@ -50,15 +52,20 @@ signoff-slice_spare: $(SPARE_SLICE)/final.gds $(SPARE_LANE)/lane.lef $(SPARE_ADA
   $(ECO_COPY)/applied
 signoff-slice_metal: $(METAL_SLICE)/final.gds $(METAL_SLICE)/synth.v $(SPARE_LANE)/lane.lef $(SPARE_ADAPT)/adapt.lef \
   $(SPARE_SLICE)/final.def $(METAL_COPY)/applied
-$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS),signoff-$(l)): signoff-%:
+signoff-lane_g110: $(GRADE_LANE)/final.gds $(BUILD)/lane_g110/synth.v $(SPARE_LANE)/final.def $(METAL_COPY)/applied
+signoff-adapt_g110: $(GRADE_ADAPT)/final.gds $(BUILD)/adapt_g110/synth.v $(SPARE_ADAPT)/final.def $(METAL_COPY)/applied
+signoff-slice_g110: $(GRADE_SLICE)/final.gds $(BUILD)/slice_g110/synth.v $(GRADE_LANE)/lane.lef $(GRADE_ADAPT)/adapt.lef \
+  $(METAL_SLICE)/final.def $(METAL_COPY)/applied
+$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS) $(GRADE_CONFIGS),signoff-$(l)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Function checks of a level in a folder of their own. Mutants are drawn over every module of the slice,
 # partitions included, so the partitions' runs leave them out.
-function-lane function-adapt function-lane_eco function-lane_spare function-adapt_spare: CI_CHECKS = lock,design,bench,coverage
+function-lane function-adapt function-lane_eco function-lane_spare function-adapt_spare function-lane_g110 function-adapt_g110: \
+  CI_CHECKS = lock,design,bench,coverage
 $(foreach l,$(ECO_CONFIGS) lane_spare slice_spare,function-$(l)): $(ECO_COPY)/applied
-function-slice_metal: $(METAL_COPY)/applied
-$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS),function-$(l)): function-%:
+$(foreach l,$(METAL_CONFIGS) $(GRADE_CONFIGS),function-$(l)): $(METAL_COPY)/applied
+$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS) $(GRADE_CONFIGS),function-$(l)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_$*
 
 # Constraints and taps of a placed level
@@ -84,10 +91,20 @@ $(foreach l,$(SPARE_CONFIGS),check-floorplan-$(l)): check-floorplan-%_spare:
 check-floorplan-slice_metal: $(METAL_SLICE)/final.odb $(BUILD)/slice/scan.odb
 	@LEVEL=slice DEF=$(METAL_SLICE)/final.def START_DEF=$(BUILD)/slice/scan.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
+# The grade's levels on their final layouts, against the scan stage of their own flow
+$(foreach l,$(GRADE_LEVELS),$(eval check-floorplan-$(l)_g110: $(BUILD)/$(l)_g110_spare/final.odb $(BUILD)/$(l)_g110/scan.odb))
+$(foreach l,$(GRADE_CONFIGS),check-floorplan-$(l)): check-floorplan-%_g110:
+	@LEVEL=$* DEF=$(BUILD)/$*_g110_spare/final.def START_DEF=$(BUILD)/$*_g110/scan.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
 # Slack of a level's last stage against signoff/pending
 CI_LAST_STAGE ?= final
 $(foreach l,$(CI_LEVELS) lane_eco $(SPARE_CONFIGS) $(METAL_CONFIGS),check-slack-$(l)): check-slack-%:
 	@scripts/check_slack.sh $* $(CI_LAST_STAGE)
+
+# The grade's levels after their spare stage
+$(foreach l,$(GRADE_LEVELS),$(eval check-slack-$(l)_g110: $(BUILD)/$(l)_g110_spare/final.odb))
+$(foreach l,$(GRADE_CONFIGS),check-slack-$(l)): check-slack-%:
+	@REPORT=$(BUILD)/$*_spare/reports/final.timing scripts/check_slack.sh $* final
 
 # Each own check fails on its bad input. The slow cases take a flat timing run, an equivalence proof, a GDS, a
 # testbench build or the long runs each, so only check-cases-all runs them.
@@ -107,7 +124,7 @@ CASES       = $(filter-out $(foreach c,$(CASES_LATER),tests/cases/$(c)/run.sh),$
 run_cases = failed=""; \
 	for script in $(1); do \
 	  echo "case $$script"; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_WORK=$(FLAT_WORK) sh $$script || failed="$$failed $$(basename $$(dirname $$script))"; \
+	  GRADE=$(RELEASE_GRADE) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_WORK=$(FLAT_WORK) sh $$script || failed="$$failed $$(basename $$(dirname $$script))"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECK CASES FAIL:$$failed"; exit 1; fi; \
 	echo "CHECK CASES PASS: $(words $(1)) cases"
@@ -205,14 +222,20 @@ else ifeq ($(RELEASE),1.2)
 SIGNOFF_STEPS ?= all eco spares signoff-lane_spare+signoff-adapt_spare signoff-slice_spare \
   check-floorplan-lane_spare+check-floorplan-adapt_spare+check-floorplan-slice_spare+checks+equiv-lane_spare+equiv-adapt_spare+equiv-slice_spare+flat-timing+bench-random-start+check-spares+formal+bench-long \
   port-budgets+check-ir-split check-cases-all
-else
+else ifeq ($(RELEASE),1.3)
 SIGNOFF_STEPS ?= all eco spares metal-eco signoff-lane_spare+signoff-adapt_spare signoff-slice_metal \
   check-floorplan-lane_spare+check-floorplan-adapt_spare+check-floorplan-slice_metal+checks+equiv-lane_spare+equiv-adapt_spare+equiv-slice_metal+flat-timing+bench-random-start+check-spares+check-gds-layers+formal+bench-long+bench-lockstep \
+  port-budgets+check-ir-split check-cases-all
+else
+# The grade's flow needs only the patched sources, so it runs beside release 1.0's, and release 1.3's layouts are
+# the starts of its frozen footprint checks
+SIGNOFF_STEPS ?= all+grade eco spares metal-eco signoff-lane_g110+signoff-adapt_g110 signoff-slice_g110 \
+  check-floorplan-lane_g110+check-floorplan-adapt_g110+check-floorplan-slice_g110+checks+equiv-lane_g110_spare+equiv-adapt_g110_spare+equiv-slice_g110_spare+flat-timing+bench-random-start+check-spares+formal+bench-long+bench-lockstep \
   port-budgets+check-ir-split check-cases-all
 endif
 SIGNOFF_STEP_LOG ?= $(BUILD)/signoff_steps.tsv
 SIGNOFF_RUN      ?= $(BUILD)/signoff_run.txt
-SIGNOFF_STEP_LEVELS = $(patsubst signoff-%,%,$(filter $(addprefix signoff-,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS)),$(subst +, ,$(SIGNOFF_STEPS))))
+SIGNOFF_STEP_LEVELS = $(patsubst signoff-%,%,$(filter $(addprefix signoff-,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS) $(GRADE_CONFIGS)),$(subst +, ,$(SIGNOFF_STEPS))))
 
 .PHONY: signoff
 signoff:
@@ -257,13 +280,13 @@ FLAT_THREADS ?= 2
 # so that the hand-off can take its reports without timing again
 FLAT_LAYOUT := $(foreach l,$(CI_LEVELS),$(BUILD)/$(call level_dir,$(l))/final.v $(BUILD)/$(call level_dir,$(l))/final.spef)
 FLAT_INPUTS := scripts/flat_timing scripts/flat_timing.tcl scripts/check_clock_skew \
-  constraints/slice/func.sdc constraints/slice/shift.sdc $(FLAT_LAYOUT)
+  constraints/slice/func.sdc constraints/slice/shift.sdc $(GRADE_FILE) $(FLAT_LAYOUT)
 
 $(FLAT_WORK)/inputs.stamp: $(FLAT_LAYOUT) FORCE
-	@scripts/stamp $@ $(FLAT_INPUTS) -- $(FLAT_JOBS) $(FLAT_THREADS) $(LANE_DIR) $(ADAPT_DIR) $(SLICE_DIR)
+	@scripts/stamp $@ $(FLAT_INPUTS) -- $(FLAT_JOBS) $(FLAT_THREADS) $(LANE_DIR) $(ADAPT_DIR) $(SLICE_DIR) $(RELEASE_GRADE)
 
 $(FLAT_WORK)/result: $(FLAT_WORK)/inputs.stamp
-	@{ BUILD=$(BUILD) FLAT_WORK=$(FLAT_WORK) FLAT_JOBS=$(FLAT_JOBS) FLAT_THREADS=$(FLAT_THREADS) \
+	@{ GRADE=$(RELEASE_GRADE) BUILD=$(BUILD) FLAT_WORK=$(FLAT_WORK) FLAT_JOBS=$(FLAT_JOBS) FLAT_THREADS=$(FLAT_THREADS) \
 	  STA_RUN="$(STA_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing; echo $$? > $@.new; } \
 	  | tee $(FLAT_WORK)/check.log
 	@mv $@.new $@
@@ -274,4 +297,4 @@ flat-timing: $(FLAT_WORK)/result
 
 # Reads the arrivals of the last flat-timing run, so run that first
 port-budgets:
-	@BUILD=$(BUILD) FLAT_WORK=$(FLAT_WORK) $(TCLSH) scripts/port_budget_report.tcl
+	@GRADE=$(RELEASE_GRADE) BUILD=$(BUILD) FLAT_WORK=$(FLAT_WORK) $(TCLSH) scripts/port_budget_report.tcl

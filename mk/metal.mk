@@ -119,9 +119,11 @@ metal-pictures: $(METAL_PICTURES)
 
 # Lockstep test with the lane port fault injector bound in, on release 1.3's RTL and on the ECO'd top's routed
 # netlist with the partitions' RTL. The netlist is not built from here, so that a missing one fails the run.
-LOCKSTEP_NETLIST ?= $(METAL_SLICE)/final.v
+# Release 1.4 runs it on its own top's netlist, at the grade's period.
+LOCKSTEP_NETLIST ?= $(BUILD)/$(SLICE_DIR)/final.v
+LOCKSTEP_DESIGN  ?= $(if $(filter 1.4,$(RELEASE)),$(SLICE_DESIGN),designs/slice_metal.json)
 lockstep_bench = BUILD=$(BUILD) METAL_COPY=$(METAL_COPY) LOCKSTEP_NETLIST=$(LOCKSTEP_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) \
-  scripts/bench_lockstep $(1)
+  LOCKSTEP_BENCH_DESIGN=$(LOCKSTEP_DESIGN) LOCKSTEP_RTL_DESIGN=$(LOCKSTEP_DESIGN) scripts/bench_lockstep $(1)
 
 .PHONY: bench-lockstep bench-lockstep-rtl bench-lockstep-netlist
 
@@ -134,4 +136,4 @@ bench-lockstep: $(METAL_COPY)/applied
 	  $(call lockstep_bench,$$target) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "BENCH LOCKSTEP FAIL:$$failed"; exit 1; fi; \
-	echo "BENCH LOCKSTEP PASS: release 1.3's RTL and the ECO'd top's routed netlist"
+	echo "BENCH LOCKSTEP PASS: release $(RELEASE)'s RTL and its top's routed netlist"

@@ -1,7 +1,7 @@
-# Release that make signoff, the own checks and the hand-off take: 1.3, the lockstep lane ECO on the spares of
-# release 1.2's top, unless RELEASE=1.2, RELEASE=1.1 or RELEASE=1.0 is given
+# Release that make signoff, the own checks and the hand-off take: 1.4, the 1.10 GHz grade of release 1.3,
+# unless RELEASE=1.3, RELEASE=1.2, RELEASE=1.1 or RELEASE=1.0 is given
 
-RELEASE ?= 1.3
+RELEASE ?= 1.4
 
 # Folders of the ECO: the patched sources, and the lane and slice of release 1.1
 ECO_COPY  := $(BUILD)/eco
@@ -30,6 +30,7 @@ SLICE_DESIGN := designs/slice.json
 BENCH_BUILD  := $(BUILD)/bench
 FLAT_WORK    ?= $(BUILD)/checks/flat
 SOURCES      :=
+RELEASE_GRADE :=
 else ifeq ($(RELEASE),1.1)
 LANE_DIR     := lane_eco
 ADAPT_DIR    := adapt
@@ -42,6 +43,7 @@ SLICE_DESIGN := designs/slice_eco.json
 BENCH_BUILD  := $(BUILD)/bench_eco
 FLAT_WORK    ?= $(BUILD)/checks/flat_eco
 SOURCES      := $(ECO_COPY)/applied
+RELEASE_GRADE :=
 else ifeq ($(RELEASE),1.2)
 LANE_DIR     := lane_spare
 ADAPT_DIR    := adapt_spare
@@ -54,6 +56,7 @@ SLICE_DESIGN := designs/slice_eco.json
 BENCH_BUILD  := $(BUILD)/bench_eco
 FLAT_WORK    ?= $(BUILD)/checks/flat_spare
 SOURCES      := $(ECO_COPY)/applied
+RELEASE_GRADE :=
 else ifeq ($(RELEASE),1.3)
 LANE_DIR     := lane_spare
 ADAPT_DIR    := adapt_spare
@@ -66,8 +69,22 @@ SLICE_DESIGN := designs/slice_metal.json
 BENCH_BUILD  := $(BUILD)/bench_metal
 FLAT_WORK    ?= $(BUILD)/checks/flat_metal
 SOURCES      := $(METAL_COPY)/applied
+RELEASE_GRADE :=
+else ifeq ($(RELEASE),1.4)
+LANE_DIR     := lane_g110_spare
+ADAPT_DIR    := adapt_g110_spare
+SLICE_DIR    := slice_g110_spare
+LANE_CONFIG  := lane_g110
+ADAPT_CONFIG := adapt_g110
+SLICE_CONFIG := slice_g110
+SLICE_GDS_DIR := slice_g110_spare
+SLICE_DESIGN := designs/slice_g110.json
+BENCH_BUILD  := $(BUILD)/bench_g110
+FLAT_WORK    ?= $(BUILD)/checks/flat_g110
+SOURCES      := $(METAL_COPY)/applied
+RELEASE_GRADE := g110
 else
-$(error RELEASE is $(RELEASE), and make knows releases 1.0, 1.1, 1.2 and 1.3)
+$(error RELEASE is $(RELEASE), and make knows releases 1.0, 1.1, 1.2, 1.3 and 1.4)
 endif
 export LANE_DIR ADAPT_DIR SLICE_DIR
 

@@ -12,6 +12,19 @@ MODEL = "model/mlsd_model_pkg.sv"
 ECO_LEVELS = ("lane", "slice")
 ECO_COPY = "build/eco/"
 METAL_COPY = "build/eco_metal/"
+GRADES = "constraints/grades.tcl"
+GRADE = "g110"
+
+
+def grade_period_ns(grade):
+    text = (ROOT / GRADES).read_text()
+    found = re.search(r"^set grade_periods \{([^}]*)\}", text, flags=re.M)
+    if not found:
+        sys.exit(f"design_files: no grade_periods in {GRADES}")
+    periods = dict(zip(*[iter(found.group(1).split())] * 2))
+    if grade not in periods:
+        sys.exit(f"design_files: no period for {grade} in {GRADES}")
+    return int(periods[grade]) / 1000.0
 
 
 def code_of(path):
@@ -82,3 +95,19 @@ for level, top in LEVELS.items():
         metal["bench"]["plusargs"] = json.loads(metal_path.read_text())["bench"]["plusargs"]
     metal_path.write_text(json.dumps(metal, indent=2) + "\n")
     print(f"design_files: slice_metal: the same lists in {METAL_COPY}")
+
+# The 1.10 GHz grade of release 1.3 runs every level from the copy with both releases' patches, at the grade's period
+for level in LEVELS:
+    design = json.loads((ROOT / "designs" / f"{level}.json").read_text())
+    grade_path = ROOT / "designs" / f"{level}_{GRADE}.json"
+    grade = json.loads(json.dumps(design))
+    grade["files"] = [METAL_COPY + name for name in design["files"]]
+    grade["bench"]["files"] = [METAL_COPY + name if not name.startswith("sim/") else name for name in design["bench"]["files"]]
+    grade["model"] = METAL_COPY + design["model"]
+    for clock in grade["clocks"]:
+        if clock["port"] == "clk_core":
+            clock["period_ns"] = clock["target_ns"] = grade_period_ns(GRADE)
+    if grade_path.exists():
+        grade["bench"]["plusargs"] = json.loads(grade_path.read_text())["bench"]["plusargs"]
+    grade_path.write_text(json.dumps(grade, indent=2) + "\n")
+    print(f"design_files: {level}_{GRADE}: the same lists in {METAL_COPY}, core period {grade_period_ns(GRADE)} ns")
