@@ -1,4 +1,4 @@
-# Formal proofs of the counters and the statistics words
+# Formal proofs of the counters, the statistics words and the lockstep status
 
 FORMAL_DIR    ?= formal
 FORMAL_WORK   ?= $(BUILD)/checks/formal
@@ -10,7 +10,8 @@ FORMAL_PROOFS ?= $(sort $(basename $(notdir $(wildcard $(FORMAL_DIR)/*.sby))))
 .PHONY: formal $(addprefix formal-,$(FORMAL_PROOFS))
 
 # Run the proofs side by side, then count them. A proof passes only with exit 0 and the status PASS.
-formal:
+# The lockstep proofs read release 1.3's patched copy.
+formal: $(METAL_COPY)/applied
 	@if [ -z "$(FORMAL_PROOFS)" ]; then echo "formal: FAIL, no proofs in $(FORMAL_DIR)"; exit 1; fi
 	@rm -rf $(FORMAL_WORK)
 	@mkdir -p $(FORMAL_WORK)
