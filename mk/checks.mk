@@ -112,14 +112,19 @@ SLOW_CASES := flat_short_period flat_unclocked_register port_budget_tightened ec
   bench_llr_range_release_rtl stat_count_carry_mutant epoch_clamp_off metal_netlist_against_release_rtl bench_lockstep_release_rtl \
   gds_cell_moved bench_lockstep_release_netlist
 # Cases that each release added; an earlier release runs the cases that it had, since the later ones read
-# files that only a later release's steps build
+# files that only a later release's steps build. CASES_AFTER_<release> holds the cases of every later release.
+# Release 1.4's cases run only under RELEASE=1.4, which mk/release.mk does not accept yet, so no run takes them.
 CASES_1_1 := eco_netlist_against_release_rtl top_changed bench_llr_range_release_rtl stat_count_carry_mutant \
   epoch_clamp_off formal_count_31_bits formal_stat_count_carry_lost
 CASES_1_2 := spare_in_scan_chain spare_group_in_channel flat_unclocked_register
 CASES_1_3 := spare_used_off_plan metal_netlist_against_release_rtl gds_cell_moved bench_lockstep_release_rtl \
   bench_lockstep_release_netlist
-CASES_LATER := $(if $(filter 1.0,$(RELEASE)),$(CASES_1_1) $(CASES_1_2) $(CASES_1_3),$(if $(filter 1.1,$(RELEASE)),$(CASES_1_2) \
-  $(CASES_1_3),$(if $(filter 1.2,$(RELEASE)),$(CASES_1_3))))
+CASES_1_4 := formal_lockstep_clear_wins
+CASES_AFTER_1.0 = $(CASES_1_1) $(CASES_AFTER_1.1)
+CASES_AFTER_1.1 = $(CASES_1_2) $(CASES_AFTER_1.2)
+CASES_AFTER_1.2 = $(CASES_1_3) $(CASES_AFTER_1.3)
+CASES_AFTER_1.3 = $(CASES_1_4)
+CASES_LATER := $(CASES_AFTER_$(RELEASE))
 CASES       = $(filter-out $(foreach c,$(CASES_LATER),tests/cases/$(c)/run.sh),$(sort $(wildcard tests/cases/*/run.sh)))
 run_cases = failed=""; \
 	for script in $(1); do \
