@@ -119,7 +119,7 @@ CASES_1_1 := eco_netlist_against_release_rtl top_changed bench_llr_range_release
 CASES_1_2 := spare_in_scan_chain spare_group_in_channel flat_unclocked_register
 CASES_1_3 := spare_used_off_plan metal_netlist_against_release_rtl gds_cell_moved bench_lockstep_release_rtl \
   bench_lockstep_release_netlist
-CASES_1_4 := formal_lockstep_clear_wins
+CASES_1_4 := formal_lockstep_clear_wins formal_lockstep_lane_early
 CASES_AFTER_1.0 = $(CASES_1_1) $(CASES_AFTER_1.1)
 CASES_AFTER_1.1 = $(CASES_1_2) $(CASES_AFTER_1.2)
 CASES_AFTER_1.2 = $(CASES_1_3) $(CASES_AFTER_1.3)
