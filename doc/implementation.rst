@@ -1020,6 +1020,63 @@ into the high half of the count (the change of the two surviving mutants
 of the statistics count); each expects its proof to fail on the named
 assertion.
 
+Proofs of the lockstep bits
+---------------------------
+
+``make formal`` also runs two proofs of release 1.3's ``LOCKSTEP_ERR`` and
+``LOCKSTEP_LANE`` (*Interface*, section LLR output). They read the patched
+sources in ``build/eco_metal/``, which ``make formal`` builds first, and
+you can run either alone with ``make formal FORMAL_PROOFS=slice_lockstep``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - proof
+     - module
+     - proved
+   * - ``reg_lockstep``
+     - core registers (top) of release 1.3
+     - Each of the four bits is 0 after reset. A bit whose input is
+       asserted in the cycle of a write of 1 to ``STATUS[0]`` is 1 after
+       it (``lockstep_err_set_wins``, ``lockstep_lane_set_wins``). The
+       write clears every other bit, and without it each bit is set by its
+       input or holds.
+   * - ``slice_lockstep``
+     - top of release 1.3, with the lanes, adapt, the core reset and the
+       register crossing free
+     - In every cycle after a reset, ``LOCKSTEP_ERR`` is 1 exactly when some
+       bit of ``LOCKSTEP_LANE`` is 1, and every read of ``STATUS`` returns
+       them so. The merge asserts ``lockstep_error_o`` exactly when it
+       asserts some bit of ``lockstep_lanes_o``.
+
+``reg_lockstep`` starts from an arbitrary state, as the proofs of the
+counts do, and closes at depth 2. The invariant of ``slice_lockstep`` holds
+only from reset, so that proof assumes a reset in its first cycle. The
+register file keeps the invariant only while its two lockstep inputs agree,
+and these come from the merge, so the proof reads the whole slice and
+proves the merge's relation and the top's wiring between the two modules
+rather than assuming them. With the merge's relation asserted, the
+induction closes at depth 1, and without it at depth 2, because a one-step
+induction can start from merge registers that disagree. The depth is 8, so
+that a fault reaches a read of ``STATUS`` in the base case (six cycles
+after the reset cycle) and ends in a trace rather than in an undecided
+proof. The merge's LLR registers run on gated clocks and are cut, as in the
+proofs of the statistics words, and the dispatcher's own assertion is
+left out.
+
+The proofs do not show that the merge finds exactly the lanes whose strobes
+differ, which the lockstep runs check (``make bench-lockstep``), nor that a
+fabric reset leaves the bits. The clear is taken from the register file's
+own decode of a local write, so a decode fault would not be found.
+``tests/cases/formal_lockstep_clear_wins`` lets the clear win over a set in
+a copy of the patched register file and expects ``reg_lockstep`` to fail on
+the two set-wins assertions alone. ``tests/cases/formal_lockstep_lane_early``
+drives the merge's lane outputs without ``lane_error_q``, one cycle ahead of
+the error, and expects ``slice_lockstep`` to fail on
+``merge_error_with_lane``. Both are listed with release 1.4's cases, so
+``make check-cases`` does not run them under ``RELEASE=1.0`` to ``1.3``.
+
 LLR saturation ECO (release 1.1)
 --------------------------------
 
