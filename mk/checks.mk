@@ -113,7 +113,6 @@ SLOW_CASES := flat_short_period flat_unclocked_register port_budget_tightened ec
   gds_cell_moved bench_lockstep_release_netlist
 # Cases that each release added; an earlier release runs the cases that it had, since the later ones read
 # files that only a later release's steps build. CASES_AFTER_<release> holds the cases of every later release.
-# Release 1.4's cases run only under RELEASE=1.4, which mk/release.mk does not accept yet, so no run takes them.
 CASES_1_1 := eco_netlist_against_release_rtl top_changed bench_llr_range_release_rtl stat_count_carry_mutant \
   epoch_clamp_off formal_count_31_bits formal_stat_count_carry_lost
 CASES_1_2 := spare_in_scan_chain spare_group_in_channel flat_unclocked_register

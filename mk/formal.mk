@@ -5,13 +5,14 @@ FORMAL_WORK   ?= $(BUILD)/checks/formal
 FORMAL_JOBS   ?= 4
 FORMAL_WALL_S ?= 300
 SBY           ?= sby
-FORMAL_PROOFS ?= $(sort $(basename $(notdir $(wildcard $(FORMAL_DIR)/*.sby))))
+# The lockstep proofs read release 1.3's patched copy and are release 1.4's, so earlier releases run their own five
+FORMAL_LOCKSTEP := reg_lockstep slice_lockstep
+FORMAL_PROOFS ?= $(filter-out $(if $(filter 1.4,$(RELEASE)),,$(FORMAL_LOCKSTEP)),$(sort $(basename $(notdir $(wildcard $(FORMAL_DIR)/*.sby)))))
 
 .PHONY: formal $(addprefix formal-,$(FORMAL_PROOFS))
 
 # Run the proofs side by side, then count them. A proof passes only with exit 0 and the status PASS.
-# The lockstep proofs read release 1.3's patched copy.
-formal: $(METAL_COPY)/applied
+formal: $(if $(filter $(FORMAL_LOCKSTEP),$(FORMAL_PROOFS)),$(METAL_COPY)/applied)
 	@if [ -z "$(FORMAL_PROOFS)" ]; then echo "formal: FAIL, no proofs in $(FORMAL_DIR)"; exit 1; fi
 	@rm -rf $(FORMAL_WORK)
 	@mkdir -p $(FORMAL_WORK)
