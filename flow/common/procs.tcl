@@ -3,6 +3,7 @@
 set flow_dir [file normalize [file dirname [info script]]/..]
 set root_dir [file dirname $flow_dir]
 set level $::env(LEVEL)
+set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : "g105"}]
 set build_dir $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 file mkdir $build_dir/reports
@@ -340,6 +341,39 @@ proc block_routing_room {} {
       set gap_bottom [expr {[$box yMin] + round($band_top * $scale)}]
     }
   }
+  return $blockages
+}
+
+# Routing blockages on the own layer and track of each pin on the south and north edges, from just past the
+# pin's landing to a depth inside the partition; returns them for removal. The side edges' pins are left free,
+# since blocked there their nets climbed to M5 and M6 beside the pin.
+proc keep_pin_columns {depth} {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set gap [expr {round(0.05 * $scale)}]
+  set reach [expr {round($depth * $scale)}]
+  set blockages {}
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [$box getTechLayer]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {$y0 == [$die yMin]} {
+          set area [list $x0 [expr {$y1 + $gap}] $x1 [expr {[$die yMin] + $reach}]]
+        } elseif {$y1 == [$die yMax]} {
+          set area [list $x0 [expr {[$die yMax] - $reach}] $x1 [expr {$y0 - $gap}]]
+        } else {
+          continue
+        }
+        lappend blockages [odb::dbObstruction_create $block $layer {*}$area]
+      }
+    }
+  }
+  puts "flow: [llength $blockages] south and north pin columns kept free to [format %.2f $depth] um inside"
   return $blockages
 }
 

@@ -56,6 +56,12 @@ if {$antennas > 0} {
 # Bind the routing room of the bands in detail too
 set blockages [block_routing_room]
 
+# Turn each edge pin's net off the pin's layer at its landing, so that the partition's abstract shows the top
+# no metal of the pin's own net beside the pin
+if {$partition_bands && $pin_column_depth > 0} {
+  lappend blockages {*}[keep_pin_columns $pin_column_depth]
+}
+
 # Route in detail
 detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt \

@@ -61,6 +61,9 @@ set route_hold_margin 10
 set routed_setup_margin 5
 set routed_hold_margin 10
 set route_seed 1
+# The 1.10 GHz grade's lane ran a pin's net 0.8 um along the pin's layer, which its abstract merged into an
+# obstruction beside the pin; keep 1.2 um behind each south and north pin clear there
+set pin_column_depth [expr {$grade eq "g110" ? 1.2 : 0.0}]
 set fill_cells {}
 foreach vt $vt_list {
   set tag [string range $vt 0 end-2]
