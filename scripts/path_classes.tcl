@@ -71,6 +71,10 @@ dict for {name options} [dict get $classes $level] {
         continue
       }
     }
+    if {$option in {-from_clock -to_clock}} {
+      set option [string map {_clock {}} $option]
+      set value [get_clocks $value]
+    }
     lappend arguments $option $value
   }
   set ends [find_timing_paths -path_delay max -group_path_count 1 {*}$arguments]
