@@ -91,7 +91,7 @@ proc read_budgets {sdc ports} {
     foreach name {set_driving_cell set_load set_timing_derate} { proc $name {args} {} }
     rename source tcl_source
     proc source {file} {
-      if {$file ne "/opt/signoff/sdc.tcl"} { tcl_source $file }
+      if {$file ne "/opt/signoff/sdc.tcl"} { uplevel #0 [list tcl_source $file] }
     }
   }
   $sdc_interp eval [list tcl_source $sdc]
