@@ -23,3 +23,8 @@ proc repair_routed {setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -design_args [repair_design_options]
 }
+
+# Let the tree build the clock latency set on register clock pins as skew, in place of timing it as ideal
+proc clock_tree_latency_options {} {
+  return {-latency_as_skew}
+}
