@@ -1,9 +1,5 @@
 # Release 1.4: the 1.10 GHz speed grade of release 1.3, laid out again from synthesis in release 1.3's outlines
 
-GRADE_LEVELS := lane adapt slice
-GRADE_LANE   := $(BUILD)/lane_g110_spare
-GRADE_ADAPT  := $(BUILD)/adapt_g110_spare
-GRADE_SLICE  := $(BUILD)/slice_g110_spare
 
 # Core period that synthesis aims at: the grade's own, but the 1.05 GHz grade's for the lane, whose netlist at
 # 909 ps starts at 64.0% in the frozen outline, over the floorplan's 63.0% (implementation notes, section Speed
@@ -48,6 +44,10 @@ slice_g110_spare_LEFS   := $(GRADE_LANE)/lane.lef $(GRADE_ADAPT)/adapt.lef
 $(foreach l,$(GRADE_LEVELS),$(eval $(call spare_rules,$(l),$(l)_g110_spare)))
 $(foreach l,$(GRADE_LEVELS),$(eval $(call spare_views_rules,$(l),$(l)_g110_spare)))
 $(foreach l,$(GRADE_LEVELS),$(eval $(call spare_gds_rules,$(l),$(l)_g110_spare)))
+
+# Hand-off constraints from each level's final layout
+slice_g110_spare_final_VIEWS := $(GRADE_PARTITION_VIEWS)
+$(foreach l,$(GRADE_LEVELS),$(eval $(call handoff_sdc_rules,$(l),$(l)_g110_spare)))
 
 # Equivalence of each routed level with the patched RTL
 $(foreach l,$(GRADE_LEVELS),$(eval $(l)_g110_spare_TOP             := $($(l)_TOP)))

@@ -6,23 +6,28 @@ HANDOFF_SESSIONS := func_SS func_FF shift_SS shift_FF
 HANDOFF_REPORTS  := check_setup.rpt setup_paths.rpt hold_paths.rpt slack.tsv clock_arrivals.tsv \
   $(foreach check,setup hold,$(foreach scope,u_lane0 u_lane1 u_lane2 u_lane3 u_adapt,$(check)_$(scope).rpt))
 
-# Constraints of each level and mode with the port budgets' reference registers written out
+# Constraints of each level and mode with the port budgets' reference registers written out, from the
+# layout in folder $(2) of level $(1)
 define handoff_sdc_rules
-$(BUILD)/$(1)/handoff_sdc.stamp: $(BUILD)/$(1)/final.odb $($(1)_final_VIEWS) FORCE
-	@scripts/stamp $$@ $(TOOL_FILES) $(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/handoff_sdc.tcl \
-	  $(foreach m,$(HANDOFF_MODES),constraints/$(1)/$(m).sdc) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $($(1)_final_VIEWS)
+$(BUILD)/$(2)/handoff_sdc.stamp: $(BUILD)/$(2)/final.odb $($(2)_final_VIEWS) FORCE
+	@scripts/stamp $$@ $(TOOL_FILES) $(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/handoff_sdc.tcl $(GRADE_FILE) \
+	  $(foreach m,$(HANDOFF_MODES),constraints/$(1)/$(m).sdc) $(BUILD)/$(2)/final.odb $(BUILD)/$(2)/final.spef $($(2)_final_VIEWS) \
+	  -- $($(2)_GRADE)
 
-$(foreach m,$(HANDOFF_MODES),$(BUILD)/$(1)/handoff_$(m).sdc) &: $(BUILD)/$(1)/handoff_sdc.stamp
+$(foreach m,$(HANDOFF_MODES),$(BUILD)/$(2)/handoff_$(m).sdc) &: $(BUILD)/$(2)/handoff_sdc.stamp
 	@for mode in $(HANDOFF_MODES); do \
-	  echo "handoff sdc $(1): $$$$mode constraints"; \
-	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1)/$$$$mode.sdc HANDOFF_SDC=$(BUILD)/$(1)/handoff_$$$$mode.sdc \
-	    PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOK=$(PNR_HOOK) \
-	    $(PNR_RUN) flow/common/handoff_sdc.tcl > $(BUILD)/$(1)/logs/handoff_sdc_$$$$mode.log 2>&1 \
-	    || { tail -20 $(BUILD)/$(1)/logs/handoff_sdc_$$$$mode.log; exit 1; }; \
-	  grep -E '^flow:' $(BUILD)/$(1)/logs/handoff_sdc_$$$$mode.log | sed 's/^flow:/handoff sdc $(1):/'; \
+	  echo "handoff sdc $(2): $$$$mode constraints"; \
+	  LEVEL=$(1) GRADE=$($(2)_GRADE) $($(2)_VIEW_ENV) BUILD_DIR=$(BUILD)/$(2) SDC=constraints/$(1)/$$$$mode.sdc \
+	    HANDOFF_SDC=$(BUILD)/$(2)/handoff_$$$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOK=$(PNR_HOOK) \
+	    $(PNR_RUN) flow/common/handoff_sdc.tcl > $(BUILD)/$(2)/logs/handoff_sdc_$$$$mode.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(2)/logs/handoff_sdc_$$$$mode.log; exit 1; }; \
+	  grep -E '^flow:' $(BUILD)/$(2)/logs/handoff_sdc_$$$$mode.log | sed 's/^flow:/handoff sdc $(2):/'; \
 	done
 endef
-$(foreach l,$(LEVELS),$(eval $(call handoff_sdc_rules,$(l))))
+$(foreach l,$(LEVELS),$(eval $(call handoff_sdc_rules,$(l),$(l))))
+
+# Release 1.4's constraints are the grade's, from its own layouts (mk/grade.mk)
+handoff_sdc_dir = $(if $(filter 1.4,$(RELEASE)),$(call level_dir,$(1)),$(1))
 
 # Every delivered file as SOURCE=NAME=STAMP, NAME within the hand-off folder and STAMP the content stamp of
 # the step that made it, or 'commit' for a file taken from the repository
@@ -35,7 +40,7 @@ handoff_level = $(BUILD)/$(call handoff_gds_dir,$(1))/final.gds=$(1)/$($(1)_TOP)
   $(BUILD)/$(call level_dir,$(1))/final.spef=$(1)/$($(1)_TOP).spef=$(BUILD)/$(call level_dir,$(1))/final.stamp \
   $(BUILD)/$(call level_dir,$(1))/$(1).lef=$(1)/$($(1)_TOP).lef=$(BUILD)/$(call level_dir,$(1))/views.stamp \
   $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(call level_dir,$(1))/$(1)_$(c).lib=$(1)/$($(1)_TOP)_$(c).lib=$(BUILD)/$(call level_dir,$(1))/views.stamp) \
-  $(foreach m,$(HANDOFF_MODES),$(BUILD)/$(1)/handoff_$(m).sdc=$(1)/$($(1)_TOP)_$(m).sdc=$(BUILD)/$(1)/handoff_sdc.stamp)
+  $(foreach m,$(HANDOFF_MODES),$(BUILD)/$(call handoff_sdc_dir,$(1))/handoff_$(m).sdc=$(1)/$($(1)_TOP)_$(m).sdc=$(BUILD)/$(call handoff_sdc_dir,$(1))/handoff_sdc.stamp)
 handoff_budgets = $(foreach m,$(HANDOFF_MODES),constraints/$(1)/$(m).sdc=budgets/$($(1)_TOP)_$(m).sdc=commit)
 FLAT_STAMP := $(FLAT_WORK)/inputs.stamp
 
@@ -72,6 +77,20 @@ HANDOFF_FILES += $(foreach l,lane adapt,$(BUILD)/$(l)_spare/spare_map.tsv=$(l)/$
   $(METAL_SLICE)/spare_map.tsv=slice/$(slice_TOP)_spares.tsv=$(METAL_SLICE)/spare_map.stamp \
   $(METAL_SLICE)/changed_layers.tsv=slice/$(slice_TOP)_changed_layers.tsv=$(METAL_SLICE)/changed_layers.stamp
 endif
+# Release 1.4 gives the spare map of each of the grade's levels
+$(foreach l,$(LEVELS),$(eval $(BUILD)/$(l)_g110_spare/spare_map.stamp: $(BUILD)/$(l)_g110_spare/final.odb FORCE))
+$(foreach l,$(LEVELS),$(BUILD)/$(l)_g110_spare/spare_map.stamp):
+	@scripts/stamp $@ scripts/spare_map.py scripts/def_reader.py scripts/spare_plan.py flow/spares/mix.tsv \
+	  flow/spares/levels.tsv $(dir $@)final.def
+
+$(foreach l,$(LEVELS),$(BUILD)/$(l)_g110_spare/spare_map.tsv): $(BUILD)/%_g110_spare/spare_map.tsv: $(BUILD)/%_g110_spare/spare_map.stamp
+	@python3 scripts/spare_map.py $* $(BUILD)/$*_g110_spare/final.def $@
+
+.SECONDARY: $(foreach l,$(LEVELS),$(BUILD)/$(l)_g110_spare/spare_map.stamp)
+
+ifeq ($(RELEASE),1.4)
+HANDOFF_FILES += $(foreach l,$(LEVELS),$(BUILD)/$(l)_g110_spare/spare_map.tsv=$(l)/$($(l)_TOP)_spares.tsv=$(BUILD)/$(l)_g110_spare/spare_map.stamp)
+endif
 HANDOFF_BUILT := $(filter $(BUILD)/%,$(foreach f,$(HANDOFF_FILES),$(firstword $(subst =, ,$(f)))))
 
 .PHONY: handoff
@@ -79,7 +98,7 @@ HANDOFF_BUILT := $(filter $(BUILD)/%,$(foreach f,$(HANDOFF_FILES),$(firstword $(
 # The port budget report is redone here, since it takes a second; a failing report is delivered and marked so
 handoff: $(filter-out $(FLAT_WORK)/%,$(HANDOFF_BUILT)) $(FLAT_WORK)/result
 	@echo "handoff: port budgets from the flat timing in $(FLAT_WORK)"
-	@BUILD=$(BUILD) FLAT_WORK=$(FLAT_WORK) $(TCLSH) scripts/port_budget_report.tcl > $(FLAT_WORK)/port_budgets.out 2>&1; \
+	@GRADE=$(RELEASE_GRADE) BUILD=$(BUILD) FLAT_WORK=$(FLAT_WORK) $(TCLSH) scripts/port_budget_report.tcl > $(FLAT_WORK)/port_budgets.out 2>&1; \
 	  echo $$? > $(FLAT_WORK)/port_budgets.result; tail -n 1 $(FLAT_WORK)/port_budgets.out
 	@$(file > $(BUILD)/handoff.list,$(subst $(space),$(newline),$(HANDOFF_FILES)))
 	@BUILD=$(BUILD) HANDOFF=$(HANDOFF) FLAT_WORK=$(FLAT_WORK) LEVELS="$(LEVELS)" RELEASE=$(RELEASE) \

@@ -182,6 +182,10 @@ with open(os.path.join(handoff, "MANIFEST.tsv"), "w") as manifest:
         manifest.write("# release 1.3: release 1.2 with the lockstep lane ECO (patches in eco/lockstep/, stage "
                        "flow/slice/eco_lockstep.tcl, plan flow/slice/lockstep_eco.tsv) on spares of the top, in metal alone; "
                        "slice/*_spares.tsv marks the spares it uses, slice/*_changed_layers.tsv lists the layers that changed\n")
+    elif release == "1.4":
+        manifest.write("# release 1.4: release 1.3's function as the 1.10 GHz speed grade (GRADE=g110), laid out again from "
+                       "synthesis in release 1.3's outlines, pins and pin order, with release 1.2's spare plan; the budget set and "
+                       "constraints are the grade's\n")
     else:
         manifest.write(f"# release {release}\n")
     manifest.write(f"# sign-off run in this build: {run}\n")
