@@ -69,8 +69,8 @@ $(foreach l,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS) $(GRAD
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_$*
 
 # Constraints and taps of a placed level
-$(foreach l,$(CI_LEVELS),early-$(l)): early-%: $(BUILD)/%/place.odb
-	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(SIGNOFF_JOBS)
+$(foreach l,$(CI_LEVELS) $(GRADE_CONFIGS),early-$(l)): early-%: $(BUILD)/%/place.odb
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_$*
 
 # Floorplan and scan targets of a placed level
 $(foreach l,$(CI_LEVELS),check-floorplan-$(l)): check-floorplan-%: $(BUILD)/%/place.odb
@@ -147,9 +147,11 @@ check-cases-metal:
 	@$(call run_cases,$(foreach c,$(METAL_CASES),tests/cases/$(c)/run.sh))
 
 ci-function: $(foreach l,$(CI_LEVELS) $(ECO_CONFIGS),function-$(l))
-ci-flow: all eco spares metal-eco
+# Release 1.0's flow and the ECOs after it, and the grade's flow beside them
+ci-flow: all eco spares metal-eco grade
 ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) check-slack-lane_eco equiv equiv-lane_eco \
-  $(foreach l,$(SPARE_CONFIGS) $(METAL_CONFIGS),check-slack-$(l) check-floorplan-$(l) equiv-$(l)) check-spares \
+  $(foreach l,$(SPARE_CONFIGS) $(METAL_CONFIGS),check-slack-$(l) check-floorplan-$(l) equiv-$(l)) \
+  $(foreach l,$(GRADE_CONFIGS),check-slack-$(l) early-$(l) check-floorplan-$(l) equiv-$(l)_spare) check-spares \
   checks check-cases check-cases-metal bench-random-start formal bench-long bench-lockstep check-gds-layers
 
 # The landing test in two tracks side by side: the slice's function checks, whose mutants take longest, and
@@ -167,11 +169,11 @@ ci:
 
 ci-track-function:
 	@$(call ci_timed,function checks of slice,$(MAKE) function-slice)
-	@$(call ci_timed,function checks of release 1.3's slice,$(MAKE) function-slice_metal)
+	@$(call ci_timed,function checks of release 1.4's slice,$(MAKE) function-slice_g110)
 
 ci-track-flow:
-	@$(call ci_timed,flow,$(MAKE) ci-flow)
-	@$(call ci_timed,function checks of lane and adapt and of the ECO'd lane,$(MAKE) -j 3 --output-sync=target SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) function-lane function-adapt function-lane_eco)
+	@$(call ci_timed,flow,$(MAKE) -j 2 ci-flow)
+	@$(call ci_timed,function checks of lane and adapt of releases 1.0 and 1.4,$(MAKE) -j 4 --output-sync=target SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) function-lane function-adapt function-lane_g110 function-adapt_g110)
 	@$(call ci_timed,gates,$(MAKE) -j $(CI_FLOW_JOBS) --output-sync=target SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-gates)
 
 # Own checks beside sign-off, on the stage that sign-off reads

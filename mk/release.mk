@@ -12,6 +12,12 @@ ECO_SLICE := $(BUILD)/slice_eco
 METAL_COPY  := $(BUILD)/eco_metal
 METAL_SLICE := $(BUILD)/slice_metal
 
+# Levels and folders of release 1.4, the 1.10 GHz grade: each level's flow, then its spare stage
+GRADE_LEVELS := lane adapt slice
+GRADE_LANE   := $(BUILD)/lane_g110_spare
+GRADE_ADAPT  := $(BUILD)/adapt_g110_spare
+GRADE_SLICE  := $(BUILD)/slice_g110_spare
+
 # Levels and folders of the spare cells of release 1.2
 SPARE_LEVELS := lane adapt slice
 SPARE_LANE  := $(BUILD)/lane_spare
