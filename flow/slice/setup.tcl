@@ -46,8 +46,11 @@ set clock_layers M4-M7
 set partition_bands 0
 set place_density 0.50
 
-# Clock trees, repaired at both corners
+# Clock trees, repaired at both corners. In the 1.10 GHz grade the tree left the top's own registers 12.2 ps
+# ahead of lane 0's and 3.1 ps ahead of lane 2's at FF, over the 12 ps that hold across the levels allows there.
+# Built 6 ps later at SS, about 4 ps at FF, they sit inside the lanes' own spread of 9.1 ps.
 set clock_corners {SS FF}
+set top_register_latency [expr {$grade eq "g110" ? 6 : 0}]
 
 # Routing: M2 to M7, over the partitions only M7 and the M6 bands; fill with plain fillers of each flavor
 set route_adjustment 0.25
