@@ -16,6 +16,11 @@ source $flow_dir/common/bands.tcl
 global_placement -timing_driven -routability_driven -density $place_density
 report_timing global_place
 
+# Move the registers that the level's settings hold to the top's north strip
+if {[info exists north_strip_registers] && $north_strip_registers ne ""} {
+  move_to_north_strip $north_strip_registers
+}
+
 # Restitch the chains by location
 scan_stitch $scan_chains $scan_order
 

@@ -377,6 +377,27 @@ proc keep_pin_columns {depth} {
   return $blockages
 }
 
+# Move the registers whose names match a pattern to the middle of the top's north strip, above the channel
+# between lanes 1 and 2, for legalization to take them from there
+proc move_to_north_strip {pattern} {
+  set block [ord::get_db_block]
+  set lanes [lsort -integer -index 0 [lmap lane [instances_of mlsd_lane] {list [[$lane getBBox] xMin] $lane}]]
+  set left [[lindex $lanes 1 1] getBBox]
+  set right [[lindex $lanes 2 1] getBBox]
+  set x [expr {([$left xMax] + [$right xMin]) / 2}]
+  set y [expr {([$left yMax] + [[$block getDieArea] yMax]) / 2}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts [format "flow: %d registers moved to (%.2f, %.2f) um in the north strip" $moved \
+    [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+}
+
 # Antenna and router violations of a routed stage
 proc report_route {stage} {
   global build_dir

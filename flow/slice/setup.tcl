@@ -46,6 +46,11 @@ set clock_layers M4-M7
 set partition_bands 0
 set place_density 0.50
 
+# The 1.10 GHz grade's placer took the merge's lockstep registers 30 um down the channel between lanes 0 and 1,
+# toward the register file, and 38 um from the nearest spare group. The grade moves them back to the north strip
+# at the centre channel, where the strobes that they compare leave the slice, after global placement.
+set north_strip_registers [expr {$grade eq "g110" ? {^u_llr_merge\.(mismatch_q|lane_error_q|lockstep_error_q)} : ""}]
+
 # Clock trees, repaired at both corners. In the 1.10 GHz grade the tree left the top's own registers 12.2 ps
 # ahead of lane 0's and 3.1 ps ahead of lane 2's at FF, over the 12 ps that hold across the levels allows there.
 # Built 6 ps later at SS, about 4 ps at FF, they sit inside the lanes' own spread of 9.1 ps.
