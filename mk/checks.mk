@@ -94,7 +94,8 @@ check-floorplan-slice_metal: $(METAL_SLICE)/final.odb $(BUILD)/slice/scan.odb
 # The grade's levels on their final layouts, against the scan stage of their own flow
 $(foreach l,$(GRADE_LEVELS),$(eval check-floorplan-$(l)_g110: $(BUILD)/$(l)_g110_spare/final.odb $(BUILD)/$(l)_g110/scan.odb))
 $(foreach l,$(GRADE_CONFIGS),check-floorplan-$(l)): check-floorplan-%_g110:
-	@LEVEL=$* DEF=$(BUILD)/$*_g110_spare/final.def START_DEF=$(BUILD)/$*_g110/scan.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	@LEVEL=$* GRADE=g110 DEF=$(BUILD)/$*_g110_spare/final.def START_DEF=$(BUILD)/$*_g110/scan.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 # Slack of a level's last stage against signoff/pending
 CI_LAST_STAGE ?= final

@@ -69,6 +69,7 @@ $settings eval [list set root_dir $root_dir]
 $settings eval [list set flow_dir $root_dir/flow]
 $settings eval [list set platform $::env(PLATFORM_DIR)]
 $settings eval [list set level $level]
+$settings eval [list set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : "g105"}]]
 foreach file [list $root_dir/flow/common/plan.tcl $root_dir/flow/$level/setup.tcl] {
   if {[catch {$settings eval [list source $file]} message]} {
     give_up "flow settings $file: $message"
