@@ -63,5 +63,8 @@ if empty:
 for name in sorted(used & empty_allowed):
     print(f"gds: {name} has no layout in the kit and stays a black box")
 
-layout.write(os.environ["GDS"])
+# Write without time stamps, so that the same layout gives the same bytes in every build
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(os.environ["GDS"], options)
 print(f"gds: wrote {os.environ['GDS']}, {len(used)} cells")
