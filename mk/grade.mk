@@ -62,14 +62,19 @@ $(foreach l,$(GRADE_LEVELS),$(eval $(call equiv_rules,$(l)_g110_spare)))
 grade: $(foreach l,$(GRADE_LEVELS),$(l)_g110_spare-gds $(l)_g110_spare-views)
 grade-place: lane_g110-place adapt_g110-place
 
-# Worst path of each path class at placement, for the grade's plan: the grade's placed levels at 909 ps, and
-# release 1.0's, from which release 1.3 descends, at 952 ps
+# Worst path of each path class, for the grade's plan: at placement, the grade's levels at 909 ps and release
+# 1.0's, from which release 1.3 descends, at 952 ps; on the final layouts, the grade's and release 1.3's
 GRADE_PATH_LEVELS := lane_g110 adapt_g110 slice_g110 lane adapt slice
-.PHONY: grade-paths $(addprefix paths-,$(GRADE_PATH_LEVELS))
-grade-paths: $(addprefix paths-,$(GRADE_PATH_LEVELS))
+GRADE_FINAL_LEVELS := lane_g110_spare adapt_g110_spare slice_g110_spare lane_spare adapt_spare slice_metal
+slice_spare_GRADE :=
+slice_metal_VIEW_ENV := LANE_VIEW_DIR=$(SPARE_LANE) ADAPT_VIEW_DIR=$(SPARE_ADAPT)
+.PHONY: grade-paths $(addprefix paths-,$(GRADE_PATH_LEVELS) $(GRADE_FINAL_LEVELS))
+grade-paths: $(addprefix paths-,$(GRADE_PATH_LEVELS) $(GRADE_FINAL_LEVELS))
 $(foreach l,$(GRADE_PATH_LEVELS),$(eval paths-$(l): $(BUILD)/$(l)/place.odb))
-$(addprefix paths-,$(GRADE_PATH_LEVELS)): paths-%:
-	@LEVEL=$(call level_of,$*) BUILD_DIR=$(BUILD)/$* STAGE=place GRADE=$($*_GRADE) SDC=$($*_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $($*_VIEW_ENV) PNR_HOOK=$(PNR_HOOK) $(PNR_RUN) scripts/path_classes.tcl > $(BUILD)/$*/logs/path_classes.log 2>&1 \
+$(foreach l,$(GRADE_FINAL_LEVELS),$(eval paths-$(l): $(BUILD)/$(l)/final.odb))
+$(addprefix paths-,$(GRADE_PATH_LEVELS) $(GRADE_FINAL_LEVELS)): paths-%:
+	@LEVEL=$(call level_of,$*) BUILD_DIR=$(BUILD)/$* STAGE=$(if $(filter $*,$(GRADE_FINAL_LEVELS)),final,place) GRADE=$($*_GRADE) \
+	  SDC=$($(call level_of,$*)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) $($*_VIEW_ENV) PNR_HOOK=$(PNR_HOOK) \
+	  $(PNR_RUN) scripts/path_classes.tcl > $(BUILD)/$*/logs/path_classes.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/logs/path_classes.log; exit 1; }
 	@grep -E '^classes:' $(BUILD)/$*/logs/path_classes.log | sed 's/^classes:/paths $*:/'

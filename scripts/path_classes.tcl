@@ -7,12 +7,17 @@ source $flow_dir/common/plan.tcl
 source $flow_dir/$level/setup.tcl
 set stage $::env(STAGE)
 
-# Load the stage at the slow corner, behind the tree where there is one
+# Load the stage at the slow corner, behind the tree where there is one, on the extracted parasitics of a final
+# layout
 load_stage $stage
 if {$stage ne "place"} {
   read_constraints_behind_tree
 }
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  read_spef $build_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Classes: name, then the options that select their paths
 set classes [dict create \
