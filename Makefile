@@ -163,18 +163,21 @@ $(BUILD)/$(1)_place.png: $(BUILD)/$(1)/place.odb scripts/picture.tcl
 $(1)-picture: $(BUILD)/$(1)_place.png
 endef
 
-# Layout picture of the routed slice, with the partitions' own layouts; kept in doc/ once it has been looked at
-$(BUILD)/slice_layout.png: $(BUILD)/slice/final.gds scripts/layout_picture.py
-	@echo "layout picture slice: $@ from final.gds"
+# Layout picture of the release's routed slice, with the partitions' own layouts; kept in doc/ once it has been
+# looked at
+PICTURE_DIR := $(BUILD)/$(SLICE_GDS_DIR)
+
+$(PICTURE_DIR)/layout.png: $(PICTURE_DIR)/final.gds scripts/layout_picture.py
+	@echo "layout picture slice: $@ from $<"
 	@start=$$(date +%s); \
-	GDS=$(BUILD)/slice/final.gds TOP=$(slice_TOP) LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt IMAGE=$@ IMAGE_WIDTH=1400 \
+	GDS=$< TOP=$(slice_TOP) LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt IMAGE=$@ IMAGE_WIDTH=1400 \
 	  MACRO_LEFS="$(foreach m,$(lane_MACROS) $(adapt_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
-	  $(KLAYOUT_RUN) scripts/layout_picture.py > $(BUILD)/slice/logs/layout_picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/slice/logs/layout_picture.log; rm -f $@; exit 1; }; \
-	grep -E '^picture:' $(BUILD)/slice/logs/layout_picture.log | sed 's/^picture:/layout picture slice:/'; \
+	  $(KLAYOUT_RUN) scripts/layout_picture.py > $(PICTURE_DIR)/logs/layout_picture.log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/logs/layout_picture.log; rm -f $@; exit 1; }; \
+	grep -E '^picture:' $(PICTURE_DIR)/logs/layout_picture.log | sed 's/^picture:/layout picture slice:/'; \
 	echo "layout picture slice: done in $$(( $$(date +%s) - start )) s"
 
-slice-layout-picture: $(BUILD)/slice_layout.png
+slice-layout-picture: $(PICTURE_DIR)/layout.png
 	@cp $< doc/slice_layout.png
 	@echo "layout picture slice: copied to doc/slice_layout.png"
 
