@@ -23,6 +23,30 @@ adapt,setup_slack_ns,0.026359
 adapt,synth_cells,16583
 adapt,timed_endpoints,12958
 adapt,wire_length_um,114240
+adapt_g110,bench_input_stop_read_cycles,9072
+adapt_g110,bench_lane_symbols_per_cycle,3.2
+adapt_g110,bench_llr_latency_cycles,88
+adapt_g110,bench_ready_low_cycles,0
+adapt_g110,bench_soft_llr_percent,1.7
+adapt_g110,bench_stat_drops,616
+adapt_g110,bench_steady_end_ns,5334.9
+adapt_g110,bench_steady_start_ns,2026.2
+adapt_g110,bench_sync_before_ready_cycles,5
+adapt_g110,bench_sync_lane_symbols_per_cycle,3.2
+adapt_g110,bench_sync_llr_latency_cycles,88
+adapt_g110,bench_sync_ready_low_cycles,0
+adapt_g110,cell_area_um2,2727.63
+adapt_g110,core_area_um2,7318.69
+adapt_g110,die_area_um2,7533.08
+adapt_g110,excepted_endpoints,0
+adapt_g110,exceptions,2
+adapt_g110,hold_slack_ns,0.013445
+adapt_g110,period_ns,0.909
+adapt_g110,power_mw,23.6215
+adapt_g110,setup_slack_ns,0.00644
+adapt_g110,synth_cells,16525
+adapt_g110,timed_endpoints,12958
+adapt_g110,wire_length_um,113576
 adapt_spare,bench_input_stop_read_cycles,9204
 adapt_spare,bench_lane_symbols_per_cycle,3.2
 adapt_spare,bench_llr_latency_cycles,88
@@ -95,6 +119,30 @@ lane_eco,setup_slack_ns,0.01395
 lane_eco,synth_cells,32129
 lane_eco,timed_endpoints,29684
 lane_eco,wire_length_um,216614
+lane_g110,bench_input_stop_read_cycles,9072
+lane_g110,bench_lane_symbols_per_cycle,3.2
+lane_g110,bench_llr_latency_cycles,88
+lane_g110,bench_ready_low_cycles,0
+lane_g110,bench_soft_llr_percent,1.7
+lane_g110,bench_stat_drops,616
+lane_g110,bench_steady_end_ns,5334.9
+lane_g110,bench_steady_start_ns,2026.2
+lane_g110,bench_sync_before_ready_cycles,5
+lane_g110,bench_sync_lane_symbols_per_cycle,3.2
+lane_g110,bench_sync_llr_latency_cycles,88
+lane_g110,bench_sync_ready_low_cycles,0
+lane_g110,cell_area_um2,5820.41
+lane_g110,core_area_um2,12048.7
+lane_g110,die_area_um2,12297.6
+lane_g110,excepted_endpoints,0
+lane_g110,exceptions,2
+lane_g110,hold_slack_ns,0.012293
+lane_g110,period_ns,0.909
+lane_g110,power_mw,53.6907
+lane_g110,setup_slack_ns,0.014674
+lane_g110,synth_cells,32129
+lane_g110,timed_endpoints,29684
+lane_g110,wire_length_um,216107
 lane_spare,bench_input_stop_read_cycles,9204
 lane_spare,bench_lane_symbols_per_cycle,3.2
 lane_spare,bench_llr_latency_cycles,88
@@ -169,6 +217,31 @@ slice_eco,setup_slack_ns,0.092856
 slice_eco,synth_cells,2377
 slice_eco,timed_endpoints,4391
 slice_eco,wire_length_um,86888.9
+slice_g110,bench_input_stop_read_cycles,9072
+slice_g110,bench_lane_symbols_per_cycle,3.2
+slice_g110,bench_llr_latency_cycles,88
+slice_g110,bench_ready_low_cycles,0
+slice_g110,bench_soft_llr_percent,1.7
+slice_g110,bench_stat_drops,616
+slice_g110,bench_steady_end_ns,5334.9
+slice_g110,bench_steady_start_ns,2026.2
+slice_g110,bench_sync_before_ready_cycles,5
+slice_g110,bench_sync_lane_symbols_per_cycle,3.2
+slice_g110,bench_sync_llr_latency_cycles,88
+slice_g110,bench_sync_ready_low_cycles,0
+slice_g110,cell_area_um2,841.368
+slice_g110,core_area_um2,76338.4
+slice_g110,die_area_um2,77000.6
+slice_g110,excepted_endpoints,541
+slice_g110,exceptions,15
+slice_g110,hold_slack_ns,0.010342
+slice_g110,max_delays_ns,1.3635
+slice_g110,period_ns,0.909
+slice_g110,power_mw,240.921
+slice_g110,setup_slack_ns,0.107293
+slice_g110,synth_cells,2379
+slice_g110,timed_endpoints,4415
+slice_g110,wire_length_um,92293.3
 slice_metal,bench_input_stop_read_cycles,9204
 slice_metal,bench_lane_symbols_per_cycle,3.2
 slice_metal,bench_llr_latency_cycles,88
