@@ -334,3 +334,125 @@ this revision on. The tightest maximum use after it is lane 3's
 ``tbl_data_i[1]`` at 593 of 714 ps, and the tightest inside shares are
 ``xt_east_o[23]`` of lanes 1 and 2 and adapt's ``tbl_data_o[2]`` at 196 and
 202 of 238 ps.
+
+Speed grade 1.10 GHz (release 1.4)
+----------------------------------
+
+The grade keeps the split above at its core period of 909 ps. A port's
+inside share is a quarter of the period, 227 ps, and the outside share
+682 ps (681.75 ps). The inside contents are those of the first set (163 ps
+for an output, 116 ps for an input), so an output keeps 64 ps of margin
+inside and an input 111 ps. The hold shares are not shares of the period
+and stay as frozen: 15 ps for the lane's ``xt_*_i`` and ``tbl_*_i``, 20 ps
+for the lane's ``cfg_*`` and ``rst_core_ni`` and adapt's ``st_*`` and
+``tbl_busy_i``, 0 elsewhere. The top's bounds that are shares of the
+period follow it: 909 ps on the crossings between the core and fabric
+clocks in both modes, 454.5 ps on ``rst_core_ni`` and 227 ps on the core
+chains' scan ports. The slice's own port delays stay as the specification
+gives them.
+
+The constraints take the period from ``constraints/grades.tcl`` by the
+grade's name (``GRADE=g110``), so both grades share one set of files. The
+grade's sign-off configurations give the partitions' input budgets in ns
+(``[0.020, 0.68175]`` and so on), since their hold shares are not shares of
+the period, and the output budgets as 75% of the period.
+
+.. list-table:: Outside estimates of the first set against the grade's budget (ps)
+   :header-rows: 1
+
+   * - group
+     - estimate
+     - max
+     - margin
+   * - beat input, engine status (lane)
+     - 253, 250
+     - 682
+     - 429
+   * - exchange (lane)
+     - 135
+     - 682
+     - 547
+   * - LLRs (lane)
+     - 76
+     - 682
+     - 606
+   * - statistics, table bus, settings, reset, scan
+     - 453
+     - 682
+     - 229
+   * - register bus (adapt)
+     - 135
+     - 682
+     - 547
+
+Rebudget of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade's first flat timing with extracted parasitics across the levels
+(run r19, ``make flat-timing`` and ``make port-budgets`` with
+``RELEASE=1.4`` on the grade's first routed levels) met every budget in
+every lane position and in adapt, in both modes.
+
+.. list-table:: Worst use of each budget, functional mode, first flat run of the grade (ps)
+   :header-rows: 1
+
+   * - group
+     - worst instance and port
+     - used at SS
+     - budget
+     - least outside share at FF
+   * - lane ``smp_*`` in
+     - u_lane3 ``smp_drop_i``
+     - 504
+     - 682
+     - 14.7
+   * - lane ``xt_*_i``
+     - u_lane2 ``xt_west_i[7]``
+     - 156
+     - 682
+     - 25.0
+   * - lane ``tbl_*_i``
+     - u_lane3 ``tbl_data_i[1]``
+     - 561
+     - 682
+     - 32.1
+   * - lane ``cfg_*``
+     - u_lane3 ``cfg_stat_en_i``
+     - 499
+     - 682
+     - 58.2
+   * - lane ``rst_core_ni``
+     - u_lane3
+     - 397
+     - 682
+     - 39.3
+   * - lane ``st_*`` out (inside share)
+     - u_lane0 ``st_error_o[2]``
+     - 179
+     - 227
+     -
+   * - lane ``xt_*_o`` out (inside share)
+     - u_lane1 ``xt_west_o[11]``
+     - 175
+     - 227
+     -
+   * - adapt ``st_*`` in
+     - ``st_error_i[36]``
+     - 465
+     - 682
+     - 62.3
+   * - adapt ``tbl_*_o`` (inside share)
+     - ``tbl_data_o[0]``
+     - 182
+     - 227
+     -
+
+The rebudget keeps every budget of the set as written for 909 ps. The
+tightest maximum use, lane 3's ``tbl_data_i[1]``, leaves 120 ps, and the
+tightest inside share, adapt's ``tbl_data_o[0]``, 45 ps. No hold share is
+raised: by the rule of the first rebudget a minimum budget is raised only
+where the least outside share is at least twice the new value, and the
+exchange inputs' least share, 25.0 ps at lane 1's ``xt_east_i[3]``, is
+below twice 15 ps, while the others already hold their shares with room.
+The grade's budget set is frozen from this revision on, and the same set
+serves all four lanes.

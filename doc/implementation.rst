@@ -1023,10 +1023,12 @@ assertion.
 Proofs of the lockstep bits
 ---------------------------
 
-``make formal`` also runs two proofs of release 1.3's ``LOCKSTEP_ERR`` and
-``LOCKSTEP_LANE`` (*Interface*, section LLR output). They read the patched
-sources in ``build/eco_metal/``, which ``make formal`` builds first, and
-you can run either alone with ``make formal FORMAL_PROOFS=slice_lockstep``.
+Under ``RELEASE=1.4``, the default, ``make formal`` also runs two proofs
+of release 1.3's ``LOCKSTEP_ERR`` and ``LOCKSTEP_LANE`` (*Interface*,
+section LLR output). They read the patched sources in
+``build/eco_metal/``, which ``make formal`` then builds first, and you can
+run either alone with ``make formal FORMAL_PROOFS=slice_lockstep``. Earlier
+releases run the five proofs of the counts.
 
 .. list-table::
    :header-rows: 1
@@ -1736,3 +1738,160 @@ not reach the two set branches in ``mlsd_reg``. The ECO repairs nothing,
 so a later ECO on this top that misses timing has to take more spares, as
 the plan says, and lane 3's error path, at 125.5 ps of setup slack at SS,
 has the least room of the new paths.
+
+Speed grade 1.10 GHz (release 1.4)
+----------------------------------
+
+Release 1.4 is a second speed grade of release 1.3: the same function, at a
+core period of 909 ps (specification, section Speed grade 1.10 GHz). Every
+level is laid out again from synthesis of release 1.3's patched RTL, in
+release 1.3's outlines, pins, pin order and macro places, and gets release
+1.2's spare plan from the grade's own spare stage. ``make grade``
+(``mk/grade.mk``) runs the flow of each level in ``build/<level>_g110/``
+and the spare stage in ``build/<level>_g110_spare/``, whose final layout,
+views and GDS are the release's. The flow scripts are the release 1.0
+flow's, and ``GRADE=g110`` selects the period in the constraints
+(``constraints/grades.tcl``). Every figure below is from the development
+build of run r19.
+
+Synthesis trial
+~~~~~~~~~~~~~~~
+
+The floorplan check allows 63.0% of starting utilization in the frozen
+outline, so each level was first synthesized at 909 ps and its netlist
+taken through the scan stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized at
+     - cells
+     - area after the scan swap (um2)
+     - starting utilization
+   * - lane
+     - 952 ps (release 1.3's setting)
+     - 32,129
+     - 5,309
+     - 62.7%
+   * - lane
+     - 909 ps
+     - 33,806
+     - 5,416
+     - 64.0%
+   * - adapt
+     - 952 ps
+     - 16,583
+     - 2,552
+     - 62.5%
+   * - adapt
+     - 909 ps
+     - 16,525
+     - 2,557
+     - 62.7%
+
+The lane's netlist at 909 ps does not fit, so the lane is synthesized at
+952 ps with release 1.3's settings and gains its time after placement.
+Adapt and the top fit at 909 ps and are synthesized at the grade's period.
+The top's starting utilization is 2.1% at both periods, since its rows are
+mostly channel.
+
+Path classes at placement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-paths`` (``scripts/path_classes.tcl``) reports the worst setup
+path of each class on the placed database at SS, with scan flops, clock
+gates, the OCV and SRAM derates and the uncertainty in, before the clock
+tree. The 952 ps column is release 1.0's placement, from which release
+1.3's layouts descend.
+
+.. list-table:: Worst setup slack of each class at placement (ps)
+   :header-rows: 1
+
+   * - level
+     - class
+     - 952 ps
+     - 909 ps
+   * - lane
+     - forward add-compare-select (``alpha_q``)
+     - 39.8
+     - 15.8
+   * - lane
+     - backward add-compare-select (``beta_q``)
+     - 43.9
+     - 14.3
+   * - lane
+     - branch-metric fan-out (``branch_q``)
+     - 29.1
+     - 17.0
+   * - lane
+     - SRAM read data
+     - 552.0
+     - 508.8
+   * - lane
+     - LLR adders (``u_llr``)
+     - 116.9
+     - 127.3
+   * - lane
+     - exchange inputs, outputs
+     - 143.9, 75.5
+     - 129.8, 55.3
+   * - lane
+     - table bus in, statistics out
+     - 110.1, 40.7
+     - 95.2, 63.0
+   * - adapt
+     - divider step
+     - 27.1
+     - 46.7
+   * - adapt
+     - statistics in, table bus out
+     - 107.1, 64.0
+     - 98.5, 74.9
+   * - adapt
+     - SRAM read-modify-write
+     - 45.9
+     - 80.6
+   * - slice
+     - window sync into the dispatcher's count
+     - 100.5
+     - 63.8
+   * - slice
+     - into the lanes' pins, into adapt's (``st_`` in the bands)
+     - 32.4, 307.5
+     - 10.4, 259.6
+   * - slice
+     - from the partitions' pins
+     - 1.5
+     - 86.5
+   * - slice
+     - fabric to core, core to fabric (one period)
+     - 224.6, 653.0
+     - 299.1, 615.9
+
+Release 1.0's lane lost 14 ps between placement (29.1 ps) and sign-off
+(14.9 ps), to the clock tree and the routed metal. Taken the same way, the
+grade's recursions at 14.3 and 15.8 ps would end near 0 ps, so they must
+gain about 10 ps after placement to leave sign-off a margin, and every
+other class has at least 40 ps more than that. Adapt's divider, synthesized
+at the grade's period, gained 20 ps, and the top's classes keep at least
+10 ps at placement and 60 ps after its repair.
+
+The means are those of the flow, in this order:
+
+* Sizing and threshold swaps on the failing cones only, by the repairs at
+  global route (10 ps of setup margin) and after detailed routing (5 ps).
+  The recursions' cones are the four-way compare of ``alpha_q`` and
+  ``beta_q`` and the branch metrics that feed them. The flow stops on an
+  SLVT share over 32%. The estimate is about 10% in the lane, against 8.0%
+  in release 1.3.
+* Placement of each engine's recursion beside its SRAM pins, which the
+  lane's floorplan already gives each engine's quadrant.
+* Repeaters on the band buses, which the top's repair places. The
+  ``st_`` bus into adapt keeps 260 ps at placement.
+* No useful skew, since no class needs it and the hold budgets of the
+  exchange and table bus (15 ps) leave little room.
+
+If the recursions still missed after routing, the next means would be a
+threshold swap of the ``alpha_q`` and ``beta_q`` cones by script before
+routing, within the cap.

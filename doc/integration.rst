@@ -11,9 +11,12 @@ over the die, and two asynchronous clocks, ``clk_core`` at 1.05 GHz and
 ``clk_fabric`` at 400 MHz. Every crossing between the clocks is inside the
 slice. The ports and registers are specified in the interface document.
 
-This is release 1.3. It is release 1.2 (commit b919c5a) with one change
+This is release 1.4, the 1.10 GHz speed grade of release 1.3: the same
+function, ports, pins and outline, with ``clk_core`` at 909 ps, laid out
+again inside release 1.3's footprint (next section). Release 1.3 is
+release 1.2 (commit b919c5a) with one change
 of function, ``STATUS.LOCKSTEP_LANE``, made with spare cells of the top in
-the metal layers alone (next section). Release 1.2 is release 1.1 (commit
+the metal layers alone (section Changes in release 1.3). Release 1.2 is release 1.1 (commit
 c57a08f) with groups of spare cells in every level, placed on release 1.1's
 routed layouts, so that a later functional fix can be made in the metal
 layers alone (section Changes in release 1.2). Release 1.1 is release 1.0 (commit 5f9351d) with one change at
@@ -21,6 +24,52 @@ the ports, the LLR range, made as an ECO on release 1.0's lane (section
 Changes in release 1.1). Every figure below comes from release 1.3's
 sign-off run r18, and ``make handoff`` in the build of r18 wrote its views.
 The figures of release 1.2 in its own section come from its run r16.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 takes the place of release 1.3 in the chip's floorplan
+unchanged: the outline, every pin with its layer, place and order, the bump
+map, the supply and the SRAM places at every level are release 1.3's, and
+the function and the register map are the same. What differs for
+integration is the clock and the timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4 against release 1.3
+     - shown by
+   * - ``clk_core``
+     - 909 ps (1.10 GHz) in place of 952 ps. The fabric clock, the scan
+       clock and the slice's port delays in ps are the same
+     - the constraints, ``GRADE=g110``
+   * - ports, pins, pin order, outline of every level
+     - unchanged
+     - sign-off's frozen checks of ``lane_g110``, ``adapt_g110`` and
+       ``slice_g110``
+   * - timing views, netlists, SPEF, GDS of every level
+     - new: every level is placed and routed again, and its views are
+       written from the grade's final layouts
+     - ``make handoff``
+   * - hand-off constraints and budget set
+     - the grade's: the partitions' outside budgets are 682 ps and the
+       top's bounds on the clock crossings, ``rst_core_ni`` and the core
+       scan ports follow the period; hold shares are unchanged
+     - ``budgets/`` in the hand-off, and the port budget report
+   * - scan chains
+     - the same 40 chains and ports. The top's chains through
+       ``scan_in_i[36]`` to ``[38]`` hold 194, 194 and 193 flip-flops, and
+       chain 38 inverts, as in releases 1.0 to 1.2. The lanes' chains hold
+       878 to 880 and adapt's 762 to 764, as before
+     - the scan shift check
+   * - spare maps
+     - new sites for every group, by the same plan; no spare is used
+     - ``<level>/*_spares.tsv`` in the hand-off
+
+Software sees no difference. A window takes as many core cycles as
+before, so at 909 ps the decode rate of 3.2 symbols per cycle carries
+3.52 Gsym/s per lane.
 
 Changes in release 1.3
 ----------------------

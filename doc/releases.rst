@@ -2,18 +2,70 @@ Releases
 ========
 
 The slice is released as a series of changes on one layout. Release 1.0 is
-built from the RTL frozen at commit 0816ade, and every release after it is
-made on the routed layout of the one before, with as little changed as its
-purpose allows. You can therefore build and sign off each release from the
-same checkout. ``make signoff`` signs off release 1.3 unless you give
-``RELEASE=1.2``, ``RELEASE=1.1`` or ``RELEASE=1.0``, which select an
-earlier release for ``make signoff``, ``make handoff`` and the own checks,
-each as it was.
+built from the RTL frozen at commit 0816ade, and releases 1.1 to 1.3 are
+each made on the routed layout of the one before, with as little changed as
+its purpose allows. Release 1.4 is a second speed grade of release 1.3,
+laid out again from synthesis in release 1.3's footprint. You can build and
+sign off each release from the same checkout. ``make signoff`` signs off
+release 1.4 unless you give ``RELEASE=1.3``, ``1.2``, ``1.1`` or ``1.0``,
+which select an earlier release for ``make signoff``, ``make handoff`` and
+the own checks, each as it was.
 
 Every figure here names the run that made it. The `run index
 <../runs/index.rst>`__ lists every run that decided something, with its
 record, and the `integration notes <integration.rst>`__ say what each
 release changes for integration.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function as a 1.10 GHz speed grade: the core
+clock runs at 909 ps, so that sixteen slices carry up to 56.25 GBd per
+lane. The `specification <specification.rst>`__ (section Speed grade 1.10
+GHz) gives what stays and what follows the period. Every level is laid out
+again from synthesis of release 1.3's patched RTL (``rtl/`` with the
+patches of releases 1.1 and 1.3), in release 1.3's outlines, pins, pin
+order and SRAM places, so that the chip's floorplan takes either grade, and
+gets release 1.2's spare plan from its own spare stage. Nothing changes at
+the ports or in the function, and release 1.3 stays buildable and signed
+off as it is.
+
+It is built with these:
+
+* ``constraints/grades.tcl`` holds the core period of each grade, and
+  ``GRADE=g110`` selects the grade's in every constraint file. The
+  partitions' outside budgets (three quarters of the period), the bound on
+  the crossings between the clocks, the bound on ``rst_core_ni`` and the
+  top's core scan ports follow the period, and hold shares and absolute
+  port delays stay in ps (`port budgets <budgets.rst>`__, section Speed
+  grade 1.10 GHz).
+* ``make grade`` (``mk/grade.mk``) runs each level's flow in
+  ``build/<level>_g110/`` and the spare stage in
+  ``build/<level>_g110_spare/``. A synthesis trial kept the lane at
+  release 1.3's synthesis period, since its netlist at 909 ps starts over
+  the outline's 63%, and adapt and the top are synthesized at 909 ps
+  (implementation notes, section Speed grade 1.10 GHz).
+* ``signoff/lane_g110.toml``, ``adapt_g110.toml`` and ``slice_g110.toml``
+  include the locked grade limits and freeze ports, pins, pin order and
+  outline against release 1.3's layout of each level.
+* The testbench is release 1.3's, locked as signed off, and runs at the
+  period of the design description (``designs/*_g110.json``, 0.909 ns), as
+  the project's own testbench scripts do.
+
+Three changes of the flow apply to the grade alone, each found by a check
+on the grade's first layouts (run r19): the partitions keep the tracks
+behind their south and north pins clear for 1.2 um, so that a pin's net
+turns off the pin's layer at the pin (router violations at the top); the
+top asks its tree for 6 ps more at its own registers (clock skew across the
+levels at FF); and the top's lockstep registers are moved back to the north
+strip after global placement (spare distance). Release 1.3's layouts
+rebuild byte for byte with the same flow.
+
+You check release 1.4 with the checks of release 1.3 run on the grade, and
+with ``make formal``, which adds two proofs of the lockstep bits on the
+patched RTL (a set in the cycle of a clear leaves the bit set, and
+``LOCKSTEP_ERR`` is 1 exactly when a bit of ``LOCKSTEP_LANE`` is 1), each
+seen failing in a test case.
 
 Release 1.3
 -----------

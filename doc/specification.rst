@@ -478,3 +478,29 @@ The change is made as a metal-only ECO on release 1.2's routed top:
 
 The implementation notes (section Lockstep lane ECO) derive the gates and
 the spares that supply them.
+
+Speed grade 1.10 GHz (release 1.4)
+----------------------------------
+
+Release 1.4 is a second speed grade of release 1.3. The core clock runs at
+1.10 GHz (909 ps), so that sixteen slices carry up to 56.25 GBd per lane at
+3.2 symbols per cycle, and each lane must decode at least 3.196 symbols per
+cycle, in steady state and after a sync. The function is release 1.3's
+exactly: the frozen RTL with the patches of releases 1.1 and 1.3, with
+every register and every pipeline stage as they are, so the recursions keep
+one step per cycle.
+
+Everything else is as this specification gives it for 1.05 GHz: the
+corners, the uncertainties, the fabric and scan clocks, the slice's port
+delays in ps, the utilization, channels, layers and bands, the SLVT cap,
+the drop split, the exchange latency and release 1.2's spare plan. Every
+figure that is a share of the core period follows the period: the
+partitions' port budgets (a quarter inside, three quarters outside), the
+one-period bound on the crossings between the core and fabric clocks, the
+half-period bound on ``rst_core_ni`` and the quarter on the top's core
+scan ports. Hold shares and the bounds on the clock skew across the levels
+stay in ps.
+
+The grade keeps release 1.3's outline, pins, pin order and SRAM places at
+every level, so that the chip's floorplan takes either grade, and is laid
+out again from synthesis inside them. Release 1.3 stays as it is.
