@@ -308,6 +308,19 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0 (sign-off)
      - 5,887 / 2,727 / 772
      - :doc:`r18_release_1_3_signoff`
+   * - r19
+     - 470e452
+     - all
+     - release 1.4, the 1.10 GHz grade, in the development build: every
+       level laid out again in release 1.3's footprint, lane_g110,
+       adapt_g110 and slice_g110 PASS, every own check passed
+     - +6.4 (adapt, sign-off)
+     - 0
+     - +10.3 (top, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,820 / 2,728 / 841
+     - :doc:`r19_grade_1_10_ghz`
 
 Landing test time
 -----------------
