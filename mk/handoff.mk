@@ -41,7 +41,17 @@ handoff_level = $(BUILD)/$(call handoff_gds_dir,$(1))/final.gds=$(1)/$($(1)_TOP)
   $(BUILD)/$(call level_dir,$(1))/$(1).lef=$(1)/$($(1)_TOP).lef=$(BUILD)/$(call level_dir,$(1))/views.stamp \
   $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(call level_dir,$(1))/$(1)_$(c).lib=$(1)/$($(1)_TOP)_$(c).lib=$(BUILD)/$(call level_dir,$(1))/views.stamp) \
   $(foreach m,$(HANDOFF_MODES),$(BUILD)/$(call handoff_sdc_dir,$(1))/handoff_$(m).sdc=$(1)/$($(1)_TOP)_$(m).sdc=$(BUILD)/$(call handoff_sdc_dir,$(1))/handoff_sdc.stamp)
-handoff_budgets = $(foreach m,$(HANDOFF_MODES),constraints/$(1)/$(m).sdc=budgets/$($(1)_TOP)_$(m).sdc=commit)
+# The partitions' budget sets as the constraints give them for the release's grade, with the grade's period
+# written in place of the file that holds it, so that each file reads alone
+define handoff_budget_rules
+$(BUILD)/budgets/$(1)_$(2).stamp: FORCE
+	@scripts/stamp $$@ constraints/$(1)/$(2).sdc $(GRADE_FILE) scripts/resolve_grade.tcl -- $(RELEASE_GRADE)
+
+$(BUILD)/budgets/$(1)_$(2).sdc: $(BUILD)/budgets/$(1)_$(2).stamp
+	@GRADE=$(RELEASE_GRADE) $(TCLSH) scripts/resolve_grade.tcl constraints/$(1)/$(2).sdc $$@
+endef
+$(foreach p,$(PARTITIONS),$(foreach m,$(HANDOFF_MODES),$(eval $(call handoff_budget_rules,$(p),$(m)))))
+handoff_budgets = $(foreach m,$(HANDOFF_MODES),$(BUILD)/budgets/$(1)_$(m).sdc=budgets/$($(1)_TOP)_$(m).sdc=$(BUILD)/budgets/$(1)_$(m).stamp)
 FLAT_STAMP := $(FLAT_WORK)/inputs.stamp
 
 HANDOFF_FILES := $(foreach l,$(LEVELS),$(call handoff_level,$(l))) \

@@ -49,6 +49,8 @@ def step_name(stamp, name):
         return "flat timing"
     level = os.path.basename(os.path.dirname(stamp))
     stage = os.path.basename(stamp)[: -len(".stamp")]
+    if level == "budgets":
+        return f"{stage.split('_')[0]} budget set"
     if level.endswith("_eco") and stage == "final":
         return f"{level[:-4]} LLR saturation ECO"
     if level.endswith("_spare") and stage == "final":

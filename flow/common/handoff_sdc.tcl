@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] procs.tcl]
 source $flow_dir/common/plan.tcl
 source $flow_dir/$level/setup.tcl
 
+# Core period of the build's speed grade
+source $root_dir/constraints/grades.tcl
+
 # Load the routed level at the slow corner with its extracted parasitics
 read_views 0
 read_db $build_dir/final.odb
@@ -31,15 +34,17 @@ foreach line $lines {
   }
 }
 
-# Write the constraints with those registers in place of the procedures that chose them, so that they read
-# without the sign-off kit's procedures
+# Write the constraints with those registers in place of the procedures that chose them, and the grade's
+# period in place of the file that holds it, so that they read without the sign-off kit's procedures
 set resolved {}
 foreach line $lines {
-  if {[regexp {^source .*/sdc\.tcl$} $line]} {
+  if {[string trim $line] eq "source constraints/grades.tcl"} {
+    lappend resolved "# Core period of the speed grade $grade, in ps" "set core_period $core_period"
+  } elseif {[regexp {^source .*/sdc\.tcl$} $line]} {
     lappend resolved "# Port budgets count from the register nearest the mean clock arrival, found on the routed layout at SS"
   } elseif {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock]} {
     lappend resolved "set $variable \[list -clock $clock -reference_pin \[get_pins {[dict get $chosen $variable]}\]\]"
-  } elseif {[regexp {at_mean_arrival|mean_clock_arrival|sdc\.tcl} $line]} {
+  } elseif {[regexp {at_mean_arrival|mean_clock_arrival|sdc\.tcl|grades\.tcl} $line]} {
     error "handoff_sdc: can't resolve the line '$line'"
   } else {
     lappend resolved $line
