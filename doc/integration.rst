@@ -21,7 +21,8 @@ c57a08f) with groups of spare cells in every level, placed on release 1.1's
 routed layouts, so that a later functional fix can be made in the metal
 layers alone (section Changes in release 1.2). Release 1.1 is release 1.0 (commit 5f9351d) with one change at
 the ports, the LLR range, made as an ECO on release 1.0's lane (section
-Changes in release 1.1). Every figure below comes from release 1.3's
+Changes in release 1.1). The next section gives release 1.4's figures from
+its runs r19 and r20. Every figure after it comes from release 1.3's
 sign-off run r18, and ``make handoff`` in the build of r18 wrote its views.
 The figures of release 1.2 in its own section come from its run r16.
 

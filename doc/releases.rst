@@ -138,7 +138,11 @@ a812e8b, with an empty HOME, that ended with ``MAKE SIGNOFF PASS``, and
 a812e8b's. The commits after a812e8b change documents, ``runs/``,
 ``tools/README.rst`` and, in ``mk/checks.mk``, the test cases that
 ``RELEASE=1.0``, ``1.1`` and ``1.2`` run, which leaves release 1.3's steps
-as they were. Release 1.3 leaves open that no
+as they were. Release 1.4 then changed the constraints, the flow scripts
+and the project's testbench scripts in ways that keep every earlier setting
+(the constraints' period, budgets and bounds come out as before for the
+1.05 GHz grade, and the grade's flow settings are off), and release 1.3's
+layouts rebuild byte for byte with them (run r19). Release 1.3 leaves open that no
 sign-off bench run sets ``LOCKSTEP_LANE``, since sign-off's bench may not
 reach inside the slice, so the lockstep logic is covered by the project's
 lockstep runs alone, and that the top's M1 keeps its mask while 40 more M1
