@@ -456,3 +456,11 @@ exchange inputs' least share, 25.0 ps at lane 1's ``xt_east_i[3]``, is
 below twice 15 ps, while the others already hold their shares with room.
 The grade's budget set is frozen from this revision on, and the same set
 serves all four lanes.
+
+The grade's layouts then changed at the top (its tree and the place of the
+merge's lockstep registers, run r19), and the flat run of the signed-off
+layouts (runs r19 and r20) met every frozen budget again in every lane
+position and in adapt, in both modes. Its tightest figures are lane 3's
+``tbl_data_i[3]`` at 562 of 682 ps, adapt's ``tbl_data_o[0]`` at 184 of
+227 ps inside, and lane 1's ``xt_east_i[3]`` with an outside share of
+21.3 ps at FF against its 15 ps.

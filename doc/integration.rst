@@ -641,11 +641,12 @@ the partitions' views for a flat timing run of your own.
        so one file serves every corner.
    * - ``<level>/<module>_func.sdc``, ``_shift.sdc``
      - constraints of each level in each mode, with each port budget's
-       reference register written out
+       reference register and the grade's core period written out
    * - ``budgets/``
-     - the frozen budget set as it is kept in the repository: the lane's
-       and adapt's constraints by mode, and the budget document with the
-       record of the one rebudget
+     - the frozen budget set of the release's grade: the lane's and adapt's
+       constraints by mode as the repository keeps them, with the grade's
+       core period written in (``set core_period``), and the budget
+       document with the record of each grade's rebudget
    * - ``timing/<mode>_<corner>/``, ``timing/summary.tsv``
      - flat timing reports of ``func`` and ``shift`` at SS and FF, for
        every lane instance and adapt, with the session's clock arrivals

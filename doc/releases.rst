@@ -67,6 +67,21 @@ patched RTL (a set in the cycle of a clear leaves the bit set, and
 ``LOCKSTEP_ERR`` is 1 exactly when a bit of ``LOCKSTEP_LANE`` is 1), each
 seen failing in a test case.
 
+**Release 1.4 is commit a439fb6, and it is signed off.** `Run r20
+<../runs/r20_release_1_4_signoff.rst>`__, one ``make -j2 signoff
+SIGNOFF_ARGS=--release`` in a fresh clone of that commit with an empty
+HOME, gave SIGNOFF PASS with the release bars at the grade's lane, adapt
+and slice, their frozen footprint checks and goals included, and every own
+check and all 29 test cases passed in the same run. ``signoff/pending`` is
+empty, and ``make handoff`` then wrote the grade's views. Run r19 is the
+development build, whose layouts r20 rebuilt byte for byte: it records what
+failed on the grade's first layouts and gives one table of both grades
+with the plan's estimates. The lane closes at 909 ps with 14.7 ps of setup
+slack at SS and 9.4% SLVT cells, and the recursions with about 29 ps on the
+final layout. Release 1.4 leaves open that the grade's flat hold at FF is
++6.0 ps and its clock skew across the levels passes with 3.8 ps to spare,
+and that its power rests on the SRAMs' fixed estimates.
+
 Release 1.3
 -----------
 

@@ -321,6 +321,19 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0 (sign-off)
      - 5,820 / 2,728 / 841
      - :doc:`r19_grade_1_10_ghz`
+   * - r20
+     - a439fb6
+     - all
+     - release 1.4 signed off: ``make signoff`` with the release bars,
+       every step passed, lane_g110, adapt_g110 and slice_g110 PASS, 29
+       test cases; ``make handoff``
+     - +6.4 (adapt, sign-off)
+     - 0
+     - +10.3 (top, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,820 / 2,728 / 841
+     - :doc:`r20_release_1_4_signoff`
 
 Landing test time
 -----------------
