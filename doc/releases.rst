@@ -73,7 +73,8 @@ SIGNOFF_ARGS=--release`` in a fresh clone of that commit with an empty
 HOME, gave SIGNOFF PASS with the release bars at the grade's lane, adapt
 and slice, their frozen footprint checks and goals included, and every own
 check and all 29 test cases passed in the same run. ``signoff/pending`` is
-empty, and ``make handoff`` then wrote the grade's views. Run r19 is the
+empty, and ``make handoff`` then wrote the grade's views. A trial of the
+landing test passed in 23 minutes at the same commit. Run r19 is the
 development build, whose layouts r20 rebuilt byte for byte: it records what
 failed on the grade's first layouts and gives one table of both grades
 with the plan's estimates. The lane closes at 909 ps with 14.7 ps of setup

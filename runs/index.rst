@@ -418,3 +418,19 @@ and ``CI`` only, passed in 1,493 s with nothing else running: slice
 function checks 503 s beside the flow (507 s), then release 1.3's slice
 function checks 564 s beside those of lane, adapt and the ECO'd lane (115
 s) and the gates (871 s). Its code is release 1.3's commit a812e8b.
+
+Release 1.4 adds the grade's flow at full size, beside release 1.0's and
+its ECOs (``make -j 2 ci-flow``), and the grade's gates: flow slack, early
+sign-off, floorplan and equivalence of its three levels, with the spares,
+own checks, formal proofs, long runs and lockstep test on the grade. The
+landing test now runs the flows of releases 1.0 to 1.4 (1.1 to 1.3 as
+their ECO and spare stages), the slice's function checks of release 1.0
+and of release 1.4 (release 1.3's sources at 909 ps, in place of release
+1.3's slice), and the lane's and adapt's function checks of releases 1.0
+and 1.4. Release 1.1's to 1.3's own function checks run in ``make signoff
+RELEASE=1.1`` to ``1.3``. A trial at commit a439fb6, release 1.4's, in a
+fresh clone with an empty HOME and an environment of ``PATH``, ``HOME``
+and ``CI`` only, passed in 1,389 s with nothing else running: slice
+function checks 511 s beside the flow (387 s) and the partitions'
+function checks (110 s), then release 1.4's slice function checks 542 s
+beside the gates (892 s).

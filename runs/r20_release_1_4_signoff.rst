@@ -110,6 +110,7 @@ reports and the three spare maps.
 Not checked
 -----------
 
-The landing test's trial of this code is recorded in the run index. The
-typical corner and the shift mode are first timed by sign-off at every
-level, as in the earlier releases.
+A trial of the landing test (``.ci/run``) in a fresh clone of a439fb6
+with an empty HOME passed (CI PASS) in 1,389 s (run index, Landing test
+time). The typical corner and the shift mode are first timed by sign-off
+at every level, as in the earlier releases.
