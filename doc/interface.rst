@@ -326,22 +326,28 @@ Offsets are byte addresses. Unlisted bits read 0 and ignore writes.
      - RW
      - core
      - 0x0
-     - [0] ``ADAPT_EN``: epochs run. [1] ``STAT_EN``: the lanes send
-       statistics.
+     - [0] ``ADAPT_EN``: epochs run. Clearing it lets an update in
+       progress finish and commit, and no further epoch ends.
+       [1] ``STAT_EN``: the lanes send statistics.
    * - 0x014
      - ``DECIM``
      - RW
      - core
      - 0x8
      - [7:0] ``D``: one statistic per lane every ``D`` beats. Values
-       below 4 act as 4, and read back as written.
+       below 4 act as 4, and read back as written. A write to ``DECIM`` or
+       to ``CTRL.STAT_EN`` takes effect in all four lanes from the same
+       beat. That beat is the first one that transfers after the write
+       completes, or an earlier one.
    * - 0x018
      - ``EPOCH``
      - RW
      - core
      - 0xC
      - [4:0] ``E``: an epoch is ``2**E`` core cycles. Values below 10 act
-       as 10, above 20 as 20, and read back as written.
+       as 10, above 20 as 20, and read back as written. A new ``E`` applies
+       to the epoch in progress, which ends at once if ``2**E`` cycles have
+       already passed.
    * - 0x01C
      - ``COMMIT``
      - WO
@@ -356,7 +362,10 @@ Offsets are byte addresses. Unlisted bits read 0 and ignore writes.
      - 0x0
      - [0] ``LOCKSTEP_ERR`` (write 1 to clear). [1] ``STAT_READY``: the
        statistics memories are cleared. [2] ``ADAPT_BUSY``: an update is
-       in progress (sweep, derivation or write-out). [6:4]
+       in progress (sweep, derivation or write-out). It reads 1 from the
+       completion of a write to ``COMMIT`` until ``EPOCHS`` has counted its
+       write-out, except for one core cycle between an update and the
+       write-out of a ``COMMIT`` request kept during it. [6:4]
        ``LOCKSTEP_LANE``, release 1.3: bit ``3 + l`` is set when lane
        ``l`` differed from lane 0, and is cleared with ``LOCKSTEP_ERR``
        (read-only).
@@ -430,9 +439,14 @@ Where requests meet
 * Register access against an update. While ``STATUS.ADAPT_BUSY`` is 1,
   an access to an adapt register waits (wait states) until the update has
   committed. A write to ``LEVEL`` or ``COEF`` then changes the copy from
-  which the next commit is made; a read returns the committed values.
-* ``COMMIT`` during an update: the request is kept, and a second
-  write-out of the register copy follows the one in progress.
+  which the next commit is made, and a read returns the committed values.
+  An adapt access made after a write to ``COMMIT`` waits until that
+  write-out has landed, so a write to ``LEVEL`` or ``COEF`` after it goes
+  into the next commit.
+* ``COMMIT`` during an update. The request is kept, and a second write-out
+  of the register copy follows the one in progress. Further writes to
+  ``COMMIT`` during the same update join that request. One write-out
+  follows for all of them, and ``EPOCHS`` counts it once.
 * ``STAT_SUM`` and ``STAT_COUNT`` against statistics: a statistic in
   progress on that lane's memory finishes first, and the read takes the
   memory in the next free cycle. Both values of one read come from the
@@ -442,7 +456,7 @@ Where requests meet
   after the epoch's last cycle and before its commit has reached all four
   lanes is dropped and counted in ``STAT_DROPS``. So is every statistic
   while the memories are being cleared after reset. With ``ADAPT_EN`` at
-  0 statistics still accumulate, and no epoch ends.
+  0 statistics still accumulate.
 * Table banks against windows: a window uses the bank that is current
   in its lane when its beat 0 enters the lane, for the whole window. An
   update is written only into the bank that no window in flight uses,

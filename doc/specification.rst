@@ -184,11 +184,13 @@ SRAM.
 Statistic tap
 ~~~~~~~~~~~~~
 
-The tap counts every beat that the lane receives since the core reset,
-those of dropped windows included. On beats ``D``, ``2D``, ``3D`` and so
-on it takes one sample, whose position in the beat is 0 at the first tap
-after reset and advances by one at each tap (0, 1, 2, 3, 0, ...). Neither a
-sync nor a write to ``DECIM`` restarts the count. When ``cfg_stat_en_i`` is 1 it sends one statistic:
+The tap counts every beat that the lane receives, those of dropped windows
+included, and a sync does not restart the count. It takes a sample on the
+beat that brings the count of beats since its previous tap (or since the
+core reset) to ``D`` or more, with ``D`` as it stands then, so a new ``D``
+counts from the previous tap. The position of the sample in the beat is 0
+at the first tap after reset and advances by one at each tap (0, 1, 2, 3,
+0, ...). When ``cfg_stat_en_i`` is 1 the tap sends one statistic:
 
 * context ``{h_prev, h_own, h_west, h_east}`` (bits 7:6, 5:4, 3:2 and 1:0):
   the lane's own decisions of the previous and of this symbol, and the west
@@ -218,9 +220,10 @@ holding the error sum (bits ``[31:0]``, two's complement) and the count
    statistic per lane every 4 or more beats leaves the port free at least
    half the time.
 3. **Epoch end.** With ``CTRL.ADAPT_EN`` at 1, an epoch ends ``2**E`` core
-   cycles after the previous commit landed (or after the clear, or after
-   ``ADAPT_EN`` rose). From then until the commit has reached all four
-   lanes, statistics are dropped and counted.
+   cycles after the latest of three events: the landing of the previous
+   commit, the end of the clear and the rise of ``ADAPT_EN``. From then
+   until the commit has reached all four lanes, statistics are dropped and
+   counted.
 4. **Sweep.** It reads and clears the 256 words of each memory, and forms
    for each lane, over the contexts ``{p, c, w, n}`` (``w``, ``n`` the
    neighbors' decisions):
