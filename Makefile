@@ -204,5 +204,6 @@ include mk/eco.mk
 include mk/spare.mk
 include mk/metal.mk
 include mk/grade.mk
+include mk/crossing.mk
 include mk/gds_compare.mk
 include mk/formal.mk

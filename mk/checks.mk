@@ -11,13 +11,14 @@ ECO_CONFIGS  := lane_eco slice_eco
 SPARE_CONFIGS := lane_spare adapt_spare slice_spare
 METAL_CONFIGS := slice_metal
 GRADE_CONFIGS := lane_g110 adapt_g110 slice_g110
+CROSSING_CONFIGS := slice_crossing slice_crossing_g110
 CI_CHECKS    ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-random-start designs ci ci-function ci-flow ci-gates check-cases check-cases-all \
   $(foreach l,$(CI_LEVELS),signoff-$(l) function-$(l) early-$(l) check-floorplan-$(l) check-slack-$(l)) \
   $(foreach l,$(ECO_CONFIGS) $(SPARE_CONFIGS),signoff-$(l) function-$(l)) check-floorplan-lane_eco check-slack-lane_eco \
   $(foreach l,$(SPARE_CONFIGS) $(METAL_CONFIGS) $(GRADE_CONFIGS),check-floorplan-$(l) check-slack-$(l)) \
-  $(foreach l,$(GRADE_CONFIGS),signoff-$(l) function-$(l))
+  $(foreach l,$(GRADE_CONFIGS) $(CROSSING_CONFIGS),signoff-$(l) function-$(l) check-floorplan-$(l) check-slack-$(l))
 
 # Regenerate the design descriptions from the instance tree
 designs:
@@ -56,7 +57,11 @@ signoff-lane_g110: $(GRADE_LANE)/final.gds $(BUILD)/lane_g110/synth.v $(SPARE_LA
 signoff-adapt_g110: $(GRADE_ADAPT)/final.gds $(BUILD)/adapt_g110/synth.v $(SPARE_ADAPT)/final.def $(METAL_COPY)/applied
 signoff-slice_g110: $(GRADE_SLICE)/final.gds $(BUILD)/slice_g110/synth.v $(GRADE_LANE)/lane.lef $(GRADE_ADAPT)/adapt.lef \
   $(METAL_SLICE)/final.def $(METAL_COPY)/applied
-$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS) $(GRADE_CONFIGS),signoff-$(l)): signoff-%:
+signoff-slice_crossing: $(BUILD)/slice_crossing_spare/final.gds $(BUILD)/slice_crossing/synth.v $(SPARE_LANE)/lane.lef \
+  $(SPARE_ADAPT)/adapt.lef $(SPARE_SLICE)/final.def $(CROSSING_COPY)/applied
+signoff-slice_crossing_g110: $(BUILD)/slice_crossing_g110_spare/final.gds $(BUILD)/slice_crossing_g110/synth.v \
+  $(GRADE_LANE)/lane.lef $(GRADE_ADAPT)/adapt.lef $(GRADE_SLICE)/final.def $(CROSSING_COPY)/applied
+$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS) $(GRADE_CONFIGS) $(CROSSING_CONFIGS),signoff-$(l)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Function checks of a level in a folder of their own. Mutants are drawn over every module of the slice,
@@ -65,11 +70,12 @@ function-lane function-adapt function-lane_eco function-lane_spare function-adap
   CI_CHECKS = lock,design,bench,coverage
 $(foreach l,$(ECO_CONFIGS) lane_spare slice_spare,function-$(l)): $(ECO_COPY)/applied
 $(foreach l,$(METAL_CONFIGS) $(GRADE_CONFIGS),function-$(l)): $(METAL_COPY)/applied
-$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS) $(GRADE_CONFIGS),function-$(l)): function-%:
+$(foreach l,$(CROSSING_CONFIGS),function-$(l)): $(CROSSING_COPY)/applied
+$(foreach l,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS) $(GRADE_CONFIGS) $(CROSSING_CONFIGS),function-$(l)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_$*
 
 # Constraints and taps of a placed level
-$(foreach l,$(CI_LEVELS) $(GRADE_CONFIGS),early-$(l)): early-%: $(BUILD)/%/place.odb
+$(foreach l,$(CI_LEVELS) $(GRADE_CONFIGS) $(CROSSING_CONFIGS),early-$(l)): early-%: $(BUILD)/%/place.odb
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_$*
 
 # Floorplan and scan targets of a placed level
@@ -97,6 +103,12 @@ $(foreach l,$(GRADE_CONFIGS),check-floorplan-$(l)): check-floorplan-%_g110:
 	@LEVEL=$* GRADE=g110 DEF=$(BUILD)/$*_g110_spare/final.def START_DEF=$(BUILD)/$*_g110/scan.def PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
+# The mended tops on their final layouts, against the scan stage of their own flow
+$(foreach l,$(CROSSING_CONFIGS),$(eval check-floorplan-$(l): $(BUILD)/$(l)_spare/final.odb $(BUILD)/$(l)/scan.odb))
+$(foreach l,$(CROSSING_CONFIGS),check-floorplan-$(l)): check-floorplan-%:
+	@LEVEL=slice GRADE=$($*_GRADE) DEF=$(BUILD)/$*_spare/final.def START_DEF=$(BUILD)/$*/scan.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
 # Slack of a level's last stage against signoff/pending
 CI_LAST_STAGE ?= final
 $(foreach l,$(CI_LEVELS) lane_eco $(SPARE_CONFIGS) $(METAL_CONFIGS),check-slack-$(l)): check-slack-%:
@@ -105,6 +117,11 @@ $(foreach l,$(CI_LEVELS) lane_eco $(SPARE_CONFIGS) $(METAL_CONFIGS),check-slack-
 # The grade's levels after their spare stage
 $(foreach l,$(GRADE_LEVELS),$(eval check-slack-$(l)_g110: $(BUILD)/$(l)_g110_spare/final.odb))
 $(foreach l,$(GRADE_CONFIGS),check-slack-$(l)): check-slack-%:
+	@REPORT=$(BUILD)/$*_spare/reports/final.timing scripts/check_slack.sh $* final
+
+# The mended tops after their spare stage
+$(foreach l,$(CROSSING_CONFIGS),$(eval check-slack-$(l): $(BUILD)/$(l)_spare/final.odb))
+$(foreach l,$(CROSSING_CONFIGS),check-slack-$(l)): check-slack-%:
 	@REPORT=$(BUILD)/$*_spare/reports/final.timing scripts/check_slack.sh $* final
 
 # Each own check fails on its bad input. The slow cases take a flat timing run, an equivalence proof, a GDS, a
@@ -120,10 +137,15 @@ CASES_1_2 := spare_in_scan_chain spare_group_in_channel flat_unclocked_register
 CASES_1_3 := spare_used_off_plan metal_netlist_against_release_rtl gds_cell_moved bench_lockstep_release_rtl \
   bench_lockstep_release_netlist
 CASES_1_4 := formal_lockstep_clear_wins formal_lockstep_lane_early
+CASES_CROSSING := bench_abandoned_access_release_rtl bench_crossing_release_rtl route_gate_violation
 CASES_AFTER_1.0 = $(CASES_1_1) $(CASES_AFTER_1.1)
 CASES_AFTER_1.1 = $(CASES_1_2) $(CASES_AFTER_1.2)
 CASES_AFTER_1.2 = $(CASES_1_3) $(CASES_AFTER_1.3)
-CASES_AFTER_1.3 = $(CASES_1_4)
+CASES_AFTER_1.3 = $(CASES_1_4) $(CASES_AFTER_1.4)
+CASES_AFTER_1.4 = $(CASES_CROSSING)
+# Releases 1.3.1 and 1.4.1 leave out the cases of release 1.3's metal ECO checks, which they do not run
+CASES_AFTER_1.3.1 := spare_used_off_plan metal_netlist_against_release_rtl gds_cell_moved
+CASES_AFTER_1.4.1 := $(CASES_AFTER_1.3.1)
 CASES_LATER := $(CASES_AFTER_$(RELEASE))
 CASES       = $(filter-out $(foreach c,$(CASES_LATER),tests/cases/$(c)/run.sh),$(sort $(wildcard tests/cases/*/run.sh)))
 run_cases = failed=""; \
@@ -141,19 +163,21 @@ check-cases:
 check-cases-all:
 	@$(call run_cases,$(CASES))
 
-# Release 1.3's slow cases, which the landing test runs beside the fast ones
-METAL_CASES := metal_netlist_against_release_rtl gds_cell_moved bench_lockstep_release_rtl bench_lockstep_release_netlist
-.PHONY: check-cases-metal
-check-cases-metal:
-	@$(call run_cases,$(foreach c,$(METAL_CASES),tests/cases/$(c)/run.sh))
+# Slow cases that the landing test runs beside the fast ones: the lockstep test's of release 1.3 and the
+# crossing's
+LANDING_CASES := bench_lockstep_release_rtl bench_lockstep_release_netlist bench_abandoned_access_release_rtl
+.PHONY: check-cases-landing
+check-cases-landing:
+	@$(call run_cases,$(foreach c,$(LANDING_CASES),tests/cases/$(c)/run.sh))
 
 ci-function: $(foreach l,$(CI_LEVELS) $(ECO_CONFIGS),function-$(l))
-# Release 1.0's flow and the ECOs after it, and the grade's flow beside them
-ci-flow: all eco spares metal-eco grade
+# Release 1.0's flow and the ECOs after it that the current releases build on, the grade's flow beside them, and
+# the mended tops of both grades. Release 1.3's metal ECO is left out: no current release uses its layout.
+ci-flow: all eco spares grade crossing
 ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) check-slack-lane_eco equiv equiv-lane_eco \
-  $(foreach l,$(SPARE_CONFIGS) $(METAL_CONFIGS),check-slack-$(l) check-floorplan-$(l) equiv-$(l)) \
-  $(foreach l,$(GRADE_CONFIGS),check-slack-$(l) early-$(l) check-floorplan-$(l) equiv-$(l)_spare) check-spares \
-  checks check-cases check-cases-metal bench-random-start formal bench-long bench-lockstep check-gds-layers
+  $(foreach l,$(SPARE_CONFIGS),check-slack-$(l) check-floorplan-$(l) equiv-$(l)) \
+  $(foreach l,$(GRADE_CONFIGS) $(CROSSING_CONFIGS),check-slack-$(l) early-$(l) check-floorplan-$(l) equiv-$(l)_spare) \
+  check-spares checks check-cases check-cases-landing bench-random-start formal bench-long bench-lockstep bench-crossing
 
 # The landing test in two tracks side by side: the slice's function checks, whose mutants take longest, and
 # the flow followed by the partitions' function checks and the gates on the flow's result. Each track keeps
@@ -170,7 +194,7 @@ ci:
 
 ci-track-function:
 	@$(call ci_timed,function checks of slice,$(MAKE) function-slice)
-	@$(call ci_timed,function checks of release 1.4's slice,$(MAKE) function-slice_g110)
+	@$(call ci_timed,function checks of release 1.4.1's slice,$(MAKE) function-slice_crossing_g110)
 
 ci-track-flow:
 	@$(call ci_timed,flow,$(MAKE) -j 2 ci-flow)
@@ -233,6 +257,17 @@ else ifeq ($(RELEASE),1.3)
 SIGNOFF_STEPS ?= all eco spares metal-eco signoff-lane_spare+signoff-adapt_spare signoff-slice_metal \
   check-floorplan-lane_spare+check-floorplan-adapt_spare+check-floorplan-slice_metal+checks+equiv-lane_spare+equiv-adapt_spare+equiv-slice_metal+flat-timing+bench-random-start+check-spares+check-gds-layers+formal+bench-long+bench-lockstep \
   port-budgets+check-ir-split check-cases-all
+else ifeq ($(RELEASE),1.3.1)
+# The mended top at 1.05 GHz beside release 1.3's partitions, which are release 1.2's
+SIGNOFF_STEPS ?= all eco spares crossing-g105 signoff-lane_spare+signoff-adapt_spare signoff-slice_crossing \
+  check-floorplan-lane_spare+check-floorplan-adapt_spare+check-floorplan-slice_crossing+checks+equiv-lane_spare+equiv-adapt_spare+equiv-slice_crossing_spare+flat-timing+bench-random-start+check-spares+formal+bench-long+bench-lockstep+bench-crossing \
+  port-budgets+check-ir-split check-cases-all
+else ifeq ($(RELEASE),1.4.1)
+# The mended top at 1.10 GHz beside release 1.4's partitions; release 1.4's top is the start of its frozen
+# footprint check, and release 1.2's partitions are those of the partitions' checks
+SIGNOFF_STEPS ?= all+grade eco spares crossing-g110 signoff-lane_g110+signoff-adapt_g110 signoff-slice_crossing_g110 \
+  check-floorplan-lane_g110+check-floorplan-adapt_g110+check-floorplan-slice_crossing_g110+checks+equiv-lane_g110_spare+equiv-adapt_g110_spare+equiv-slice_crossing_g110_spare+flat-timing+bench-random-start+check-spares+formal+bench-long+bench-lockstep+bench-crossing \
+  port-budgets+check-ir-split check-cases-all
 else
 # The grade's flow needs only the patched sources, so it runs beside release 1.0's, and release 1.3's layouts are
 # the starts of its frozen footprint checks
@@ -242,7 +277,7 @@ SIGNOFF_STEPS ?= all+grade eco spares metal-eco signoff-lane_g110+signoff-adapt_
 endif
 SIGNOFF_STEP_LOG ?= $(BUILD)/signoff_steps.tsv
 SIGNOFF_RUN      ?= $(BUILD)/signoff_run.txt
-SIGNOFF_STEP_LEVELS = $(patsubst signoff-%,%,$(filter $(addprefix signoff-,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS) $(GRADE_CONFIGS)),$(subst +, ,$(SIGNOFF_STEPS))))
+SIGNOFF_STEP_LEVELS = $(patsubst signoff-%,%,$(filter $(addprefix signoff-,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS) $(GRADE_CONFIGS) $(CROSSING_CONFIGS)),$(subst +, ,$(SIGNOFF_STEPS))))
 
 .PHONY: signoff
 signoff:

@@ -26,8 +26,9 @@ $(foreach m,$(HANDOFF_MODES),$(BUILD)/$(2)/handoff_$(m).sdc) &: $(BUILD)/$(2)/ha
 endef
 $(foreach l,$(LEVELS),$(eval $(call handoff_sdc_rules,$(l),$(l))))
 
-# Release 1.4's constraints are the grade's, from its own layouts (mk/grade.mk)
-handoff_sdc_dir = $(if $(filter 1.4,$(RELEASE)),$(call level_dir,$(1)),$(1))
+# Release 1.4's constraints are the grade's, from its own layouts (mk/grade.mk), and so are release 1.4.1's;
+# release 1.3.1 keeps release 1.0's for the partitions and takes the mended top's own
+handoff_sdc_dir = $(if $(filter 1.4 1.4.1,$(RELEASE)),$(call level_dir,$(1)),$(if $(filter 1.3.1,$(RELEASE)),$(if $(filter slice,$(1)),$(SLICE_DIR),$(1)),$(1)))
 
 # Every delivered file as SOURCE=NAME=STAMP, NAME within the hand-off folder and STAMP the content stamp of
 # the step that made it, or 'commit' for a file taken from the repository
@@ -100,6 +101,11 @@ $(foreach l,$(LEVELS),$(BUILD)/$(l)_g110_spare/spare_map.tsv): $(BUILD)/%_g110_s
 
 ifeq ($(RELEASE),1.4)
 HANDOFF_FILES += $(foreach l,$(LEVELS),$(BUILD)/$(l)_g110_spare/spare_map.tsv=$(l)/$($(l)_TOP)_spares.tsv=$(BUILD)/$(l)_g110_spare/spare_map.stamp)
+endif
+
+# Releases 1.3.1 and 1.4.1 give the spare maps of their partitions and of the mended top (mk/crossing.mk)
+ifneq ($(filter 1.3.1 1.4.1,$(RELEASE)),)
+HANDOFF_FILES += $(foreach l,$(LEVELS),$(BUILD)/$(call level_dir,$(l))/spare_map.tsv=$(l)/$($(l)_TOP)_spares.tsv=$(BUILD)/$(call level_dir,$(l))/spare_map.stamp)
 endif
 HANDOFF_BUILT := $(filter $(BUILD)/%,$(foreach f,$(HANDOFF_FILES),$(firstword $(subst =, ,$(f)))))
 

@@ -1,7 +1,7 @@
-# Release that make signoff, the own checks and the hand-off take: 1.4, the 1.10 GHz grade of release 1.3,
-# unless RELEASE=1.3, RELEASE=1.2, RELEASE=1.1 or RELEASE=1.0 is given
+# Release that make signoff, the own checks and the hand-off take: 1.4.1, release 1.4 with the register crossing
+# mended, unless another release is given (RELEASE=1.3.1 for the same at 1.05 GHz, or 1.4, 1.3, 1.2, 1.1, 1.0)
 
-RELEASE ?= 1.4
+RELEASE ?= 1.4.1
 
 # Folders of the ECO: the patched sources, and the lane and slice of release 1.1
 ECO_COPY  := $(BUILD)/eco
@@ -89,8 +89,34 @@ BENCH_BUILD  := $(BUILD)/bench_g110
 FLAT_WORK    ?= $(BUILD)/checks/flat_g110
 SOURCES      := $(METAL_COPY)/applied
 RELEASE_GRADE := g110
+else ifeq ($(RELEASE),1.3.1)
+LANE_DIR     := lane_spare
+ADAPT_DIR    := adapt_spare
+SLICE_DIR    := slice_crossing_spare
+LANE_CONFIG  := lane_spare
+ADAPT_CONFIG := adapt_spare
+SLICE_CONFIG := slice_crossing
+SLICE_GDS_DIR := slice_crossing_spare
+SLICE_DESIGN := designs/slice_crossing.json
+BENCH_BUILD  := $(BUILD)/bench_crossing
+FLAT_WORK    ?= $(BUILD)/checks/flat_crossing
+SOURCES      := $(BUILD)/eco_crossing/applied
+RELEASE_GRADE :=
+else ifeq ($(RELEASE),1.4.1)
+LANE_DIR     := lane_g110_spare
+ADAPT_DIR    := adapt_g110_spare
+SLICE_DIR    := slice_crossing_g110_spare
+LANE_CONFIG  := lane_g110
+ADAPT_CONFIG := adapt_g110
+SLICE_CONFIG := slice_crossing_g110
+SLICE_GDS_DIR := slice_crossing_g110_spare
+SLICE_DESIGN := designs/slice_crossing_g110.json
+BENCH_BUILD  := $(BUILD)/bench_crossing_g110
+FLAT_WORK    ?= $(BUILD)/checks/flat_crossing_g110
+SOURCES      := $(BUILD)/eco_crossing/applied
+RELEASE_GRADE := g110
 else
-$(error RELEASE is $(RELEASE), and make knows releases 1.0, 1.1, 1.2, 1.3 and 1.4)
+$(error RELEASE is $(RELEASE), and make knows releases 1.0, 1.1, 1.2, 1.3, 1.4, 1.3.1 and 1.4.1)
 endif
 export LANE_DIR ADAPT_DIR SLICE_DIR
 

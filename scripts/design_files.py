@@ -12,6 +12,7 @@ MODEL = "model/mlsd_model_pkg.sv"
 ECO_LEVELS = ("lane", "slice")
 ECO_COPY = "build/eco/"
 METAL_COPY = "build/eco_metal/"
+CROSSING_COPY = "build/eco_crossing/"
 GRADES = "constraints/grades.tcl"
 GRADE = "g110"
 
@@ -111,3 +112,16 @@ for level in LEVELS:
         grade["bench"]["plusargs"] = json.loads(grade_path.read_text())["bench"]["plusargs"]
     grade_path.write_text(json.dumps(grade, indent=2) + "\n")
     print(f"design_files: {level}_{GRADE}: the same lists in {METAL_COPY}, core period {grade_period_ns(GRADE)} ns")
+
+# Releases 1.3.1 and 1.4.1 change the top alone, from the copy with the crossing's patches, at each grade's period
+slice = json.loads((ROOT / "designs" / "slice_metal.json").read_text())
+for name, grade in (("slice_crossing", "g105"), ("slice_crossing_g110", GRADE)):
+    crossing_path = ROOT / "designs" / f"{name}.json"
+    crossing = json.loads(json.dumps(slice).replace(METAL_COPY, CROSSING_COPY))
+    for clock in crossing["clocks"]:
+        if clock["port"] == "clk_core":
+            clock["period_ns"] = clock["target_ns"] = grade_period_ns(grade)
+    if crossing_path.exists():
+        crossing["bench"]["plusargs"] = json.loads(crossing_path.read_text())["bench"]["plusargs"]
+    crossing_path.write_text(json.dumps(crossing, indent=2) + "\n")
+    print(f"design_files: {name}: the same lists in {CROSSING_COPY}, core period {grade_period_ns(grade)} ns")

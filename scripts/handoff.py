@@ -188,6 +188,11 @@ with open(os.path.join(handoff, "MANIFEST.tsv"), "w") as manifest:
         manifest.write("# release 1.4: release 1.3's function as the 1.10 GHz speed grade (GRADE=g110), laid out again from "
                        "synthesis in release 1.3's outlines, pins and pin order, with release 1.2's spare plan; the budget set and "
                        "constraints are the grade's\n")
+    elif release in ("1.3.1", "1.4.1"):
+        base = {"1.3.1": "release 1.3 at 1.05 GHz", "1.4.1": "release 1.4 at 1.10 GHz (GRADE=g110)"}[release]
+        manifest.write(f"# release {release}: {base} with the register crossing mended (patches in eco/crossing/); "
+                       "the top is laid out again from synthesis in the outline, pins and pin order of the top it replaces, "
+                       "with release 1.2's spare plan, and the partitions are the earlier release's\n")
     else:
         manifest.write(f"# release {release}\n")
     manifest.write(f"# sign-off run in this build: {run}\n")
