@@ -206,3 +206,4 @@ include mk/metal.mk
 include mk/grade.mk
 include mk/gds_compare.mk
 include mk/formal.mk
+include mk/route_gate.mk

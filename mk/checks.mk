@@ -153,7 +153,7 @@ ci-flow: all eco spares metal-eco grade
 ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) check-slack-lane_eco equiv equiv-lane_eco \
   $(foreach l,$(SPARE_CONFIGS) $(METAL_CONFIGS),check-slack-$(l) check-floorplan-$(l) equiv-$(l)) \
   $(foreach l,$(GRADE_CONFIGS),check-slack-$(l) early-$(l) check-floorplan-$(l) equiv-$(l)_spare) check-spares \
-  checks check-cases check-cases-metal bench-random-start formal bench-long bench-lockstep check-gds-layers
+  checks check-cases check-cases-metal bench-random-start formal bench-long bench-lockstep check-gds-layers check-route
 
 # The landing test in two tracks side by side: the slice's function checks, whose mutants take longest, and
 # the flow followed by the partitions' function checks and the gates on the flow's result. Each track keeps
