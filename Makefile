@@ -207,3 +207,4 @@ include mk/grade.mk
 include mk/crossing.mk
 include mk/gds_compare.mk
 include mk/formal.mk
+include mk/route_gate.mk

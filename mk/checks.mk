@@ -177,7 +177,7 @@ ci-flow: all eco spares grade crossing
 ci-gates: $(foreach l,$(CI_LEVELS),check-slack-$(l) early-$(l) check-floorplan-$(l)) check-slack-lane_eco equiv equiv-lane_eco \
   $(foreach l,$(SPARE_CONFIGS),check-slack-$(l) check-floorplan-$(l) equiv-$(l)) \
   $(foreach l,$(GRADE_CONFIGS) $(CROSSING_CONFIGS),check-slack-$(l) early-$(l) check-floorplan-$(l) equiv-$(l)_spare) \
-  check-spares checks check-cases check-cases-landing bench-random-start formal bench-long bench-lockstep bench-crossing
+  check-spares checks check-cases check-cases-landing bench-random-start formal bench-long bench-lockstep bench-crossing check-route
 
 # The landing test in two tracks side by side: the slice's function checks, whose mutants take longest, and
 # the flow followed by the partitions' function checks and the gates on the flow's result. Each track keeps
