@@ -208,3 +208,4 @@ include mk/crossing.mk
 include mk/gds_compare.mk
 include mk/formal.mk
 include mk/route_gate.mk
+include mk/crossing_bench.mk

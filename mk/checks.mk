@@ -126,7 +126,7 @@ $(foreach l,$(CROSSING_CONFIGS),check-slack-$(l)): check-slack-%:
 
 # Each own check fails on its bad input. The slow cases take a flat timing run, an equivalence proof, a GDS, a
 # testbench build or the long runs each, so only check-cases-all runs them.
-SLOW_CASES := flat_short_period flat_unclocked_register port_budget_tightened eco_netlist_against_release_rtl top_changed \
+SLOW_CASES := bench_crossing_release_rtl bench_abandoned_access_release_rtl flat_short_period flat_unclocked_register port_budget_tightened eco_netlist_against_release_rtl top_changed \
   bench_llr_range_release_rtl stat_count_carry_mutant epoch_clamp_off metal_netlist_against_release_rtl bench_lockstep_release_rtl \
   gds_cell_moved bench_lockstep_release_netlist
 # Cases that each release added; an earlier release runs the cases that it had, since the later ones read

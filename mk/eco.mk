@@ -5,10 +5,11 @@ ECO_TREES   := rtl model tb
 
 .PHONY: eco-sources
 
-# Patched copy of the RTL, the reference model and the testbench, in a folder and from a list of patches
+# Patched copy of the RTL, the reference model and the testbench, in a folder and from a list of patches. The
+# crossing testbench's folder is read from tb/ itself, so it is left out of the stamp.
 define patched_copy_rules
 $(1)/sources.stamp: FORCE
-	@scripts/stamp $$@ $(2) $$(sort $$(foreach t,$(ECO_TREES),$$(wildcard $$(t)/*)))
+	@scripts/stamp $$@ $(2) $$(sort $$(foreach t,$(ECO_TREES),$$(filter-out $$(t)/crossing,$$(wildcard $$(t)/*))))
 
 $(1)/applied: $(1)/sources.stamp
 	@rm -rf $$(addprefix $(1)/,$(ECO_TREES)) $$@
