@@ -92,7 +92,7 @@ endef
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$($(2)_FROM) $($(1)_$(2)_VIEWS) FORCE
 	@scripts/stamp $$@ $(TOOL_FILES) $(COMMON_SCRIPTS) flow/$(call level_of,$(1))/setup.tcl $(call $(2)_SCRIPTS,$(call level_of,$(1))) \
-	  $($(1)_SDC) $(GRADE_FILE) $(BUILD)/$(1)/$($(2)_FROM) $($(1)_$(2)_VIEWS) -- $($(1)_GRADE)
+	  $($(1)_SDC) $(GRADE_FILE) $(BUILD)/$(1)/$($(2)_FROM) $($(1)_$(2)_VIEWS) -- $($(1)_GRADE) $($(1)_VIEW_ENV)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@mkdir -p $(BUILD)/$(1)/logs

@@ -21,6 +21,11 @@ if {[info exists north_strip_registers] && $north_strip_registers ne ""} {
   move_to_north_strip $north_strip_registers
 }
 
+# Move the top's registers that lie out of the spare plan's reach onto its group targets, where the settings ask
+if {[info exists spare_reach_margin] && $spare_reach_margin ne ""} {
+  source $flow_dir/$level/spare_reach.tcl
+}
+
 # Restitch the chains by location
 scan_stitch $scan_chains $scan_order
 

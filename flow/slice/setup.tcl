@@ -51,6 +51,12 @@ set place_density 0.50
 # at the centre channel, where the strobes that they compare leave the slice, after global placement.
 set north_strip_registers [expr {$grade eq "g110" ? {^u_llr_merge\.(mismatch_q|lane_error_q|lockstep_error_q)} : ""}]
 
+# The tops of releases 1.3.1 and 1.4.1 first left the merge's lockstep registers, the reset registers and the
+# register file's lockstep bits in the channels, up to 61 um from a spare group, where the plan puts none. After
+# global placement they move each top register outside the column and the strips that lies more than the plan's
+# distance less this margin from every grid target of the groups onto the nearest target.
+set spare_reach_margin [expr {[info exists ::env(SPARE_REACH)] && $::env(SPARE_REACH) ? 7.0 : ""}]
+
 # Clock trees, repaired at both corners. In the 1.10 GHz grade the tree left the top's own registers 12.2 ps
 # ahead of lane 0's and 3.1 ps ahead of lane 2's at FF, over the 12 ps that hold across the levels allows there.
 # Built 6 ps later at SS, about 4 ps at FF, they sit inside the lanes' own spread of 9.1 ps.
