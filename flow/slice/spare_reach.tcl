@@ -76,10 +76,10 @@ proc target_distance {x y} {
 }
 
 # Move each register outside the column and the strips that lies farther than the plan's distance, less a margin
-# for legalization, from every grid target: to the nearest point of the column or a strip that lies within the
-# plan's distance less a micron of a target, or else onto the nearest target
+# for legalization, from every grid target: to the nearest point of the column or a strip that lies as near a
+# target, or else onto the nearest target. The strips are full of port registers, so a register may land a few
+# microns from where it is put.
 set reach [expr {[dict get $reach_plan distance_um] - $spare_reach_margin}]
-set near [expr {[dict get $reach_plan distance_um] - 1.0}]
 set inset 0.5
 set moved 0
 foreach inst [$block getInsts] {
@@ -106,7 +106,7 @@ foreach inst [$block getInsts] {
     set cx [expr {min(max($x, $bx0 + $inset), $bx1 - $inset)}]
     set cy [expr {min(max($y, $by0 + $inset), $by1 - $inset)}]
     set shift [expr {abs($x - $cx) + abs($y - $cy)}]
-    if {[lindex [target_distance $cx $cy] 0] <= $near && $shift < [lindex $best 2]} {
+    if {[lindex [target_distance $cx $cy] 0] <= $reach && $shift < [lindex $best 2]} {
       set best [list $cx $cy $shift]
     }
   }
