@@ -1,6 +1,4 @@
 # Worst setup path of each path class of a level
-#   LEVEL=lane BUILD_DIR=build/lane_g110 STAGE=place GRADE=g110 SDC=constraints/lane/func.sdc PLATFORM_DIR=.. PNR_HOOK=tools/pnr.tcl
-#   laypnr -exit scripts/path_classes.tcl
 
 source [file join [file dirname [info script]] .. flow common procs.tcl]
 source $flow_dir/common/plan.tcl
