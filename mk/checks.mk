@@ -58,9 +58,9 @@ signoff-adapt_g110: $(GRADE_ADAPT)/final.gds $(BUILD)/adapt_g110/synth.v $(SPARE
 signoff-slice_g110: $(GRADE_SLICE)/final.gds $(BUILD)/slice_g110/synth.v $(GRADE_LANE)/lane.lef $(GRADE_ADAPT)/adapt.lef \
   $(METAL_SLICE)/final.def $(METAL_COPY)/applied
 signoff-slice_crossing: $(BUILD)/slice_crossing_spare/final.gds $(BUILD)/slice_crossing/synth.v $(SPARE_LANE)/lane.lef \
-  $(SPARE_ADAPT)/adapt.lef $(SPARE_SLICE)/final.def $(CROSSING_COPY)/applied
+  $(SPARE_ADAPT)/adapt.lef $(SPARE_SLICE)/final.def $(BUILD)/eco_crossing/applied
 signoff-slice_crossing_g110: $(BUILD)/slice_crossing_g110_spare/final.gds $(BUILD)/slice_crossing_g110/synth.v \
-  $(GRADE_LANE)/lane.lef $(GRADE_ADAPT)/adapt.lef $(GRADE_SLICE)/final.def $(CROSSING_COPY)/applied
+  $(GRADE_LANE)/lane.lef $(GRADE_ADAPT)/adapt.lef $(GRADE_SLICE)/final.def $(BUILD)/eco_crossing/applied
 $(foreach l,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS) $(GRADE_CONFIGS) $(CROSSING_CONFIGS),signoff-$(l)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
@@ -70,7 +70,7 @@ function-lane function-adapt function-lane_eco function-lane_spare function-adap
   CI_CHECKS = lock,design,bench,coverage
 $(foreach l,$(ECO_CONFIGS) lane_spare slice_spare,function-$(l)): $(ECO_COPY)/applied
 $(foreach l,$(METAL_CONFIGS) $(GRADE_CONFIGS),function-$(l)): $(METAL_COPY)/applied
-$(foreach l,$(CROSSING_CONFIGS),function-$(l)): $(CROSSING_COPY)/applied
+$(foreach l,$(CROSSING_CONFIGS),function-$(l)): $(BUILD)/eco_crossing/applied
 $(foreach l,$(CI_LEVELS) $(ECO_CONFIGS) $(SPARE_CONFIGS) $(METAL_CONFIGS) $(GRADE_CONFIGS) $(CROSSING_CONFIGS),function-$(l)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_$*
 
