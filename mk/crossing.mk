@@ -19,12 +19,12 @@ $(CROSSING_COPY)/slice.f: $(CROSSING_COPY)/applied flow/slice/rtl.f
 # at 1.10 GHz beside the grade's
 slice_crossing_SYNTH_GRADE      :=
 slice_crossing_GRADE            :=
-slice_crossing_VIEW_ENV         := LANE_VIEW_DIR=$(SPARE_LANE) ADAPT_VIEW_DIR=$(SPARE_ADAPT) SPARE_REACH=1
+slice_crossing_VIEW_ENV         := LANE_VIEW_DIR=$(SPARE_LANE) ADAPT_VIEW_DIR=$(SPARE_ADAPT) SPARE_REACH=1 KEEP_PORT_BUFFERS=1
 slice_crossing_PARTITION_VIEWS  := $(SPARE_PARTITION_VIEWS)
 slice_crossing_PARTITIONS       := $(SPARE_LANE) $(SPARE_ADAPT)
 slice_crossing_g110_SYNTH_GRADE := g110
 slice_crossing_g110_GRADE       := g110
-slice_crossing_g110_VIEW_ENV    := $(GRADE_VIEW_ENV) SPARE_REACH=1
+slice_crossing_g110_VIEW_ENV    := $(GRADE_VIEW_ENV) SPARE_REACH=1 KEEP_PORT_BUFFERS=1
 slice_crossing_g110_PARTITION_VIEWS := $(GRADE_PARTITION_VIEWS)
 slice_crossing_g110_PARTITIONS  := $(GRADE_LANE) $(GRADE_ADAPT)
 

@@ -32,6 +32,26 @@ scan_stitch $scan_chains $scan_order
 # Buffer every port that switches, so that no port drives or loads logic directly
 buffer_ports
 
+# Keep the port buffers through every repair, where the settings ask
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1} {
+      set inst [[lindex $iterms 0] getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "flow: $kept port buffers kept through repair"
+}
+
 # Repair slew, load and fan-out, the scan enable included
 estimate_parasitics -placement
 repair_design {*}[repair_design_options]

@@ -57,6 +57,10 @@ set north_strip_registers [expr {$grade eq "g110" ? {^u_llr_merge\.(mismatch_q|l
 # distance less this margin from every grid target of the groups onto the nearest target.
 set spare_reach_margin [expr {[info exists ::env(SPARE_REACH)] && $::env(SPARE_REACH) ? 7.0 : ""}]
 
+# Setup repair took the port buffer off smp_valid_i (1.05 GHz) and off rst_core_ni (1.10 GHz) in the tops of
+# releases 1.3.1 and 1.4.1, which left the port on logic. They keep every port buffer through repair.
+set keep_port_buffers [expr {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS)}]
+
 # Clock trees, repaired at both corners. In the 1.10 GHz grade the tree left the top's own registers 12.2 ps
 # ahead of lane 0's and 3.1 ps ahead of lane 2's at FF, over the 12 ps that hold across the levels allows there.
 # Built 6 ps later at SS, about 4 ps at FF, they sit inside the lanes' own spread of 9.1 ps.
