@@ -82,10 +82,19 @@ Limits, errors and mode changes
      - Each domain's reset state is synchronized into the other.
        Core-domain accesses get ERROR while the core is in reset. Settings
        live in core registers written only by a completed handshake, and
-       either reset clears both ends of it.
+       either reset clears both ends of it. From releases 1.3.1 and 1.4.1
+       the fabric side drops its link a fabric cycle before it clears its
+       request, since the core synchronizes the two bits apart, and top
+       registers are served beside an adapt access that a fabric reset
+       cut.
      - ``test=core_reset``, ``test=fabric_reset``, ``test=both_resets``:
        each reset alone in mid-traffic at its minimum length, and a core
-       reset started in each cycle of a register transfer.
+       reset started in each cycle of a register transfer. ``make
+       bench-crossing``: the AHB slave and the core register block with
+       each synchronized bit arriving a core cycle early or late on its
+       own, and no access performed twice. ``test=fabric_reset`` of
+       releases 1.3.1 and 1.4.1: a ``CTRL`` read in the first cycle after
+       a fabric reset that cut an adapt access held by an update.
    * - L3
      - The forward recursion could not wait for a late sample, and a sync
        that sent the next window to engine 0 stalled the input for up to

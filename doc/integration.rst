@@ -11,9 +11,11 @@ over the die, and two asynchronous clocks, ``clk_core`` at 1.05 GHz and
 ``clk_fabric`` at 400 MHz. Every crossing between the clocks is inside the
 slice. The ports and registers are specified in the interface document.
 
-This is release 1.4, the 1.10 GHz speed grade of release 1.3: the same
-function, ports, pins and outline, with ``clk_core`` at 909 ps, laid out
-again inside release 1.3's footprint (next section). Release 1.3 is
+This is release 1.4.1, release 1.4 with the register crossing mended, and
+release 1.3.1 is the same change on release 1.3 (next section). Release 1.4
+is the 1.10 GHz speed grade of release 1.3: the same function, ports, pins
+and outline, with ``clk_core`` at 909 ps, laid out again inside release
+1.3's footprint (section Changes in release 1.4). Release 1.3 is
 release 1.2 (commit b919c5a) with one change
 of function, ``STATUS.LOCKSTEP_LANE``, made with spare cells of the top in
 the metal layers alone (section Changes in release 1.3). Release 1.2 is release 1.1 (commit
@@ -25,6 +27,48 @@ Changes in release 1.1). The next section gives release 1.4's figures from
 its runs r19 and r20. Every figure after it comes from release 1.3's
 sign-off run r18, and ``make handoff`` in the build of r18 wrote its views.
 The figures of release 1.2 in its own section come from its run r16.
+
+Changes in releases 1.3.1 and 1.4.1
+-----------------------------------
+
+Releases 1.3.1 and 1.4.1 take the place of releases 1.3 and 1.4 in the
+chip's floorplan unchanged. Only the top is laid out again, from synthesis
+of the mended RTL, in the outline, pins and pin order of the top that it
+replaces. The partitions, their views and GDS, the bump map and the supply
+are those of releases 1.3 and 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.3.1 and 1.4.1 against 1.3 and 1.4
+     - shown by
+   * - a fabric reset alone
+     - no access that completed before it is performed again, and top
+       registers answer at once after it, also while an adapt register
+       access that it cut waits on an update. Releases 1.0 to 1.4 can
+       perform the last access again, and can hold every top register
+       access behind such an adapt access until the update lands
+     - ``make bench-crossing``, the testbench's ``test=fabric_reset``
+   * - ports, pins, pin order, outline of the top
+     - unchanged
+     - sign-off's frozen checks of ``slice_crossing`` and
+       ``slice_crossing_g110``
+   * - the top's netlist, timing views, SPEF, GDS, hand-off constraints
+       and spare map
+     - new, from the mended top's final layout; the slice's GDS holds the
+       partitions of releases 1.3 and 1.4 unchanged
+     - ``make handoff``
+   * - scan chains
+     - the same 40 chains and ports. The fabric chain through
+       ``scan_in_i[39]`` holds 85 flip-flops, one more than before, and
+       now inverts, as chain 38 does. Chains 36 and 37 deliver their data
+       true
+     - the scan shift check
+   * - timing
+     - every budget and bound of the grade as before. Run r21 gives the
+       figures of both tops
+     - sign-off, flat timing and the port budget report
 
 Changes in release 1.4
 ----------------------
@@ -579,13 +623,14 @@ west edge. The first stages of the synchronizers are off the chains.
    * - ``[39]``
      - top
      - ``clk_fabric``
-     - 84
+     - 84, and 85 in releases 1.3.1 and 1.4.1
 
 The scan flops have only an inverting output, so data passes inverted from
-flop to flop. Chain 36 delivers its data inverted at ``scan_out_o[36]``, and
-every other chain delivers it true. In releases 1.0 to 1.2, which lack the
-three spare flip-flops that release 1.3 adds to each of chains 36 and 38,
-chain 38 inverts and chain 36 does not.
+flop to flop, and a chain of an odd count delivers its data inverted. In
+release 1.3 chain 36 inverts and every other chain delivers its data true.
+In releases 1.0 to 1.2 and 1.4, which lack the three spare flip-flops that
+release 1.3 adds to each of chains 36 and 38, chain 38 inverts and chain 36
+does not. In releases 1.3.1 and 1.4.1 chains 38 and 39 invert.
 
 .. list-table::
    :header-rows: 1

@@ -488,8 +488,12 @@ Resets
      - The AHB slave returns to idle, and the core side of the register
        crossing is cleared. Decoding goes on, and core-domain registers
        keep their values. A core-domain write cut by this reset may or
-       may not take effect. Every transfer that starts after the release
-       completes normally, the first one in the first cycle after it.
+       may not take effect, and no access that completed before it is
+       performed again. Every transfer that starts after the release
+       completes normally, the first one in the first cycle after it. An
+       adapt register access cut while it waits on an update is still
+       answered inside the slice, and a later adapt register access waits
+       until then. Top and fabric registers do not wait.
 
 While ``scan_mode_i`` is 1 the core reset synchronizer is bypassed, so
 ``smp_ready_o`` rises two core cycles sooner after the release.

@@ -5,16 +5,82 @@ The slice is released as a series of changes on one layout. Release 1.0 is
 built from the RTL frozen at commit 0816ade, and releases 1.1 to 1.3 are
 each made on the routed layout of the one before, with as little changed as
 its purpose allows. Release 1.4 is a second speed grade of release 1.3,
-laid out again from synthesis in release 1.3's footprint. You can build and
-sign off each release from the same checkout. ``make signoff`` signs off
-release 1.4 unless you give ``RELEASE=1.3``, ``1.2``, ``1.1`` or ``1.0``,
-which select an earlier release for ``make signoff``, ``make handoff`` and
-the own checks, each as it was.
+laid out again from synthesis in release 1.3's footprint. Releases 1.3.1
+and 1.4.1 mend the register crossing in releases 1.3 and 1.4, with the top
+laid out again at each grade. You can build and sign off each release from
+the same checkout. ``make signoff`` signs off release 1.4.1 unless you give
+``RELEASE=1.3.1``, ``1.4``, ``1.3``, ``1.2``, ``1.1`` or ``1.0``, which
+select another release for ``make signoff``, ``make handoff`` and the own
+checks, each as it was.
 
 Every figure here names the run that made it. The `run index
 <../runs/index.rst>`__ lists every run that decided something, with its
 record, and the `integration notes <integration.rst>`__ say what each
 release changes for integration.
+
+Releases 1.3.1 and 1.4.1
+------------------------
+
+Releases 1.3.1 and 1.4.1 are releases 1.3 and 1.4 with two faults of the
+register crossing mended. Both faults show at a fabric reset alone, and
+releases 1.0 to 1.4 carry them:
+
+* An adapt register access that a fabric reset cut while it waited on an
+  update kept the crossing busy until adaptation answered it. Every
+  access to a top register after the reset then waited for that update,
+  and with the sample input stopped for good the bus hung.
+* The fabric side cleared its request and its link on one fabric edge, and
+  the core synchronizes the two bits apart. Where the request's fall
+  arrived a core cycle before the link's, the core performed the last
+  completed access again, for example a second ``COMMIT`` write-out or a
+  ``STATUS`` write that cleared lockstep bits set since.
+
+The `specification <specification.rst>`__ (section Clocks, resets and
+modes) and the `interface <interface.rst>`__ (section Resets) give the
+crossing as it is now. The fabric side drops its link a whole fabric cycle
+before it clears its request, and the core serves top registers beside an
+abandoned adapt access, which holds only the bus to adaptation. Nothing
+else changes at the ports or in the registers.
+
+They are built with these:
+
+* The patch ``eco/crossing/01_rtl_register_crossing.patch`` changes
+  ``mlsd_ahb`` and ``mlsd_reg``, and ``02_bench_abandoned_access.patch``
+  adds the testbench's run of the first fault. ``make crossing-sources``
+  applies the patches of releases 1.1 and 1.3 and then these to a copy in
+  ``build/eco_crossing/``.
+* ``make crossing`` (``mk/crossing.mk``) runs the top's flow from
+  synthesis of that copy at 1.05 GHz beside release 1.3's partitions
+  (``build/slice_crossing/``) and at 1.10 GHz beside release 1.4's
+  (``build/slice_crossing_g110/``), then release 1.2's spare stage in
+  ``build/slice_crossing_spare/`` and ``build/slice_crossing_g110_spare/``.
+  The partitions are not laid out again.
+* ``signoff/slice_crossing.toml`` and ``slice_crossing_g110.toml`` include
+  the locked limits of each grade's slice and freeze the ports, pins, pin
+  order and outline of the top they replace. Release 1.3's top changed
+  only its metal, so the 1.05 GHz top keeps release 1.2's footprint, which
+  is release 1.3's.
+* The first fault is a run of the slice testbench: from these releases on,
+  ``test=fabric_reset`` ends with a ``CTRL`` read in the first fabric
+  cycle after a fabric reset that cut an adapt access held by an update.
+  The second is ``make bench-crossing``, a testbench of ``mlsd_ahb`` and
+  ``mlsd_reg`` whose synchronizer model lets each bit arrive a core cycle
+  early or late on its own and which fails on any access performed twice.
+  The cases ``bench_abandoned_access_release_rtl`` and
+  ``bench_crossing_release_rtl`` see both fail on release 1.4's RTL.
+
+The mended tops first failed the spare check, as release 1.4's had: global
+placement left the merge's lockstep registers, the reset registers and the
+register file's lockstep bits in the channels, up to 61 um from a spare
+group. Their place stage now moves each register outside the column and
+the strips that lies out of the spare plan's reach to a point within 30 um
+of a group target (``flow/slice/spare_reach.tcl``), and the other releases'
+layouts are built as before (run r21).
+
+Release 1.3's metal ECO (``flow/slice/eco_lockstep.tcl`` and its plan) is
+not needed by any current release, so neither ``make signoff`` of releases
+1.3.1 and 1.4.1 nor the landing test builds it. It stays in the tree and
+runs with ``RELEASE=1.3`` and at commit a812e8b.
 
 Release 1.4
 -----------

@@ -303,6 +303,16 @@ reset, and the core side clears its acknowledge when it sees the fabric in
 reset. The minimum reset lengths in *Interface* are long enough for the
 other side to see the reset before it ends.
 
+The fabric side tells the core that it is out of reset with a link bit
+beside the request. The core synchronizes the two bits apart, so either may
+arrive a core cycle before the other. The fabric side therefore drops the
+link a whole fabric cycle before it clears the request, and the core acts
+only on a request that differs from its acknowledge while the link stands.
+An adapt register access that a fabric reset cuts keeps only the bus to the
+adaptation partition until its answer comes, which it then drops. A later
+adapt register access waits for that answer, and top registers are served
+at once.
+
 Clock gates are the kit's integrated clock gates behind the wrapper
 ``mlsd_clock_gate``. Their test enable is ``scan_en_i``, and the partition's
 reset is ORed into every gate's enable, so that registers behind a closed

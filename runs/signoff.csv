@@ -192,6 +192,56 @@ slice,setup_slack_ns,0.092856
 slice,synth_cells,2377
 slice,timed_endpoints,4391
 slice,wire_length_um,86888.9
+slice_crossing,bench_input_stop_read_cycles,9204
+slice_crossing,bench_lane_symbols_per_cycle,3.2
+slice_crossing,bench_llr_latency_cycles,88
+slice_crossing,bench_ready_low_cycles,0
+slice_crossing,bench_soft_llr_percent,1.6
+slice_crossing,bench_stat_drops,616
+slice_crossing,bench_steady_end_ns,5525.4
+slice_crossing,bench_steady_start_ns,2060.1
+slice_crossing,bench_sync_before_ready_cycles,5
+slice_crossing,bench_sync_lane_symbols_per_cycle,3.2
+slice_crossing,bench_sync_llr_latency_cycles,88
+slice_crossing,bench_sync_ready_low_cycles,0
+slice_crossing,cell_area_um2,819.381
+slice_crossing,core_area_um2,76338.4
+slice_crossing,die_area_um2,77000.6
+slice_crossing,excepted_endpoints,541
+slice_crossing,exceptions,15
+slice_crossing,hold_slack_ns,0.010719
+slice_crossing,max_delays_ns,1.428
+slice_crossing,period_ns,0.952
+slice_crossing,power_mw,235.066
+slice_crossing,setup_slack_ns,0.148247
+slice_crossing,synth_cells,2373
+slice_crossing,timed_endpoints,4419
+slice_crossing,wire_length_um,95305.7
+slice_crossing_g110,bench_input_stop_read_cycles,9072
+slice_crossing_g110,bench_lane_symbols_per_cycle,3.2
+slice_crossing_g110,bench_llr_latency_cycles,88
+slice_crossing_g110,bench_ready_low_cycles,0
+slice_crossing_g110,bench_soft_llr_percent,1.7
+slice_crossing_g110,bench_stat_drops,616
+slice_crossing_g110,bench_steady_end_ns,5334.9
+slice_crossing_g110,bench_steady_start_ns,2026.2
+slice_crossing_g110,bench_sync_before_ready_cycles,5
+slice_crossing_g110,bench_sync_lane_symbols_per_cycle,3.2
+slice_crossing_g110,bench_sync_llr_latency_cycles,88
+slice_crossing_g110,bench_sync_ready_low_cycles,0
+slice_crossing_g110,cell_area_um2,817.355
+slice_crossing_g110,core_area_um2,76338.4
+slice_crossing_g110,die_area_um2,77000.6
+slice_crossing_g110,excepted_endpoints,541
+slice_crossing_g110,exceptions,15
+slice_crossing_g110,hold_slack_ns,0.008614
+slice_crossing_g110,max_delays_ns,1.3635
+slice_crossing_g110,period_ns,0.909
+slice_crossing_g110,power_mw,240.914
+slice_crossing_g110,setup_slack_ns,0.073837
+slice_crossing_g110,synth_cells,2373
+slice_crossing_g110,timed_endpoints,4419
+slice_crossing_g110,wire_length_um,93925.1
 slice_eco,bench_input_stop_read_cycles,9204
 slice_eco,bench_lane_symbols_per_cycle,3.2
 slice_eco,bench_llr_latency_cycles,88
