@@ -334,6 +334,28 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0 (sign-off)
      - 5,820 / 2,728 / 841
      - :doc:`r20_release_1_4_signoff`
+   * - r21
+     - 59cac34
+     - slice_crossing
+     - routed, GDS, signed off (development)
+     - +148.2 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 819
+     - :doc:`r21_register_crossing`
+   * - r21
+     - 59cac34
+     - slice_crossing_g110
+     - routed, GDS, signed off (development)
+     - +73.8 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 817
+     - :doc:`r21_register_crossing`
 
 Landing test time
 -----------------
