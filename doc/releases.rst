@@ -82,6 +82,21 @@ not needed by any current release, so neither ``make signoff`` of releases
 1.3.1 and 1.4.1 nor the landing test builds it. It stays in the tree and
 runs with ``RELEASE=1.3`` and at commit a812e8b.
 
+**Releases 1.3.1 and 1.4.1 are commit 8e1c665, and both are signed off.**
+`Run r22 <../runs/r22_release_1_3_1_and_1_4_1_signoff.rst>`__ was one
+``make -j2 signoff SIGNOFF_ARGS=--release`` for each release, side by side
+in two fresh clones of that commit with an empty HOME. Each gave SIGNOFF
+PASS with the release bars at its lane, adapt and mended top, the frozen
+footprint checks, goals and record included, and every own check and all
+29 test cases passed. ``signoff/pending`` is empty, and ``make
+handoff`` then wrote each release's views. Run r21 is the development
+build, whose layouts r22 rebuilt byte for byte, with the figures of both
+tops against those they replace. The mended tops close with +148.2 ps
+(1.05 GHz) and +73.8 ps (1.10 GHz) of setup slack at SS, and flat timing
+with +10.6 and +8.4 ps of hold at FF. The releases leave open what releases
+1.3 and 1.4 left open, and that the crossing testbench's synchronizer
+model moves changes in time only.
+
 Release 1.4
 -----------
 

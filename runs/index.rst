@@ -356,6 +356,19 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0 (sign-off)
      - 817
      - :doc:`r21_register_crossing`
+   * - r22
+     - 8e1c665
+     - all
+     - releases 1.3.1 and 1.4.1 signed off: ``make signoff`` with the
+       release bars for each, every step passed, every level PASS, 29 test
+       cases each; ``make handoff``
+     - +6.4 (adapt of 1.4.1, sign-off)
+     - 0
+     - +8.6 (top of 1.4.1, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 819 / 817 (tops)
+     - :doc:`r22_release_1_3_1_and_1_4_1_signoff`
 
 Landing test time
 -----------------
