@@ -1023,12 +1023,15 @@ assertion.
 Proofs of the lockstep bits
 ---------------------------
 
-Under ``RELEASE=1.4``, the default, ``make formal`` also runs two proofs
-of release 1.3's ``LOCKSTEP_ERR`` and ``LOCKSTEP_LANE`` (*Interface*,
-section LLR output). They read the patched sources in
-``build/eco_metal/``, which ``make formal`` then builds first, and you can
-run either alone with ``make formal FORMAL_PROOFS=slice_lockstep``. Earlier
-releases run the five proofs of the counts.
+Under ``RELEASE=1.4``, ``1.3.1`` and ``1.4.1`` (the default), ``make
+formal`` also runs two proofs of release 1.3's ``LOCKSTEP_ERR`` and
+``LOCKSTEP_LANE`` (*Interface*, section LLR output). Under ``RELEASE=1.4``
+they read the patched sources in ``build/eco_metal/``, and under releases
+1.3.1 and 1.4.1 those in ``build/eco_crossing/``, through a copy of the
+proofs in ``build/checks/formal_sources/``. ``make formal`` builds the
+sources first, and you can run either proof alone with ``make formal
+FORMAL_PROOFS=slice_lockstep``. Earlier releases run the five proofs of the
+counts.
 
 .. list-table::
    :header-rows: 1
