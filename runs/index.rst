@@ -469,3 +469,21 @@ and ``CI`` only, passed in 1,389 s with nothing else running: slice
 function checks 511 s beside the flow (387 s) and the partitions'
 function checks (110 s), then release 1.4's slice function checks 542 s
 beside the gates (892 s).
+
+Releases 1.3.1 and 1.4.1 build the mended tops of both grades in place of
+release 1.3's metal ECO (``make -j 2 ci-flow`` is now ``all eco spares
+grade crossing``), run the slice's function checks of release 1.4.1 in
+place of release 1.4's, and add to the gates the mended tops' flow slack,
+early sign-off, floorplan and equivalence, the route gate on every routed
+folder (``make check-route``), the crossing testbench (``make
+bench-crossing``) and the case of the abandoned adapt access beside the
+lockstep cases. Release 1.3's metal ECO gates (its slack, floorplan,
+equivalence and GDS comparison) and its two metal cases leave the landing
+test. A trial at commit c4a75c7, whose code is release 1.3.1's and
+1.4.1's with util-linux added to the packages that ``.ci/run`` installs,
+in a fresh clone with an empty HOME and an environment of ``PATH``,
+``HOME`` and ``CI`` only, passed (CI PASS) in 2,605 s with nothing else
+running: slice function checks 594 s beside the flow (726 s), then release
+1.4.1's slice function checks 680 s beside the partitions' function checks
+(202 s) and the gates (1,677 s). That is over the landing test's aim of 30
+minutes, and stays an open item.

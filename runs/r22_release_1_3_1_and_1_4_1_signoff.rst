@@ -96,4 +96,4 @@ The two runs shared the machine, so their step times are those of two
 release runs side by side, about 1.6 times the 4,005 s of run r20, which ran alone. A trial of the landing test
 (``.ci/run``) followed in a fresh clone of commit c4a75c7, whose code is
 8e1c665's with util-linux added to the packages that the landing test
-installs (run index, Landing test time).
+installs, and passed (CI PASS) in 2,605 s (run index, last paragraph).
