@@ -91,7 +91,8 @@ footprint checks, goals and record included, and every own check and all
 29 test cases passed. ``signoff/pending`` is empty, and ``make
 handoff`` then wrote each release's views. Run r21 is the development
 build, whose layouts r22 rebuilt byte for byte, with the figures of both
-tops against those they replace. The mended tops close with +148.2 ps
+tops against those they replace. A trial of the landing test passed at
+commit c4a75c7, the same code, in 43 minutes, over its aim of 30. The mended tops close with +148.2 ps
 (1.05 GHz) and +73.8 ps (1.10 GHz) of setup slack at SS, and flat timing
 with +10.6 and +8.4 ps of hold at FF. The releases leave open what releases
 1.3 and 1.4 left open, and that the crossing testbench's synchronizer
