@@ -208,4 +208,5 @@ include mk/crossing.mk
 include mk/gds_compare.mk
 include mk/formal.mk
 include mk/route_gate.mk
+include mk/gaps.mk
 include mk/crossing_bench.mk
