@@ -128,7 +128,7 @@ $(foreach l,$(CROSSING_CONFIGS),check-slack-$(l)): check-slack-%:
 # testbench build or the long runs each, so only check-cases-all runs them.
 SLOW_CASES := bench_crossing_release_rtl bench_abandoned_access_release_rtl flat_short_period flat_unclocked_register port_budget_tightened eco_netlist_against_release_rtl top_changed \
   bench_llr_range_release_rtl stat_count_carry_mutant epoch_clamp_off metal_netlist_against_release_rtl bench_lockstep_release_rtl \
-  gds_cell_moved bench_lockstep_release_netlist
+  gds_cell_moved bench_lockstep_release_netlist gds_gap_under_rule
 # Cases that each release added; an earlier release runs the cases that it had, since the later ones read
 # files that only a later release's steps build. CASES_AFTER_<release> holds the cases of every later release.
 CASES_1_1 := eco_netlist_against_release_rtl top_changed bench_llr_range_release_rtl stat_count_carry_mutant \
@@ -138,13 +138,15 @@ CASES_1_3 := spare_used_off_plan metal_netlist_against_release_rtl gds_cell_move
   bench_lockstep_release_netlist
 CASES_1_4 := formal_lockstep_clear_wins formal_lockstep_lane_early
 CASES_CROSSING := bench_abandoned_access_release_rtl bench_crossing_release_rtl route_gate_violation
+CASES_1_4_2 := gds_gap_under_rule
 CASES_AFTER_1.0 = $(CASES_1_1) $(CASES_AFTER_1.1)
 CASES_AFTER_1.1 = $(CASES_1_2) $(CASES_AFTER_1.2)
 CASES_AFTER_1.2 = $(CASES_1_3) $(CASES_AFTER_1.3)
 CASES_AFTER_1.3 = $(CASES_1_4) $(CASES_AFTER_1.4)
-CASES_AFTER_1.4 = $(CASES_CROSSING)
-# Releases 1.3.1 and 1.4.1 leave out the cases of release 1.3's metal ECO checks, which they do not run
-CASES_AFTER_1.3.1 := spare_used_off_plan metal_netlist_against_release_rtl gds_cell_moved
+CASES_AFTER_1.4 = $(CASES_CROSSING) $(CASES_1_4_2)
+# Releases 1.3.1, 1.4.1 and 1.4.2 leave out the cases of release 1.3's metal ECO checks, which they do not run
+CASES_AFTER_1.4.2 := spare_used_off_plan metal_netlist_against_release_rtl gds_cell_moved
+CASES_AFTER_1.3.1 := $(CASES_AFTER_1.4.2) $(CASES_1_4_2)
 CASES_AFTER_1.4.1 := $(CASES_AFTER_1.3.1)
 CASES_LATER := $(CASES_AFTER_$(RELEASE))
 CASES       = $(filter-out $(foreach c,$(CASES_LATER),tests/cases/$(c)/run.sh),$(sort $(wildcard tests/cases/*/run.sh)))
@@ -194,7 +196,7 @@ ci:
 
 ci-track-function:
 	@$(call ci_timed,function checks of slice,$(MAKE) function-slice)
-	@$(call ci_timed,function checks of release 1.4.1's slice,$(MAKE) function-slice_crossing_g110)
+	@$(call ci_timed,function checks of release 1.4.2's slice,$(MAKE) function-slice_crossing_g110)
 
 ci-track-flow:
 	@$(call ci_timed,flow,$(MAKE) -j 2 ci-flow)
@@ -267,6 +269,11 @@ else ifeq ($(RELEASE),1.4.1)
 # footprint check, and release 1.2's partitions are those of the partitions' checks
 SIGNOFF_STEPS ?= all+grade eco spares crossing-g110 signoff-lane_g110+signoff-adapt_g110 signoff-slice_crossing_g110 \
   check-floorplan-lane_g110+check-floorplan-adapt_g110+check-floorplan-slice_crossing_g110+checks+equiv-lane_g110_spare+equiv-adapt_g110_spare+equiv-slice_crossing_g110_spare+flat-timing+bench-random-start+check-spares+formal+bench-long+bench-lockstep+bench-crossing \
+  port-budgets+check-ir-split check-cases-all
+else ifeq ($(RELEASE),1.4.2)
+# Release 1.4.1's steps, with its top routed against the partitions' cuts, and the gaps over each whole GDS
+SIGNOFF_STEPS ?= all+grade eco spares crossing-g110 signoff-lane_g110+signoff-adapt_g110 signoff-slice_crossing_g110 \
+  check-floorplan-lane_g110+check-floorplan-adapt_g110+check-floorplan-slice_crossing_g110+checks+equiv-lane_g110_spare+equiv-adapt_g110_spare+equiv-slice_crossing_g110_spare+flat-timing+bench-random-start+check-spares+formal+bench-long+bench-lockstep+bench-crossing+check-gaps \
   port-budgets+check-ir-split check-cases-all
 else
 # The grade's flow needs only the patched sources, so it runs beside release 1.0's, and release 1.3's layouts are

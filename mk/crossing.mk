@@ -1,4 +1,4 @@
-# Releases 1.3.1 and 1.4.1: the register crossing mended, with the top laid out again from synthesis at each
+# Releases 1.3.1, 1.4.1 and 1.4.2: the register crossing mended, with the top laid out again from synthesis at each
 # speed grade beside the partitions of release 1.3 and release 1.4
 
 CROSSING_COPY    := $(BUILD)/eco_crossing
@@ -27,6 +27,30 @@ slice_crossing_g110_GRADE       := g110
 slice_crossing_g110_VIEW_ENV    := $(GRADE_VIEW_ENV) SPARE_REACH=1 KEEP_PORT_BUFFERS=1
 slice_crossing_g110_PARTITION_VIEWS := $(GRADE_PARTITION_VIEWS)
 slice_crossing_g110_PARTITIONS  := $(GRADE_LANE) $(GRADE_ADAPT)
+
+# Release 1.4.2: the 1.10 GHz top routed against abstracts that also hold each partition's own cuts at its pins.
+# Release 1.4.1's top dropped a V4 24 nm from lane 0's own V4 on tbl_valid_i, which its abstract did not show.
+CUT_LEFS := $(GRADE_LANE)/lane_cuts.lef $(GRADE_ADAPT)/adapt_cuts.lef
+ifneq ($(RELEASE),1.4.1)
+slice_crossing_g110_VIEW_ENV        += LANE_LEF=$(GRADE_LANE)/lane_cuts.lef ADAPT_LEF=$(GRADE_ADAPT)/adapt_cuts.lef
+slice_crossing_g110_PARTITION_VIEWS += $(CUT_LEFS)
+endif
+
+# An abstract with the level's cuts within 0.1 um of each signal pin, from its GDS; release 1.4.2 also hands
+# these abstracts over, the top's among them
+ABSTRACT_CUT_LEFS := $(CUT_LEFS) $(BUILD)/slice_crossing_g110_spare/slice_cuts.lef
+
+$(ABSTRACT_CUT_LEFS:.lef=.stamp): %_cuts.stamp: FORCE
+	@scripts/stamp $@ scripts/cut_obstructions.py $(dir $@)$(notdir $*).lef $(dir $@)final.gds
+
+$(ABSTRACT_CUT_LEFS): %_cuts.lef: %_cuts.stamp
+	@LEF_IN=$*.lef GDS=$(dir $@)final.gds LEF_OUT=$@ $(KLAYOUT_RUN) scripts/cut_obstructions.py > $*_cuts.log 2>&1 \
+	  || { cat $*_cuts.log; rm -f $@; exit 1; }
+	@sed 's|^|$(notdir $(patsubst %/,%,$(dir $@))): |' $*_cuts.log
+
+$(foreach f,$(ABSTRACT_CUT_LEFS),$(eval $(f:.lef=.stamp): $(subst _cuts.lef,.lef,$(f)) $(dir $(f))final.gds))
+
+.SECONDARY: $(ABSTRACT_CUT_LEFS:.lef=.stamp)
 
 $(foreach t,$(CROSSING_TOPS),$(eval $(t)_TOP        := $(slice_TOP)))
 $(foreach t,$(CROSSING_TOPS),$(eval $(t)_MACROS     := $(slice_MACROS)))

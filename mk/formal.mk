@@ -1,10 +1,10 @@
 # Formal proofs of the counters, the statistics words and the lockstep status
 
-# Releases 1.3.1 and 1.4.1 give the lockstep proofs the crossing's patched copy in the place of release 1.3's: the
+# Releases 1.3.1, 1.4.1 and 1.4.2 give the lockstep proofs the crossing's patched copy in the place of release 1.3's: the
 # proofs run from a mirror of the project in which build/eco_metal is that copy. The proofs are copied, not
 # linked, because the parent of a linked folder is the link's target.
 FORMAL_MIRROR := $(BUILD)/checks/formal_sources
-ifneq ($(filter 1.3.1 1.4.1,$(RELEASE)),)
+ifneq ($(filter 1.3.1 1.4.1 1.4.2,$(RELEASE)),)
 FORMAL_DIR    ?= $(FORMAL_MIRROR)/formal
 endif
 FORMAL_DIR    ?= formal
@@ -14,7 +14,7 @@ FORMAL_WALL_S ?= 300
 SBY           ?= sby
 # The lockstep proofs read release 1.3's patched copy and are release 1.4's, so earlier releases run their own five
 FORMAL_LOCKSTEP := reg_lockstep slice_lockstep
-FORMAL_PROOFS ?= $(filter-out $(if $(filter 1.4 1.3.1 1.4.1,$(RELEASE)),,$(FORMAL_LOCKSTEP)),$(sort $(basename $(notdir $(wildcard formal/*.sby)))))
+FORMAL_PROOFS ?= $(filter-out $(if $(filter 1.4 1.3.1 1.4.1 1.4.2,$(RELEASE)),,$(FORMAL_LOCKSTEP)),$(sort $(basename $(notdir $(wildcard formal/*.sby)))))
 
 .PHONY: formal $(addprefix formal-,$(FORMAL_PROOFS))
 

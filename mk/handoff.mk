@@ -26,20 +26,22 @@ $(foreach m,$(HANDOFF_MODES),$(BUILD)/$(2)/handoff_$(m).sdc) &: $(BUILD)/$(2)/ha
 endef
 $(foreach l,$(LEVELS),$(eval $(call handoff_sdc_rules,$(l),$(l))))
 
-# Release 1.4's constraints are the grade's, from its own layouts (mk/grade.mk), and so are release 1.4.1's;
-# release 1.3.1 keeps release 1.0's for the partitions and takes the mended top's own
-handoff_sdc_dir = $(if $(filter 1.4 1.4.1,$(RELEASE)),$(call level_dir,$(1)),$(if $(filter 1.3.1,$(RELEASE)),$(if $(filter slice,$(1)),$(SLICE_DIR),$(1)),$(1)))
+# Release 1.4's constraints are the grade's, from its own layouts (mk/grade.mk), and so are those of releases 1.4.1
+# and 1.4.2; release 1.3.1 keeps release 1.0's for the partitions and takes the mended top's own
+handoff_sdc_dir = $(if $(filter 1.4 1.4.1 1.4.2,$(RELEASE)),$(call level_dir,$(1)),$(if $(filter 1.3.1,$(RELEASE)),$(if $(filter slice,$(1)),$(SLICE_DIR),$(1)),$(1)))
 
 # Every delivered file as SOURCE=NAME=STAMP, NAME within the hand-off folder and STAMP the content stamp of
 # the step that made it, or 'commit' for a file taken from the repository
 # In release 1.1 the lane's files come from the ECO, and the slice's GDS holds the ECO'd lane; in release 1.2
 # every level's files come from its spare stage. The hand-off constraints stay those of release 1.0's layouts,
 # whose clock trees and pins both releases keep.
+# From release 1.4.2 each abstract also holds the level's own cuts at its pins (mk/crossing.mk)
+handoff_lef = $(if $(filter 1.4.2,$(RELEASE)),$(BUILD)/$(call level_dir,$(1))/$(1)_cuts.lef=$(1)/$($(1)_TOP).lef=$(BUILD)/$(call level_dir,$(1))/$(1)_cuts.stamp,$(BUILD)/$(call level_dir,$(1))/$(1).lef=$(1)/$($(1)_TOP).lef=$(BUILD)/$(call level_dir,$(1))/views.stamp)
 handoff_gds_dir = $(if $(filter slice,$(1)),$(SLICE_GDS_DIR),$(call level_dir,$(1)))
 handoff_level = $(BUILD)/$(call handoff_gds_dir,$(1))/final.gds=$(1)/$($(1)_TOP).gds=$(BUILD)/$(call handoff_gds_dir,$(1))/gds.stamp \
   $(BUILD)/$(call level_dir,$(1))/final.v=$(1)/$($(1)_TOP).v=$(BUILD)/$(call level_dir,$(1))/final.stamp \
   $(BUILD)/$(call level_dir,$(1))/final.spef=$(1)/$($(1)_TOP).spef=$(BUILD)/$(call level_dir,$(1))/final.stamp \
-  $(BUILD)/$(call level_dir,$(1))/$(1).lef=$(1)/$($(1)_TOP).lef=$(BUILD)/$(call level_dir,$(1))/views.stamp \
+  $(call handoff_lef,$(1)) \
   $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(call level_dir,$(1))/$(1)_$(c).lib=$(1)/$($(1)_TOP)_$(c).lib=$(BUILD)/$(call level_dir,$(1))/views.stamp) \
   $(foreach m,$(HANDOFF_MODES),$(BUILD)/$(call handoff_sdc_dir,$(1))/handoff_$(m).sdc=$(1)/$($(1)_TOP)_$(m).sdc=$(BUILD)/$(call handoff_sdc_dir,$(1))/handoff_sdc.stamp)
 # The partitions' budget sets as the constraints give them for the release's grade, with the grade's period
@@ -103,8 +105,8 @@ ifeq ($(RELEASE),1.4)
 HANDOFF_FILES += $(foreach l,$(LEVELS),$(BUILD)/$(l)_g110_spare/spare_map.tsv=$(l)/$($(l)_TOP)_spares.tsv=$(BUILD)/$(l)_g110_spare/spare_map.stamp)
 endif
 
-# Releases 1.3.1 and 1.4.1 give the spare maps of their partitions and of the mended top (mk/crossing.mk)
-ifneq ($(filter 1.3.1 1.4.1,$(RELEASE)),)
+# Releases 1.3.1, 1.4.1 and 1.4.2 give the spare maps of their partitions and of the mended top (mk/crossing.mk)
+ifneq ($(filter 1.3.1 1.4.1 1.4.2,$(RELEASE)),)
 HANDOFF_FILES += $(foreach l,$(LEVELS),$(BUILD)/$(call level_dir,$(l))/spare_map.tsv=$(l)/$($(l)_TOP)_spares.tsv=$(BUILD)/$(call level_dir,$(l))/spare_map.stamp)
 endif
 HANDOFF_BUILT := $(filter $(BUILD)/%,$(foreach f,$(HANDOFF_FILES),$(firstword $(subst =, ,$(f)))))

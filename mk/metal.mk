@@ -119,11 +119,11 @@ metal-pictures: $(METAL_PICTURES)
 
 # Lockstep test with the lane port fault injector bound in, on release 1.3's RTL and on the ECO'd top's routed
 # netlist with the partitions' RTL. The netlist is not built from here, so that a missing one fails the run.
-# Releases 1.4, 1.3.1 and 1.4.1 run it on their own top's netlist, at their grade's period, and the last two
+# Releases 1.4, 1.3.1, 1.4.1 and 1.4.2 run it on their own top's netlist, at their grade's period, and the last three
 # from the crossing's patched copy.
 LOCKSTEP_NETLIST ?= $(BUILD)/$(SLICE_DIR)/final.v
-LOCKSTEP_DESIGN  ?= $(if $(filter 1.4 1.3.1 1.4.1,$(RELEASE)),$(SLICE_DESIGN),designs/slice_metal.json)
-LOCKSTEP_COPY    ?= $(if $(filter 1.3.1 1.4.1,$(RELEASE)),$(BUILD)/eco_crossing,$(METAL_COPY))
+LOCKSTEP_DESIGN  ?= $(if $(filter 1.4 1.3.1 1.4.1 1.4.2,$(RELEASE)),$(SLICE_DESIGN),designs/slice_metal.json)
+LOCKSTEP_COPY    ?= $(if $(filter 1.3.1 1.4.1 1.4.2,$(RELEASE)),$(BUILD)/eco_crossing,$(METAL_COPY))
 lockstep_bench = BUILD=$(BUILD) METAL_COPY=$(LOCKSTEP_COPY) LOCKSTEP_NETLIST=$(LOCKSTEP_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) \
   LOCKSTEP_BENCH_DESIGN=$(LOCKSTEP_DESIGN) LOCKSTEP_RTL_DESIGN=$(LOCKSTEP_DESIGN) scripts/bench_lockstep $(1)
 

@@ -1,7 +1,8 @@
-# Release that make signoff, the own checks and the hand-off take: 1.4.1, release 1.4 with the register crossing
-# mended, unless another release is given (RELEASE=1.3.1 for the same at 1.05 GHz, or 1.4, 1.3, 1.2, 1.1, 1.0)
+# Release that make signoff, the own checks and the hand-off take: 1.4.2, release 1.4 with the register crossing
+# mended and the top's cuts clear of the partitions' own at their pins, unless another release is given
+# (RELEASE=1.3.1 for the mended crossing at 1.05 GHz, or 1.4.1, 1.4, 1.3, 1.2, 1.1, 1.0)
 
-RELEASE ?= 1.4.1
+RELEASE ?= 1.4.2
 
 # Folders of the ECO: the patched sources, and the lane and slice of release 1.1
 ECO_COPY  := $(BUILD)/eco
@@ -102,7 +103,7 @@ BENCH_BUILD  := $(BUILD)/bench_crossing
 FLAT_WORK    ?= $(BUILD)/checks/flat_crossing
 SOURCES      := $(BUILD)/eco_crossing/applied
 RELEASE_GRADE :=
-else ifeq ($(RELEASE),1.4.1)
+else ifneq ($(filter 1.4.1 1.4.2,$(RELEASE)),)
 LANE_DIR     := lane_g110_spare
 ADAPT_DIR    := adapt_g110_spare
 SLICE_DIR    := slice_crossing_g110_spare
@@ -116,7 +117,7 @@ FLAT_WORK    ?= $(BUILD)/checks/flat_crossing_g110
 SOURCES      := $(BUILD)/eco_crossing/applied
 RELEASE_GRADE := g110
 else
-$(error RELEASE is $(RELEASE), and make knows releases 1.0, 1.1, 1.2, 1.3, 1.4, 1.3.1 and 1.4.1)
+$(error RELEASE is $(RELEASE), and make knows releases 1.0, 1.1, 1.2, 1.3, 1.4, 1.3.1, 1.4.1 and 1.4.2)
 endif
 export LANE_DIR ADAPT_DIR SLICE_DIR
 

@@ -106,10 +106,10 @@ $(foreach l,$(SPARE_LEVELS),$(eval $(call equiv_rules,$(l)_spare)))
 # Everything that release 1.2 adds to release 1.1's build
 spares: $(foreach l,$(SPARE_LEVELS),$(l)_spare-gds $(l)_spare-views)
 
-# The spares of each level against the plan, on its final layout; releases 1.4 and 1.4.1 check the grade's own
-# spares, and releases 1.3.1 and 1.4.1 the mended top's
-RELEASE_SPARE_LANE  = $(if $(filter 1.4 1.4.1,$(RELEASE)),$(BUILD)/lane_g110_spare,$(SPARE_LANE))
-RELEASE_SPARE_ADAPT = $(if $(filter 1.4 1.4.1,$(RELEASE)),$(BUILD)/adapt_g110_spare,$(SPARE_ADAPT))
+# The spares of each level against the plan, on its final layout; releases 1.4, 1.4.1 and 1.4.2 check the grade's
+# own spares, and releases 1.3.1, 1.4.1 and 1.4.2 the mended top's
+RELEASE_SPARE_LANE  = $(if $(filter 1.4 1.4.1 1.4.2,$(RELEASE)),$(BUILD)/lane_g110_spare,$(SPARE_LANE))
+RELEASE_SPARE_ADAPT = $(if $(filter 1.4 1.4.1 1.4.2,$(RELEASE)),$(BUILD)/adapt_g110_spare,$(SPARE_ADAPT))
 SPARE_CHECK_LEFS_lane  := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 SPARE_CHECK_LEFS_adapt := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SPARE_CHECK_LEFS_slice  = $(RELEASE_SPARE_LANE)/lane.lef $(RELEASE_SPARE_ADAPT)/adapt.lef
@@ -117,7 +117,7 @@ SPARE_CHECK_LEFS_slice  = $(RELEASE_SPARE_LANE)/lane.lef $(RELEASE_SPARE_ADAPT)/
 # From release 1.3 the top's spares are checked on the ECO'd top, against the ECO's plan of the spares it uses
 SPARE_CHECK_DIR_lane   = $(RELEASE_SPARE_LANE)
 SPARE_CHECK_DIR_adapt  = $(RELEASE_SPARE_ADAPT)
-SPARE_CHECK_DIR_slice  = $(if $(filter 1.3.1 1.4.1,$(RELEASE)),$(BUILD)/$(SLICE_DIR),$(if $(filter 1.4,$(RELEASE)),$(BUILD)/slice_g110_spare,$(if $(filter 1.3,$(RELEASE)),$(METAL_SLICE),$(SPARE_SLICE))))
+SPARE_CHECK_DIR_slice  = $(if $(filter 1.3.1 1.4.1 1.4.2,$(RELEASE)),$(BUILD)/$(SLICE_DIR),$(if $(filter 1.4,$(RELEASE)),$(BUILD)/slice_g110_spare,$(if $(filter 1.3,$(RELEASE)),$(METAL_SLICE),$(SPARE_SLICE))))
 SPARE_CHECK_USED_slice = $(if $(filter 1.3,$(RELEASE)),--used $(METAL_PLAN))
 
 .PHONY: check-spares $(foreach l,$(SPARE_LEVELS),check-spares-$(l))

@@ -1,4 +1,4 @@
-# Slice top of release 1.4.1: release 1.4 with the register crossing mended, the top laid out again from synthesis beside release 1.4's partitions
+# Slice top of releases 1.4.1 and 1.4.2: release 1.4 with the register crossing mended, the top laid out again from synthesis beside release 1.4's partitions
 include = "signoff/slice_g110.limits.toml"
 design = "designs/slice_crossing_g110.json"
 

@@ -1,17 +1,25 @@
 # Slice top settings
 
 # Libraries; the partitions enter as their abstract and one timing view a corner, from the folder that
-# LANE_VIEW_DIR or ADAPT_VIEW_DIR names in a later release's stages
+# LANE_VIEW_DIR or ADAPT_VIEW_DIR names in a later release's stages. LANE_LEF and ADAPT_LEF name an abstract
+# that also holds the partition's own cuts at its pins, so that the router keeps its cuts clear of them.
 set top mlsd_slice
 set corner SS
 set vt_list {LVT RVT SLVT}
 set macro_views {}
-foreach {module partition variable} {mlsd_lane lane LANE_VIEW_DIR mlsd_adapt adapt ADAPT_VIEW_DIR} {
+foreach {module partition variable lef_variable} {
+  mlsd_lane lane LANE_VIEW_DIR LANE_LEF
+  mlsd_adapt adapt ADAPT_VIEW_DIR ADAPT_LEF
+} {
   set view_dir $root_dir/build/$partition
   if {[info exists ::env($variable)]} {
     set view_dir [file normalize $::env($variable)]
   }
-  lappend macro_views $module [dict create lef $view_dir/$partition.lef lib $view_dir/${partition}_CORNER.lib]
+  set lef $view_dir/$partition.lef
+  if {[info exists ::env($lef_variable)]} {
+    set lef [file normalize $::env($lef_variable)]
+  }
+  lappend macro_views $module [dict create lef $lef lib $view_dir/${partition}_CORNER.lib]
 }
 
 # Cells kept out of repair, as in synthesis
