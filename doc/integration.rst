@@ -11,8 +11,10 @@ over the die, and two asynchronous clocks, ``clk_core`` at 1.05 GHz and
 ``clk_fabric`` at 400 MHz. Every crossing between the clocks is inside the
 slice. The ports and registers are specified in the interface document.
 
-This is release 1.4.1, release 1.4 with the register crossing mended, and
-release 1.3.1 is the same change on release 1.3 (next section). Release 1.4
+This is release 1.4.2, release 1.4.1 with its top's cuts kept clear of
+the partitions' own at their pins (next section). Release 1.4.1 is release
+1.4 with the register crossing mended, and release 1.3.1 is the same change
+on release 1.3 (section Changes in releases 1.3.1 and 1.4.1). Release 1.4
 is the 1.10 GHz speed grade of release 1.3: the same function, ports, pins
 and outline, with ``clk_core`` at 909 ps, laid out again inside release
 1.3's footprint (section Changes in release 1.4). Release 1.3 is
@@ -27,6 +29,40 @@ Changes in release 1.1). The next section gives release 1.4's figures from
 its runs r19 and r20. Every figure after it comes from release 1.3's
 sign-off run r18, and ``make handoff`` in the build of r18 wrote its views.
 The figures of release 1.2 in its own section come from its run r16.
+
+Changes in release 1.4.2
+------------------------
+
+Release 1.4.2 takes the place of release 1.4.1 unchanged in the chip's
+floorplan. Only the top's wiring near some partition pins changed.
+Releases 1.4 and 1.4.1 break the kit's rule V4.S.1-2-3 once, at lane 0's
+pin ``tbl_valid_i``, where a V4 of the top lies 24 nm from the lane's own
+(33 nm are needed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4.2 against 1.4.1
+     - shown by
+   * - cut spacing
+     - no cut pair under the rule over the whole GDS of every level
+     - ``make check-gaps``
+   * - abstracts (``<level>/<module>.lef``)
+     - each also holds, as obstructions on the cut layers, the level's own
+       cuts within 0.1 um of each signal pin, so that a router that lands
+       on a pin keeps its cuts clear of them. Pins, sizes and metal
+       obstructions are as before
+     - ``scripts/cut_obstructions.py``
+   * - the top's netlist, timing views, SPEF, GDS, hand-off constraints
+       and spare map
+     - new, from the top laid out again against those abstracts. Cells,
+       placement, clock tree and netlist are those of release 1.4.1, and
+       the wiring of 8 nets to lane 0's west pins changed (run r23)
+     - ``make handoff``
+   * - ports, pins, pin order, outline, partitions, function
+     - unchanged
+     - sign-off's frozen checks of ``slice_crossing_g110``
 
 Changes in releases 1.3.1 and 1.4.1
 -----------------------------------
@@ -674,7 +710,8 @@ the partitions' views for a flat timing run of your own.
    * - ``lane/mlsd_lane.gds``, ``adapt/mlsd_adapt.gds``
      - layouts of the partitions, with their spare cells
    * - ``<level>/<module>.lef``
-     - abstract of the lane, adapt and the slice
+     - abstract of the lane, adapt and the slice; from release 1.4.2 with
+       the level's own cuts near each signal pin as obstructions
    * - ``<level>/<module>_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing views of the lane, adapt and the slice, written from the
        routed database with extracted parasitics, one corner per session

@@ -7,16 +7,47 @@ each made on the routed layout of the one before, with as little changed as
 its purpose allows. Release 1.4 is a second speed grade of release 1.3,
 laid out again from synthesis in release 1.3's footprint. Releases 1.3.1
 and 1.4.1 mend the register crossing in releases 1.3 and 1.4, with the top
-laid out again at each grade. You can build and sign off each release from
-the same checkout. ``make signoff`` signs off release 1.4.1 unless you give
-``RELEASE=1.3.1``, ``1.4``, ``1.3``, ``1.2``, ``1.1`` or ``1.0``, which
-select another release for ``make signoff``, ``make handoff`` and the own
-checks, each as it was.
+laid out again at each grade, and release 1.4.2 is release 1.4.1 with its
+top routed clear of the partitions' own cuts at their pins. You can build
+and sign off each release from the same checkout. ``make signoff`` signs
+off release 1.4.2 unless you give ``RELEASE=1.3.1``, ``1.4.1``, ``1.4``,
+``1.3``, ``1.2``, ``1.1`` or ``1.0``, which select another release for
+``make signoff``, ``make handoff`` and the own checks, each as it was.
 
 Every figure here names the run that made it. The `run index
 <../runs/index.rst>`__ lists every run that decided something, with its
 record, and the `integration notes <integration.rst>`__ say what each
 release changes for integration.
+
+Release 1.4.2
+-------------
+
+Release 1.4.2 is release 1.4.1 with one fault of the top's layout mended.
+The 1.10 GHz top of releases 1.4 and 1.4.1 drops a V4 cut onto lane 0's
+pin ``tbl_valid_i`` 24 nm from the lane's own V4 on that pin, where the
+kit's rule V4.S.1-2-3 asks for 33 nm. The partitions' abstracts gave their
+pins and metal but no cut, so the router could not see the lane's via.
+Sign-off's ``drc`` reads a sample of the die's windows, and its default
+draw leaves this one out. Function, RTL, constraints, partitions, outline,
+pins and pin order are those of release 1.4.1.
+
+It is built with these:
+
+* ``scripts/cut_obstructions.py`` writes a copy of each partition's
+  abstract with the partition's cuts within 0.1 um of each signal pin as
+  obstructions (``lane_cuts.lef``, ``adapt_cuts.lef``). From this release
+  the 1.10 GHz top reads these copies in every stage (``mk/crossing.mk``),
+  and the hand-off gives abstracts of the lane, adapt and the top made the
+  same way.
+* ``make check-gaps`` (``scripts/check_gaps.py``) measures every cut pair
+  on V1 to V9, and every M2 and M3 gap against the rule for the lengths of
+  its edges, over each level's whole GDS. It counts and does not judge the
+  three classes that the platform's stock block breaks too, and fails on
+  any other gap. The case ``gds_gap_under_rule`` sees it fail.
+
+The gap check found the V4 gap and nothing else in the current layouts.
+Release 1.3.1's top and every partition measure clean, so they are not
+laid out again (run r23).
 
 Releases 1.3.1 and 1.4.1
 ------------------------

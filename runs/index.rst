@@ -369,6 +369,20 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0 (sign-off)
      - 819 / 817 (tops)
      - :doc:`r22_release_1_3_1_and_1_4_1_signoff`
+   * - r23
+     - 318023d
+     - slice_crossing_g110
+     - release 1.4.2's top routed again against abstracts with the
+       partitions' cuts; gap check over every whole GDS (one V4 gap in
+       releases 1.4 and 1.4.1, none in 1.4.2); sign-off slack, clocks,
+       electrical, routing, LVS, frozen and record PASS (development)
+     - +73.8 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0 (router)
+     - 817
+     - :doc:`r23_cut_gaps`
 
 Landing test time
 -----------------
