@@ -28,8 +28,8 @@ slice_crossing_g110_VIEW_ENV    := $(GRADE_VIEW_ENV) SPARE_REACH=1 KEEP_PORT_BUF
 slice_crossing_g110_PARTITION_VIEWS := $(GRADE_PARTITION_VIEWS)
 slice_crossing_g110_PARTITIONS  := $(GRADE_LANE) $(GRADE_ADAPT)
 
-# Release 1.4.2: the 1.10 GHz top routed against abstracts that also hold each partition's own cuts at its pins.
-# Release 1.4.1's top dropped a V4 24 nm from lane 0's own V4 on tbl_valid_i, which its abstract did not show.
+# Release 1.4.2: the 1.10 GHz top routed against abstracts that also hold each partition's own cuts at its pins,
+# so that the router keeps the top's cuts clear of them
 CUT_LEFS := $(GRADE_LANE)/lane_cuts.lef $(GRADE_ADAPT)/adapt_cuts.lef
 ifneq ($(RELEASE),1.4.1)
 slice_crossing_g110_VIEW_ENV        += LANE_LEF=$(GRADE_LANE)/lane_cuts.lef ADAPT_LEF=$(GRADE_ADAPT)/adapt_cuts.lef
