@@ -47,7 +47,22 @@ It is built with these:
 
 The gap check found the V4 gap and nothing else in the current layouts.
 Release 1.3.1's top and every partition measure clean, so they are not
-laid out again (run r23).
+laid out again (run r23). Against release 1.4.1's top, the cells,
+placement, clock tree and netlist are the same, and the wiring of 8 nets
+to lane 0's west pins changed.
+
+**Release 1.4.2 is commit 318023d, and it is signed off.** `Run r24
+<../runs/r24_release_1_4_2_signoff.rst>`__ was one ``make -j2 signoff
+SIGNOFF_ARGS=--release RELEASE=1.4.2`` in a fresh clone of that commit with
+an empty HOME. It gave SIGNOFF PASS with the release bars at release 1.4's
+lane and adapt and at the new top, the frozen footprint checks, goals and
+record included, and every own check, the gap check on every level and all
+30 test cases passed. ``signoff/pending`` is empty, and ``make handoff``
+then wrote the release's views. The top's sign-off figures are those of
+release 1.4.1 (setup +73.8 ps at SS, hold +8.6 ps at FF, flat timing +26.1
+and +8.4 ps). Release 1.4.2 leaves open what release 1.4.1 left open, and
+the gap check counts three classes of the platform's stock block without
+judging them.
 
 Releases 1.3.1 and 1.4.1
 ------------------------
@@ -114,6 +129,7 @@ not needed by any current release, so neither ``make signoff`` of releases
 runs with ``RELEASE=1.3`` and at commit a812e8b.
 
 **Releases 1.3.1 and 1.4.1 are commit 8e1c665, and both are signed off.**
+Release 1.4.1's top carries the V4 gap that release 1.4.2 mends.
 `Run r22 <../runs/r22_release_1_3_1_and_1_4_1_signoff.rst>`__ was one
 ``make -j2 signoff SIGNOFF_ARGS=--release`` for each release, side by side
 in two fresh clones of that commit with an empty HOME. Each gave SIGNOFF

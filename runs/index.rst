@@ -383,6 +383,20 @@ after the clock tree. Area is standard-cell area. Each run has its record.
      - 0 (router)
      - 817
      - :doc:`r23_cut_gaps`
+   * - r24
+     - 318023d
+     - all
+     - release 1.4.2 signed off: ``make signoff`` with the release bars,
+       every step passed, lane_g110, adapt_g110 and slice_crossing_g110
+       PASS, gap check clean on every level, 30 test cases; ``make
+       handoff``
+     - +6.4 (adapt, sign-off)
+     - 0
+     - +8.6 (top, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 817 (top)
+     - :doc:`r24_release_1_4_2_signoff`
 
 Landing test time
 -----------------
