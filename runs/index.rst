@@ -515,3 +515,14 @@ running: slice function checks 594 s beside the flow (726 s), then release
 1.4.1's slice function checks 680 s beside the partitions' function checks
 (202 s) and the gates (1,677 s). That is over the landing test's aim of 30
 minutes, and stays an open item.
+
+Release 1.4.2 changes the landing test only in the name of the slice's
+function checks, and its mended top reads the abstracts with the
+partitions' cuts. The gap check and its case are not part of it. A trial
+at commit 5a6a1a1, release 1.4.2's code, in a fresh clone with an empty
+HOME and an environment of ``PATH``, ``HOME`` and ``CI`` only, passed (CI
+PASS) in 2,868 s: slice function checks 615 s beside the flow (756 s),
+then release 1.4.2's slice function checks 704 s beside the partitions'
+function checks (245 s) and the gates (1,866 s). The last three minutes of
+the gates shared the machine with three of sign-off's ``drc`` runs of the
+new top.
