@@ -90,6 +90,16 @@ their own cuts within 0.1 um of each signal pin as obstructions: 331 in the
 lane, 168 in adapt and 387 in the top (71 V3, 314 V4, 2 V5). Everything
 else is made as in release 1.4.1.
 
+Further draws of windows
+------------------------
+
+After the run, sign-off's ``drc`` read the same top with ``--seed`` 1, 2
+and 3 (``signoff run signoff/slice_crossing_g110.toml --only drc --seed N
+-j 4``, side by side), besides seed 5 in run r23 and the default draw of
+this run. Each read 159 of the die's 792 windows and passed with no
+violation beyond the stock rules (2,094, 2,044 and 2,023 s). How many
+distinct windows the five draws cover together was not counted.
+
 Not checked
 -----------
 
